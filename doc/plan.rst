@@ -1,0 +1,482 @@
+Pandanus-CMD design specification
+=================================
+
+Pandanus-CMD is the nibble-parallel context-mixing decoder of a storage
+accelerator. It takes compressed blocks on a 64-bit AXI4-Stream input and
+returns the decoded bytes on a 64-bit AXI4-Stream output. It is built in ASAP7
+at 850 MHz (period 1.176 ns) as eight identical lane partitions (``cmd_lane``,
+instances ``u_lane0`` to ``u_lane7``) and a top level (``cmd_top``). Each lane
+decodes four blocks at once, one per slot, and the 32 slots together deliver
+one decoded byte per cycle (6.8 Gb/s).
+
+This document is the specification. The reference model in ``model/`` is its
+executable form, and where a rule below gives an arithmetic step, the model
+computes exactly that step. Port and register tables, and the outcome wherever
+two requests meet on one resource, are in ``doc/interface.rst``.
+
+Coding scheme
+-------------
+
+Probabilities and nodes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A decoded byte is coded as two nibbles, high nibble first. A nibble is coded as
+four binary decisions down a binary tree of fifteen nodes. The root is node 1,
+and the children of node ``n`` are ``2n`` (bit 0) and ``2n+1`` (bit 1). After
+four bits the node index is ``16 + nibble``. Every probability in the design is
+the probability that the bit is 1.
+
+A counter is an 8-bit probability ``c`` (0 to 255). A mixed probability is a
+12-bit value ``p`` (1 to 4095) in units of 1/4096.
+
+Slot history
+~~~~~~~~~~~~
+
+Each slot keeps the last four decoded bytes of its block as a 32-bit value
+``history`` (most recent byte in bits 7:0), a nibble position ``position``
+(0 before the high nibble, 1 before the low nibble) and the high nibble of the
+byte in progress ``high``. All three are zero when a block opens. After the
+high nibble, ``high`` takes its value and ``position`` becomes 1. After the
+low nibble, ``history`` shifts left by eight with the new byte in bits 7:0, and
+``position`` and ``high`` return to zero.
+
+Context hashing
+~~~~~~~~~~~~~~~
+
+The lane has ``N_MODELS`` context models (N below, 3 as built, 2 to 4 allowed).
+Model ``m`` uses the last ``m+1`` bytes. Its 40-bit key is::
+
+    key = (history mod 2^(8(m+1))) << 5  |  position << 4  |  (position ? high : 0)
+
+and its 14-bit hash ``h`` is the key XORed with the model's seed and mixed by
+XOR and shift steps (all within 40 bits)::
+
+    seeds = 0x5A3C96E10F, 0x3B17D2A4C8, 0x96E5C1F07A, 0xC4A9177E53
+    x = key ^ seed[m]
+    x ^= x >> 14
+    x ^= x << 9
+    x ^= x >> 20
+    x ^= x << 3
+    x ^= x >> 7
+    h = x mod 2^14
+
+Every step is linear over GF(2), so the hash is a fixed XOR network. The bank
+address of model ``m`` is ``{slot, h[5:0]}`` and its check byte is ``h[13:6]``.
+Each slot therefore owns 64 words of every counter bank, and slots never share
+a word.
+
+The weight-set index is ``{slot, position, history[7:5]}`` (6 bits). Each slot
+owns 16 weight sets.
+
+Counter words
+~~~~~~~~~~~~~
+
+A counter word is 128 bits. Node ``n`` (1 to 15) holds its counter in bits
+``8(n-1)+7 : 8(n-1)``, and the check byte is in bits 127:120. A cleared word
+holds 128 (0x80) in every node and 0x00 as its check byte.
+
+A lookup hits when the stored check byte equals the model's check byte. On a
+miss, the lane uses the neutral counter 128 for all fifteen nodes.
+
+Weight words
+~~~~~~~~~~~~
+
+A weight set holds ``15 x (N+1)`` signed 12-bit weights, with ``N`` model
+weights and one bias weight per node, in units of 1/1024. Weight ``i`` of node
+``n`` sits at bit offset ``12((n-1)(N+1) + i)`` of the set, with the bias weight
+at ``i = N``. The set is spread over ``ceil(180(N+1)/256)`` weight banks at the
+same address, bank ``j`` holding bits ``256j+255 : 256j``. With N = 3 the set
+has 720 bits in three banks, and bits 767:720 are written as zero. A cleared set
+holds ``floor(1024/N)`` in every model weight (341 for N = 3) and 0 in every
+bias weight.
+
+Stretch and squash
+~~~~~~~~~~~~~~~~~~
+
+Stretch maps a counter to a signed 12-bit logit with eight fractional bits::
+
+    stretch(c) = clamp(floor(256 ln(q/(1-q)) + 0.5), -2047, 2047),  q = (c + 0.5)/256
+
+It ranges from -1597 to 1597, and ``stretch(128)`` is 2. Squash interpolates
+33 points ``T[k] = clamp(floor(4096/(1+exp(-(k-16)/2)) + 0.5), 1, 4095)``::
+
+    i = (x + 2048) >> 7
+    f = (x + 2048) & 127
+    squash(x) = clamp(T[i] + (((T[i+1] - T[i]) f) >> 7), 1, 4095)
+
+for ``x`` from -2047 to 2047. Both tables are generated from the model into
+``rtl/cmd_tables_pkg.sv`` by ``model/gen_tables.py``.
+
+Mixer
+~~~~~
+
+For every node, the mixer forms::
+
+    dot = 256 w[n][N] + sum over m < N of w[n][m] stretch(c[m][n])
+    p[n] = squash(clamp(dot >> 10, -2047, 2047))
+
+where ``c[m][n]`` is model ``m``'s counter for node ``n`` after the miss rule,
+and ``>>`` is an arithmetic shift (floor). The sum fits in 26 signed bits.
+
+Arithmetic decoder
+~~~~~~~~~~~~~~~~~~
+
+The decoder keeps a 32-bit ``range`` and a 32-bit ``code`` per slot. For a bit
+with probability ``p``::
+
+    bound = (range >> 12) * p
+    if code < bound:  bit = 1,  range = bound
+    else:             bit = 0,  code = code - bound,  range = range - bound
+    while range < 2^24:
+        range = range << 8
+        code = (code << 8) | next byte
+
+After every bit the range is at least ``2^12``, because ``p`` lies between 1 and
+4095, so the loop runs at most twice. A bit consumes at most two bytes and a
+nibble at most **eight bytes**. This is the largest byte count of one nibble,
+and it sets the slot's issue rule.
+
+A block starts with a priming step that sets ``range`` to 0xFFFFFFFF and loads
+``code`` from the first four bytes, most significant byte first. The encoder is
+the matching carry-propagating range encoder (``Encoder`` in the model). Its
+first output byte is always zero and is not sent, so the decoder consumes every
+byte of a block's stream and no more.
+
+Learning
+~~~~~~~~
+
+After a nibble decodes, each of its four visited nodes ``n`` with bit ``y`` and
+mixed probability ``p[n]`` is trained. For every model ``m`` whose old counter
+is ``c`` (128 on a miss)::
+
+    c' = c + (((y ? 255 : 0) - c) >> counter_shift)
+    w[n][m] = clamp(w[n][m] + ((err * stretch(c)) >> mixer_shift), -2048, 2047)
+
+and the bias weight takes ``(err * 256) >> mixer_shift`` in the same way, with
+``err = 4096 y - p[n]``. The shifts are arithmetic. ``counter_shift`` (default
+4) and ``mixer_shift`` (default 13) are configuration registers of the slot.
+
+Write-back replaces the four visited nodes and the check byte. On a hit the
+other eleven counters of the word are kept. On a miss they are replaced by 128,
+so that a word always holds the fifteen counters of one context. The weight set
+keeps its other nodes.
+
+Chunks
+~~~~~~
+
+The encoder cuts a block's stream into chunks. Chunk ``k`` holds exactly the
+bytes that the decoder consumes while it decodes bytes ``8k`` to ``8k+7`` of the
+block (nibbles ``16k`` to ``16k+15``), and chunk 0 also holds the four priming
+bytes. The last chunk of a block covers the remaining one to eight bytes. A
+chunk may be empty, which is common in well-compressed data, and a chunk can
+hold up to 132 bytes (four priming bytes and eight for each of 16 nibbles).
+
+Lane
+----
+
+Slots and the issue rule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane serves four slots in a fixed round robin. A free-running 4-bit lane
+cycle counter, cleared by reset, sets the schedule. Slot ``s`` may issue a
+nibble when the counter equals ``4s``, so each slot issues at most once every
+16 cycles and the lane at most once every four cycles. The cycle in which a
+nibble issues is its cycle C1.
+
+A slot issues a nibble when all of these hold:
+
+* its block is open, its clear has finished and its priming step is done,
+* its byte FIFO holds at least eight bytes, or at least one chunk end mark that
+  has not been retired,
+* the nibble is a high nibble, or the lane output FIFO has a free entry that is
+  not reserved for a byte still in flight, and
+* the lane is not stopping for MBIST or an abort.
+
+Chunk end marks are counted apart from the bytes. A mark is added when the last
+word of a chunk (``feed_last``) has been packed, also when the chunk is empty,
+and is retired when the nibble with index ``16k+15`` of chunk ``k``, or the last
+nibble of the block, issues. An unretired mark therefore means that every byte
+of the current chunk is in the FIFO, so the nibble can never wait for a byte
+that will not come.
+
+The priming step uses the same issue cycle. It runs once after the clear, when
+the FIFO holds four bytes or a mark, and issues no nibble.
+
+Cycle table
+~~~~~~~~~~~
+
+Every unit is held by one slot for at most four consecutive cycles, and the next
+slot follows four cycles later. Cycle C\ *k* of a nibble uses bank phase
+``k mod 4``. With N = 3:
+
+===== ================ ============================================================
+Cycle Unit             Work for one nibble of one slot
+===== ================ ============================================================
+C1    hash             Form the N hashes and the weight-set index from the slot
+                       history, and load the bank address registers.
+C2    banks, phase 2   The counter and weight macros read.
+C3    select, stretch  Compare check bytes, replace a missed word by neutral
+                       counters, hold the counters and weights, stretch model 0,
+                       and preload each node's sum with ``256 w[n][N]``.
+C4-C6 mixer            Add one model's product per cycle to all fifteen sums
+                       (fifteen 12 x 12 multiply-add units), stretching the next
+                       model meanwhile.
+C7    squash           Convert the fifteen sums to 12-bit probabilities.
+C8-C11 decoder         Resolve one bit per cycle and select the next node.
+C8    re-read address  Load the re-read address registers.
+C9    banks, phase 1   The macros re-read the same words.
+C10   hold             Load the hold register with the re-read words, with a
+                       neutral counter word and the new check on a miss.
+C11-C14 node update    Train visited node ``d`` in cycle C11+d from the hold
+                       register, and write the new fields back into it.
+C14   merge            Load the write-data registers with the merged words.
+C15   banks, phase 3   The macros write the merged words.
+===== ================ ============================================================
+
+Phase 0 of every bank is free for the clear engine and, in test, for MBIST. The
+write of nibble ``n`` (C15) lands before the read of nibble ``n+1`` of the same
+slot (C18). The re-read returns the word that was read at C2, because only the
+slot itself writes its words, so no bypass is needed.
+
+The re-read takes place at C9, not at C13, because the node update needs the
+old counters and weights of each visited node. The hold register keeps one
+slot's re-read words for exactly one issue period (C10 to C14), and the next
+slot's words replace it at the end of C14, as the merged word leaves for the
+write-data registers. Holding the words read at C2 until the update instead
+would take three overlapping copies.
+
+At most two register stages may be added between the read and the write-back
+(the write would then land at C17 on phase 1). Any further stage must go before
+the read. The mixer takes N cycles, which must not exceed four.
+
+The decoder's bit step is the deepest logic of the lane. Its compare is folded
+into the carry-save tree of the ``(range >> 12) * p`` product, the next node's
+probability is selected from registers by the previous bit, and the byte supply
+presents the next two bytes of the slot's FIFO from registers. If one step per
+cycle cannot close at SS, the fallback is two decoder units on alternating slots
+at two cycles per bit.
+
+Feed and slot FIFOs
+~~~~~~~~~~~~~~~~~~~
+
+The lane's feed carries 32-bit words tagged with a slot and a kind:
+
+======== ======================== ===============================================
+Kind     Name                     Content
+======== ======================== ===============================================
+0        chunk word               ``feed_data`` holds up to four bytes, first
+                                  byte in bits 7:0. ``feed_bytes`` (0 to 4)
+                                  counts the valid bytes. ``feed_last`` marks the
+                                  last word of a chunk. An empty chunk is one
+                                  word with ``feed_last`` and ``feed_bytes`` = 0.
+1        block open               ``feed_data[23:0]`` is the block's decoded
+                                  length in bytes (1 or more).
+2        configuration            ``feed_data[7:0]`` is the register address and
+                                  ``feed_data[31:8]`` the value. Goes to every
+                                  slot of the lane, whatever ``feed_slot`` says.
+3        abort                    Ends the slot's open block as aborted.
+======== ======================== ===============================================
+
+Each slot has a word queue of two entries, then a packer and a byte FIFO of 32
+bytes. A configuration word enters all four queues at once. The packer takes
+the head of the queue in order:
+
+* A chunk word is packed into the byte FIFO (waiting for room) when the slot has
+  an open block, and a mark is added with its last word. With no open block the
+  word is dropped.
+* A block open waits until the slot has no open block and the previous block's
+  last write-back has landed (16 cycles after its last issue) and the clear
+  engine is free. The block then opens: the slot copies its pending
+  configuration to its active configuration, clears its history and starts the
+  clear of its words.
+* A configuration word writes the slot's pending configuration at once.
+* An abort ends the open block: the slot stops issuing, waits for its nibble in
+  flight, sends an abort entry (``out_abort`` and ``out_last``, data 0) and
+  empties its byte FIFO and marks. With no open block it does nothing.
+
+A block's own chunks all enter the stream before the next open on that slot,
+and the open waits at the packer, so the byte FIFO only ever holds the open
+block's bytes. A block open therefore uses exactly the configuration writes
+that preceded it in the stream. Note that a block open waiting at the packer
+with a full queue stops the lane's feed, and with it the in-order dispatcher,
+until the slot's block ends.
+
+Clear engine
+~~~~~~~~~~~~
+
+On a block open the clear engine writes the cleared counter word into the slot's
+64 words of every counter bank and the cleared weight set into its 16 sets,
+one address per phase-0 cycle, so a clear takes 256 cycles. The engine serves
+one slot at a time. The slot then primes and starts decoding.
+
+Output
+~~~~~~
+
+The lane output FIFO holds eight entries of ``{slot, byte, last, abort}``. A
+slot reserves an entry when it issues a low nibble, and the byte enters the
+FIFO after C11. The last byte of a block carries ``out_last``. The lane port
+register is a two-entry register slice, as is the feed's.
+
+Memories and BIST collars
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ==================== ================ ============================
+Wrapper instances   Wrapper              Macro            Footprint (um)
+=================== ==================== ================ ============================
+``u_cnt0``-``u_cnt2`` ``cmd_sram_256x128`` fakeram_256x128  16.72 x 84.0
+``u_wgt0``-``u_wgt2`` ``cmd_sram_64x256``  fakeram7_64x256  33.25 x 46.8
+=================== ==================== ================ ============================
+
+Every macro input is driven straight from a flop in its wrapper. These flops are
+the functional address and write-data registers, and the BIST multiplexer sits
+ahead of them, so a functional access gains no cycle and no series gate. The
+chip enable is the one exception: it is forced low during scan shift by a gate
+after its flop. The collar's compare branches off the read data beside the
+functional logic and is registered in groups of bits. Each collar keeps a fail
+flag and the address of its first failing read.
+
+The macro clock pins are tapped about 70 ps ahead of the wrapper flops, so the
+macros' 50 ps hold (55 ps derated) is met by skew and not by buffers. Both
+macros have only a typical timing view, so sign-off derates them by 10%. The
+kit's model of the 64x256 macro is an empty stub and the 256x128 model ORs
+writes, so the project has its own models in ``tb/models/``. They read the old
+word during a write.
+
+Top
+---
+
+Packets
+~~~~~~~
+
+Each ``s_axis`` packet starts with a 64-bit header and ends at ``s_axis_tlast``.
+
+======= ==============================================================
+Bits    Header field
+======= ==============================================================
+7:0     kind: 1 block open, 2 chunk, 3 configuration
+12:8    stream: lane in bits 12:10, slot in bits 9:8
+31:16   payload length in bytes
+55:32   block open: decoded length in bytes
+======= ==============================================================
+
+The payload follows in ``ceil(length/8)`` beats, first byte in bits 7:0. A
+block open has no payload and a non-zero decoded length. A configuration packet
+carries one to four register writes, one per beat, with the address in bits 7:0
+and the value in bits 63:32.
+
+A packet is malformed when its kind is unknown, when ``tlast`` does not come
+with the beat that the length gives, when a block open has a payload or a zero
+length, or when a configuration packet's length is not 8, 16, 24 or 32. A
+malformed packet is dropped and counted in the 16-bit drop counter, which
+saturates. A chunk is forwarded as it arrives, so when a malformed chunk is
+found, the dispatcher sends an abort word to its slot in place of the rest. The
+slot ends its block as aborted, and its later chunks are dropped in the lane
+until the next block open. One bad packet therefore costs at most its own block.
+A configuration packet is held until its ``tlast`` and applied only when it is
+well formed.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ================= =========== ===========================================
+Address   Name              Default     Effect
+========= ================= =========== ===========================================
+0x01      COUNTER_SHIFT     4           value bits 2:0, sent to every slot
+0x02      MIXER_SHIFT       13          value bits 3:0, sent to every slot
+0x10      BIST_START        none        starts MBIST after the packet
+0x11      STATUS_REPORT     none        sends a status report packet
+========= ================= =========== ===========================================
+
+Writes to other addresses are ignored. Slot registers take effect at the slot's
+next block open.
+
+Dispatcher and output collector
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher narrows each chunk to 32-bit chunk words on the lane's feed and
+marks the last word with its count of valid bytes. Configuration writes for the
+lanes reach every lane on its feed.
+
+The collector packs each slot's bytes into 64-bit words, first byte in bits
+7:0, and sends them on ``m_axis`` with ``m_axis_tid`` set to ``{lane, slot}``.
+Every word but a block's last carries eight bytes. The last word has
+``m_axis_tlast`` and ``m_axis_tkeep`` set to its bytes. An aborted block ends
+with an empty last word (``m_axis_tkeep`` = 0) with ``m_axis_tuser`` set, and
+the bytes still in its packing buffer are dropped. A report packet is one word
+with ``m_axis_tuser``, ``m_axis_tlast`` and ``m_axis_tkeep`` = 0xFF, with the
+report kind in bits 63:56: 1 for an MBIST report (fail flags of the 48 macros in
+bits 47:0, bit ``6 lane + bank``) and 2 for a status report (drop counter in bits
+15:0). Words of different slots may interleave in any order. The collector
+serves the slots round robin, one word per cycle.
+
+Pipeline stations
+~~~~~~~~~~~~~~~~~
+
+Every pipeline station and every lane port register is a two-entry register
+slice, so a valid/ready handshake stays lossless with the ready signal
+registered at every hop. The MBIST command and result buses are plain register
+pipelines without a handshake.
+
+MBIST
+~~~~~
+
+The MBIST controller runs March C- with a solid and a checkerboard background on
+all 48 macros at once. For each background it runs ``up(w0) up(r0,w1) up(r1,w0)
+down(r0,w1) down(r1,w0) up(r0)`` over addresses 0 to 255, one command per cycle,
+5,120 cycles in all. The 64-word banks take part at addresses 0 to 63. Bit ``i``
+of the pattern at address ``a`` is ``data ^ (background & (i[0] ^ a[0]))``.
+
+``bist_start`` (a rising edge) or a write to BIST_START starts the test. The
+start takes effect only between ``s_axis`` packets. ``s_axis_tready`` then falls
+and stays low for the whole test. Every lane stops issuing, aborts each open
+block with an abort entry, empties its queues and FIFOs, and accepts and drops
+every feed word except configuration words while MBIST runs. The collars take
+the SRAMs only when every lane reports ready and the dispatcher and feed stations
+are empty. After the test every slot must be opened again.
+
+``bist_done`` rises when the test ends and stays high until the next start.
+``bist_pass`` is then high when no macro failed. ``bist_sel`` (lane times six
+plus bank, banks 0 to 2 the counter banks and 3 to 5 the weight banks) selects
+the macro whose fail flag and first failing address appear on ``bist_fail`` and
+``bist_fail_addr``.
+
+Clocks, resets and modes
+------------------------
+
+There is one clock port, ``clk``, and no asynchronous domain.
+
+===== ============ ========= =================================
+Mode  SDC clock    Period    Held by case analysis
+===== ============ ========= =================================
+func  core_clk     1.176 ns  ``scan_en`` = 0, BIST idle
+mbist core_clk     1.176 ns  ``scan_en`` = 0, collars selected
+shift scan_clk     10.0 ns   ``scan_en`` = 1
+===== ============ ========= =================================
+
+Every control flop resets synchronously from ``rst_n``, active low, because
+ASAP7 has no scan flop with an asynchronous reset. Datapath flops have no reset,
+and a valid flag set after reset qualifies their contents before use. The hub
+registers ``rst_n`` and carries it to each lane through a register pipeline of
+the same depth as the lane's stations. The lanes therefore leave reset up to
+four cycles after the hub. ``s_axis_tready`` stays low while the hub or any lane
+is in reset, and for four cycles after, and a lane holds ``feed_ready`` low in
+reset.
+
+``rst_n`` must be held low for at least 16 cycles. This covers the four-cycle
+reset pipeline and lets every station, lane port and output word in flight drain
+into logic that is itself in reset, so no stale byte reaches ``m_axis`` after the
+reset. A reset discards every open block, queued word and MBIST result, and the
+configuration returns to its defaults. The SRAM contents are not cleared, which
+is harmless because a block open clears the slot's words.
+
+Scan
+----
+
+The boundary has 36 scan chains. Each lane has four (``scan_in[3:0]`` to
+``scan_out[3:0]``), wired at the top to ``scan_in[4k+3:4k]`` and
+``scan_out[4k+3:4k]`` of lane ``k``, and the top has four on bits 35 to 32.
+Every chain is within 10% of its level's mean length. Clock gates are ASAP7 ICG
+cells behind the wrapper ``cmd_clock_gate``, with the test enable tied to
+``scan_en``. The flow swaps flops for scan flops and stitches the chains by
+location with its own database script, because OpenROAD's ``scan_replace``
+crashes on ASAP7.
