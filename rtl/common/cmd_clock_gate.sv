@@ -1,0 +1,18 @@
+// Clock gate wrapper
+
+module cmd_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gated_clk
+);
+
+  // Integrated clock gate cell
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,42 @@
+// Weight bank SRAM model
+
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  import cmd_sram_fault_pkg::*;
+
+  logic [255:0] memory [64];
+  string        instance_name;
+
+  initial begin
+    instance_name = $sformatf("%m");
+  end
+
+  // Apply the planted fault
+  function automatic logic [255:0] faulty(input logic [255:0] word, input logic [5:0] address);
+    logic [255:0] result;
+    result = word;
+    if (fault_address == int'(address) && fault_bit >= 0 && fault_bit < 256 && fault_instance == instance_name) begin
+      result[fault_bit] = fault_value;
+    end
+    return result;
+  endfunction
+
+  // Access the array
+  // A write returns the old word of its address.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= faulty(memory[addr_in], addr_in);
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
