@@ -131,10 +131,12 @@ with probability ``p``::
         range = range << 8
         code = (code << 8) | next byte
 
-After every bit the range is at least ``2^12``, because ``p`` lies between 1 and
-4095, so the loop runs at most twice. A bit consumes at most two bytes and a
-nibble at most **eight bytes**. This is the largest byte count of one nibble,
-and it sets the slot's issue rule.
+After a bit the range is at least ``range >> 12``, because ``p`` lies between
+1 and 4095. From a range of at least ``2^24`` the loop therefore runs at most
+twice, and a bit that takes two bytes leaves a range of at least ``2^28``, so
+the next bit takes at most one. A nibble consumes at most **six bytes** (two,
+one, two, one). This is the largest byte count of one nibble, and it sets the
+slot's issue rule.
 
 A block starts with a priming step that sets ``range`` to 0xFFFFFFFF and loads
 ``code`` from the first four bytes, most significant byte first. The encoder is
@@ -169,7 +171,9 @@ bytes that the decoder consumes while it decodes bytes ``8k`` to ``8k+7`` of the
 block (nibbles ``16k`` to ``16k+15``), and chunk 0 also holds the four priming
 bytes. The last chunk of a block covers the remaining one to eight bytes. A
 chunk may be empty, which is common in well-compressed data, and a chunk can
-hold up to 132 bytes (four priming bytes and eight for each of 16 nibbles).
+hold up to 100 bytes (four priming bytes and six for each of 16 nibbles). A block
+open needs exactly ``ceil(length/8)`` chunks, and a source must send no chunk
+after a block's last one.
 
 Lane
 ----
@@ -186,7 +190,7 @@ nibble issues is its cycle C1.
 A slot issues a nibble when all of these hold:
 
 * its block is open, its clear has finished and its priming step is done,
-* its byte FIFO holds at least eight bytes, or at least one chunk end mark that
+* its byte FIFO holds at least six bytes, or at least one chunk end mark that
   has not been retired,
 * the nibble is a high nibble, or the lane output FIFO has a free entry that is
   not reserved for a byte still in flight, and
@@ -373,7 +377,12 @@ found, the dispatcher sends an abort word to its slot in place of the rest. The
 slot ends its block as aborted, and its later chunks are dropped in the lane
 until the next block open. One bad packet therefore costs at most its own block.
 A configuration packet is held until its ``tlast`` and applied only when it is
-well formed.
+well formed. A packet with several faults is counted once, and every malformed
+packet is skipped up to its ``tlast``, whatever its length field says. The end
+mark of a chunk goes only with the beat that carries the matching ``tlast``, so
+a malformed chunk never marks its end, and the bytes already forwarded stay
+until the abort word arrives. An abort that reaches a slot with no open block
+produces no word. The drop counter is cleared only by reset.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,8 +396,11 @@ Address   Name              Default     Effect
 0x11      STATUS_REPORT     none        sends a status report packet
 ========= ================= =========== ===========================================
 
-Writes to other addresses are ignored. Slot registers take effect at the slot's
-next block open.
+Writes to other addresses are ignored, and so are the values written to
+BIST_START and STATUS_REPORT. Writes apply in beat order, so STATUS_REPORT
+reports the count at that point, and BIST_START starts one test after the
+packet, however often it is written. Every shift value is legal, including 0.
+Slot registers take effect at the slot's next block open.
 
 Dispatcher and output collector
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,6 +445,10 @@ block with an abort entry, empties its queues and FIFOs, and accepts and drops
 every feed word except configuration words while MBIST runs. The collars take
 the SRAMs only when every lane reports ready and the dispatcher and feed stations
 are empty. After the test every slot must be opened again.
+
+The first failing address of a collar is that of the first wrong read in march
+order, not the lowest address, and the 64-word banks report a 6-bit address
+with zeros above.
 
 ``bist_done`` rises when the test ends and stays high until the next start.
 ``bist_pass`` is then high when no macro failed. ``bist_sel`` (lane times six
