@@ -324,12 +324,17 @@ register is a two-entry register slice, as is the feed's.
 Memories and BIST collars
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================== ==================== ================ ============================
-Wrapper instances   Wrapper              Macro            Footprint (um)
-=================== ==================== ================ ============================
-``u_cnt0``-``u_cnt2`` ``cmd_sram_256x128`` fakeram_256x128  16.72 x 84.0
-``u_wgt0``-``u_wgt2`` ``cmd_sram_64x256``  fakeram7_64x256  33.25 x 46.8
-=================== ==================== ================ ============================
+======== =============================== ==================== ================ ==============
+Banks    Wrapper instances               Wrapper              Macro            Footprint (um)
+======== =============================== ==================== ================ ==============
+0 to 2   ``g_counter_bank[m].u_cnt``     ``cmd_sram_256x128`` fakeram_256x128  16.72 x 84.0
+3 to 5   ``g_weight_bank[j].u_wgt``      ``cmd_sram_64x256``  fakeram7_64x256  33.25 x 46.8
+======== =============================== ==================== ================ ==============
+
+The counter banks ``u_cnt0`` to ``u_cnt2`` and the weight banks ``u_wgt0`` to
+``u_wgt2`` are generated, one per model and one per 256 bits of a weight set, so
+their instance names carry the generate scope. Each macro inside its wrapper is
+``u_macro``, and the flow finds macros by their master name.
 
 Every macro input is driven straight from a flop in its wrapper. These flops are
 the functional address and write-data registers, and the BIST multiplexer sits

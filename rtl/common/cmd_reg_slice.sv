@@ -1,7 +1,8 @@
 // Two-entry register slice
 
 module cmd_reg_slice #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit RESET_DATA = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -46,7 +47,14 @@ module cmd_reg_slice #(
     if (in_ready) begin
       skid_data <= in_data;
     end
-    if (out_load) begin
+  end
+
+  // Load the output only with a word
+  // Side-band bits of a port slice are reset, so an idle port shows no unknown value.
+  always_ff @(posedge clk) begin
+    if (RESET_DATA && !rst_n) begin
+      out_data <= '0;
+    end else if (out_load && (skid_valid || in_fire)) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
   end

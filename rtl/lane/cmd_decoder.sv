@@ -1,0 +1,132 @@
+// Arithmetic decoder
+
+module cmd_decoder
+  import cmd_pkg::*;
+#(
+  parameter int MODELS = N_MODELS
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [3:0]             cycle,
+  input  logic [14:1]            stage_valid,
+  input  logic                   prime_valid,
+  input  logic [31:0]            prime_code,
+  input  logic [NODES-1:0][11:0] probability,
+  input  logic [11:0]            root_probability,
+  output logic [1:0]             byte_slot,
+  input  logic [15:0]            byte_window,
+  output logic [1:0]             byte_pop,
+  output logic [3:1][3:0]        visit_node,
+  output logic [3:0]             visit_bit,
+  output logic [3:0][11:0]       visit_negated
+);
+
+  localparam int FIRST = decode_first(MODELS);
+
+  logic [SLOTS-1:0][31:0] range_store;
+  logic [SLOTS-1:0][31:0] code_store;
+  logic [31:0]            range_work;
+  logic [31:0]            code_work;
+  logic [11:0]            candidate_zero;
+  logic [11:0]            candidate_one;
+  logic                   last_bit;
+  logic [3:0]             node;
+  logic [3:0]             step_position;
+  logic [1:0]             step_depth;
+  logic [1:0]             step_slot;
+  logic [1:0]             next_slot;
+  logic                   step_valid;
+  logic [11:0]            step_probability;
+  logic                   step_bit;
+  logic [31:0]            step_range;
+  logic [31:0]            step_code;
+  logic [1:0]             step_pop;
+  logic [4:0]             child_index;
+
+  // Place the bit steps of a nibble
+  // Bit step d of slot s runs at C(FIRST+d), so the step position counts from C(FIRST) of slot 0.
+  assign step_position = cycle - 4'(FIRST - 1);
+  assign step_depth = step_position[1:0];
+  assign step_slot = step_position[3:2];
+  assign next_slot = step_slot + 2'd1;
+  assign step_valid = |stage_valid[FIRST+3:FIRST];
+
+  // Run one bit step
+  assign step_probability = last_bit ? candidate_one : candidate_zero;
+
+  cmd_decoder_step u_step (
+    .range_in    (range_work),
+    .code_in     (code_work),
+    .probability (step_probability),
+    .byte_window (byte_window),
+    .bit_out     (step_bit),
+    .range_out   (step_range),
+    .code_out    (step_code),
+    .pop         (step_pop)
+  );
+
+  assign byte_pop = step_valid ? step_pop : 2'd0;
+
+  // Present the slot of the next cycle's step
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      byte_slot <= 2'd0;
+    end else begin
+      byte_slot <= 2'(4'(cycle - 4'(FIRST - 2)) >> 2);
+    end
+  end
+
+  // Keep range and code per slot
+  // The last step of a slot writes its store while the working registers load the next slot's,
+  // which is the cycle before that slot's first step.
+  always_ff @(posedge clk) begin
+    if (prime_valid) begin
+      range_store[cycle[3:2]] <= 32'hFFFF_FFFF;
+      code_store[cycle[3:2]] <= prime_code;
+    end
+    if (step_valid && step_depth == 2'd3) begin
+      range_store[step_slot] <= step_range;
+      code_store[step_slot] <= step_code;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_depth == 2'd3) begin
+      range_work <= range_store[next_slot];
+      code_work <= code_store[next_slot];
+    end else if (step_valid) begin
+      range_work <= step_range;
+      code_work <= step_code;
+    end
+  end
+
+  // Select the next node's candidates
+  // Both children of the current node are loaded, so the next step picks its probability with its
+  // previous bit alone.
+  assign child_index = {node, 1'b0} - 5'd1;
+
+  always_ff @(posedge clk) begin
+    last_bit <= step_bit;
+    if (step_depth == 2'd3) begin
+      node <= 4'd1;
+      candidate_zero <= root_probability;
+      candidate_one <= root_probability;
+    end else begin
+      node <= {node[2:0], step_bit};
+      candidate_zero <= probability[child_index[3:0]];
+      candidate_one <= probability[child_index[3:0] + 4'd1];
+    end
+  end
+
+  // Record the visited nodes
+  always_ff @(posedge clk) begin
+    if (step_valid) begin
+      visit_bit[step_depth] <= step_bit;
+      visit_negated[step_depth] <= 12'(-step_probability);
+      if (step_depth != 2'd3) begin
+        visit_node[step_depth + 2'd1] <= {node[2:0], step_bit};
+      end
+    end
+  end
+
+endmodule

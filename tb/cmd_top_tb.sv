@@ -1,0 +1,1056 @@
+// Decoder top-level testbench
+
+`timescale 1ns / 1ps
+
+module cmd_top_tb;
+
+  import cmd_tb_pkg::*;
+
+  // Design ports
+  logic        clk;
+  logic        rst_n;
+  logic [63:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tlast;
+  logic        s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic [7:0]  m_axis_tkeep;
+  logic [4:0]  m_axis_tid;
+  logic        m_axis_tuser;
+  logic        m_axis_tlast;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic        bist_start;
+  logic [5:0]  bist_sel;
+  logic        bist_done;
+  logic        bist_pass;
+  logic        bist_fail;
+  logic [7:0]  bist_fail_addr;
+  logic        scan_en;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+  cmd_top dut (.*);
+
+  // Run settings
+  string  test_name;
+  string  case_name;
+  string  case_dir;
+  int     seed;
+  int     gap_pct;
+  int     stall_pct;
+  int     max_cycles;
+  real    period_ns;
+
+  // Case contents
+  logic [71:0] in_lines [MAX_LINES];
+  logic [95:0] out_lines [MAX_LINES];
+  logic [64:0] beats [$];
+  logic [95:0] expected [2][SLOTS][$];
+  int          block_end [2][SLOTS][$];
+  bit          block_aborted [2][SLOTS][$];
+  logic [95:0] reports [$];
+  int          bist_packet_last;
+
+  // Matching state
+  match_mode_t match_mode [2];
+  int          rx_phase;
+  int          position [2][SLOTS];
+  bit          cut [2][SLOTS];
+  int          report_pos;
+  int          words_received [2];
+  int          words_expected [2];
+  int          aborts_seen [2];
+  int          blocks_done [2];
+
+  // Source and reset driver state
+  bit      src_enable;
+  bit      src_stop;
+  bit      src_packet_open;
+  int      src_index;
+  int      beats_accepted;
+  bit      reset_request;
+  int      reset_remaining;
+
+  // Monitor state
+  bit      failed;
+  longint  cycle;
+  longint  last_progress;
+  int      low_run;
+  int      since_release;
+  bit      judge;
+  bit      prev_stall;
+  logic [95:0] prev_word;
+  bit      bist_started;
+  bist_state_t bist_state;
+  longint  bist_start_cycle;
+  longint  bist_done_cycle;
+  longint  bist_idle_since;
+  bit      mid_reset_phase;
+  bit      ready_seen;
+
+  // Throughput record
+  longint  first_word_cycle [SLOTS];
+  longint  last_word_cycle [SLOTS];
+  longint  event_cycle [$];
+  int      event_bits [$];
+
+  // Fault plan
+  int      fault_lane;
+  int      fault_bank;
+  int      fault_address;
+  int      fault_bit;
+  int      fault_value;
+
+  // Stop the run with a reason
+  // The time step still completes after $finish, so only the first failure is printed.
+  function automatic void fail(input string reason);
+    if (!failed) begin
+      $display("[%0d] BENCH FAIL: %s (test %s, case %s, seed %0d)", cycle, reason, test_name, case_name, seed);
+    end
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // Generate the clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Set a known bench state
+  // Gate-level runs fill every variable at random, so nothing relies on a declaration value.
+  task automatic init_bench();
+    rst_n = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b1;
+    bist_start = 1'b0;
+    bist_sel = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    src_enable = 1'b0;
+    src_stop = 1'b0;
+    src_packet_open = 1'b0;
+    src_index = 0;
+    beats_accepted = 0;
+    reset_request = 1'b0;
+    reset_remaining = RESET_CYCLES;
+    failed = 1'b0;
+    cycle = 0;
+    last_progress = 0;
+    low_run = 0;
+    since_release = -1;
+    judge = 1'b0;
+    prev_stall = 1'b0;
+    prev_word = '0;
+    bist_started = 1'b0;
+    bist_state = BIST_IDLE;
+    bist_start_cycle = 0;
+    bist_done_cycle = 0;
+    bist_idle_since = 0;
+    mid_reset_phase = 1'b0;
+    ready_seen = 1'b0;
+    rx_phase = 0;
+    report_pos = 0;
+    bist_packet_last = -1;
+    fault_lane = -1;
+    fault_bank = -1;
+    fault_address = -1;
+    fault_bit = -1;
+    fault_value = 0;
+    for (int p = 0; p < 2; p++) begin
+      match_mode[p] = MATCH_EXACT;
+      words_received[p] = 0;
+      words_expected[p] = 0;
+      aborts_seen[p] = 0;
+      blocks_done[p] = 0;
+      for (int t = 0; t < SLOTS; t++) begin
+        position[p][t] = 0;
+        cut[p][t] = 1'b0;
+      end
+    end
+    for (int t = 0; t < SLOTS; t++) begin
+      first_word_cycle[t] = -1;
+      last_word_cycle[t] = -1;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = test_name;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("gap_pct=%d", gap_pct)) begin
+      gap_pct = 0;
+    end
+    if (!$value$plusargs("stall_pct=%d", stall_pct)) begin
+      stall_pct = 0;
+    end
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
+      max_cycles = 300000;
+    end
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
+    case_dir = {case_dir, "/", case_name};
+    if (test_name == "reset_start") begin
+      rst_n = 1'b1;
+      reset_remaining = 0;
+    end
+  endtask
+
+  // Drive the input stream, the reset and the output ready
+  // The driver owns every stream input, so a reset and the first beat after it change in the same edge.
+  task automatic drive_inputs();
+    if (s_axis_tvalid && s_axis_tready) begin
+      src_index++;
+      beats_accepted++;
+      src_packet_open = !s_axis_tlast;
+      last_progress = cycle;
+      if (src_index - 1 == bist_packet_last && rx_phase == 0) begin
+        bist_started = 1'b1;
+        bist_state = BIST_WAIT_FALL;
+        bist_start_cycle = cycle;
+        bist_idle_since = cycle;
+        $display("[%0d] MBIST start packet accepted", cycle);
+      end
+    end
+    if (reset_remaining > 0) begin
+      reset_remaining--;
+      if (reset_remaining == 0) begin
+        rst_n <= 1'b1;
+        present_beat(1'b1);
+      end
+    end else if (reset_request) begin
+      reset_request = 1'b0;
+      rst_n <= 1'b0;
+      s_axis_tvalid <= 1'b0;
+      src_packet_open = 1'b0;
+      reset_remaining = RESET_CYCLES;
+    end else if (!(s_axis_tvalid && !s_axis_tready)) begin
+      present_beat(1'b0);
+    end
+    m_axis_tready <= stall_pct == 0 || $urandom_range(99) >= stall_pct;
+  endtask
+
+  // Offer the next beat
+  // The first beat after a reset goes out without a gap, to test the first cycle.
+  task automatic present_beat(input bit at_release);
+    bit allowed;
+    allowed = src_enable && src_index < beats.size() && !(src_stop && !src_packet_open);
+    if (allowed && gap_pct > 0 && !at_release) begin
+      allowed = $urandom_range(99) >= gap_pct;
+    end
+    if (allowed) begin
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= beats[src_index][63:0];
+      s_axis_tlast <= beats[src_index][64];
+    end else begin
+      s_axis_tvalid <= 1'b0;
+    end
+  endtask
+
+  // Compare one received word
+  function automatic void receive(input logic [95:0] word);
+    int          tid;
+    int          p;
+    int          last;
+    logic [95:0] want;
+    tid = int'(word[78:74]);
+    p = rx_phase;
+    words_received[p]++;
+    if (is_report(word)) begin
+      if (report_pos >= reports.size()) begin
+        fail($sformatf("unexpected report word %s", word_text(word)));
+      end
+      if (word !== reports[report_pos]) begin
+        fail($sformatf("report %0d is %s, expected %s", report_pos, word_text(word), word_text(reports[report_pos])));
+      end
+      $display("[%0d] report %0d received: %s", cycle, report_pos, word_text(word));
+      report_pos++;
+      return;
+    end
+    if (cut[p][tid]) begin
+      fail($sformatf("phase %0d tid %0d sent %s after its block was aborted", p, tid, word_text(word)));
+    end
+    if (position[p][tid] >= expected[p][tid].size()) begin
+      fail($sformatf("phase %0d tid %0d sent unexpected word %s after all %0d expected words", p, tid,
+                     word_text(word), expected[p][tid].size()));
+    end
+    want = expected[p][tid][position[p][tid]];
+    if (same_word(word, want)) begin
+      position[p][tid]++;
+      if (word[72]) begin
+        blocks_done[p]++;
+      end
+      if (is_abort(word)) begin
+        aborts_seen[p]++;
+      end
+      note_throughput(word, tid);
+      return;
+    end
+    if (is_abort(word)) begin
+      last = block_end[p][tid][position[p][tid]];
+      if (block_aborted[p][tid][position[p][tid]]) begin
+        $display("[%0d] phase %0d tid %0d aborted after %0d of its words, as allowed", cycle, p, tid,
+                 position[p][tid]);
+        position[p][tid] = last + 1;
+        aborts_seen[p]++;
+        blocks_done[p]++;
+        return;
+      end
+      if (match_mode[p] == MATCH_MBIST_CUT) begin
+        cut[p][tid] = 1'b1;
+        aborts_seen[p]++;
+        return;
+      end
+    end
+    fail($sformatf("phase %0d tid %0d word %0d is %s, expected %s", p, tid, position[p][tid], word_text(word),
+                   word_text(want)));
+  endfunction
+
+  // Record decoded bits for the throughput figure
+  function automatic void note_throughput(input logic [95:0] word, input int tid);
+    if (rx_phase != 0) begin
+      return;
+    end
+    if (first_word_cycle[tid] < 0) begin
+      first_word_cycle[tid] = cycle;
+    end
+    if (word[72] && last_word_cycle[tid] < 0) begin
+      last_word_cycle[tid] = cycle;
+    end
+    event_cycle.push_back(cycle);
+    event_bits.push_back(8 * $countones(word[71:64]));
+  endfunction
+
+  // Check the outputs and drive the inputs every cycle
+  always @(posedge clk) begin
+    logic [95:0] word;
+    bit          in_reset;
+    // Seed the stream generator
+    if (cycle == 0) begin
+      void'($urandom(seed + 1));
+    end
+    cycle++;
+    word = {4'h0, 13'h0, m_axis_tid, m_axis_tuser, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+
+    // Track the reset
+    // An output is judged from the third reset cycle on, once the registered reset has acted.
+    if (!rst_n) begin
+      low_run++;
+      since_release = -1;
+      bist_started = 1'b0;
+      if (low_run >= 3) begin
+        judge = 1'b1;
+      end
+    end else begin
+      if (low_run > 0) begin
+        since_release = 0;
+      end else if (since_release >= 0) begin
+        since_release++;
+      end
+      low_run = 0;
+    end
+    in_reset = (!rst_n && low_run >= 3) || (rst_n && since_release >= 0 && since_release <= 4 && judge);
+
+    if (cycle > longint'(max_cycles)) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
+    end
+
+    if (judge) begin
+      // Check the beat offered as the reset ends
+      if (since_release == 0) begin
+        if (!s_axis_tvalid && src_enable) begin
+          fail("the bench offered no beat in the first cycle after reset");
+        end
+        $display("[%0d] first cycle after reset: s_axis_tvalid %0d, s_axis_tready %0d", cycle, s_axis_tvalid,
+                 s_axis_tready);
+      end
+
+      // Report when the input opens after a reset
+      if (rst_n && since_release >= 0 && s_axis_tready && !ready_seen) begin
+        ready_seen = 1'b1;
+        $display("[%0d] s_axis_tready rose %0d cycles after reset", cycle, since_release);
+      end
+      if (!rst_n) begin
+        ready_seen = 1'b0;
+      end
+
+      // Check quiet ports in reset
+      if (in_reset && s_axis_tready) begin
+        fail($sformatf("s_axis_tready high %s", reset_text(low_run, since_release)));
+      end
+      if (in_reset && m_axis_tvalid) begin
+        fail($sformatf("m_axis_tvalid high %s", reset_text(low_run, since_release)));
+      end
+      if ((!rst_n && low_run >= 3) || (rst_n && !bist_started)) begin
+        if (bist_done) begin
+          fail("bist_done high after reset without a new MBIST start");
+        end
+      end
+
+      // Check the output hold rule
+      if (prev_stall && rst_n) begin
+        if (!m_axis_tvalid) begin
+          fail($sformatf("m_axis_tvalid fell while stalled, word was %s", word_text(prev_word)));
+        end
+        if (word !== prev_word) begin
+          fail($sformatf("m_axis word changed while stalled: %s became %s", word_text(prev_word), word_text(word)));
+        end
+      end
+
+      // Check no stale word after a reset
+      if (rst_n && m_axis_tvalid && m_axis_tready && since_release >= 0 && since_release < 256
+          && !is_report(word) && mid_reset_phase) begin
+        fail($sformatf("word %s arrived %0d cycles after reset, before any block can decode", word_text(word),
+                       since_release));
+      end
+
+      // Take the output word
+      if (rst_n && m_axis_tvalid && m_axis_tready) begin
+        last_progress = cycle;
+        receive(word);
+      end
+
+      // Follow MBIST on the input stream
+      case (bist_state)
+        BIST_WAIT_FALL: begin
+          // Count from the end of the last packet
+          // Within a packet a low s_axis_tready is ordinary flow control.
+          if (src_packet_open || s_axis_tvalid) begin
+            bist_idle_since = cycle;
+            if (bist_done) begin
+              fail("MBIST ran while an s_axis packet was incomplete");
+            end
+          end else if (!s_axis_tready) begin
+            bist_state = BIST_RUN;
+            $display("[%0d] s_axis_tready fell %0d cycles after the MBIST start", cycle, cycle - bist_start_cycle);
+          end else if (bist_done) begin
+            fail("bist_done rose but s_axis_tready never fell during MBIST");
+          end else if (cycle - bist_idle_since > 64) begin
+            fail("s_axis_tready still high 64 cycles after the stream went idle with MBIST started");
+          end
+        end
+        BIST_RUN: begin
+          if (src_packet_open) begin
+            fail("MBIST took the input stream inside an s_axis packet");
+          end
+          if (bist_done) begin
+            bist_state = BIST_DONE;
+            bist_done_cycle = cycle;
+            $display("[%0d] bist_done rose %0d cycles after the start", cycle, cycle - bist_start_cycle);
+          end else if (s_axis_tready) begin
+            fail("s_axis_tready rose during MBIST");
+          end
+        end
+        BIST_DONE: begin
+          if (!bist_done && rst_n) begin
+            fail("bist_done fell without a new start");
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    prev_stall = judge && rst_n && m_axis_tvalid && !m_axis_tready;
+    prev_word = word;
+    drive_inputs();
+
+    if (cycle % 5000 == 0) begin
+      $display("[%0d] progress: phase %0d, %0d of %0d beats in, %0d of %0d words out, %0d reports", cycle,
+               rx_phase, src_index, beats.size(), words_received[rx_phase], words_expected[rx_phase], report_pos);
+    end
+  end
+
+  // Load one phase of the case
+  task automatic load_phase(input int p, input match_mode_t mode);
+    string in_path;
+    string out_path;
+    int    handle;
+    int    lines;
+    int    tid;
+    int    start;
+    int    opens;
+    int    chunks;
+    int    configs;
+    int    others;
+    bit    header;
+    in_path = $sformatf("%s/in%0d.hex", case_dir, p);
+    out_path = $sformatf("%s/out%0d.hex", case_dir, p);
+    handle = $fopen(in_path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", in_path));
+    end
+    $fclose(handle);
+    handle = $fopen(out_path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", out_path));
+    end
+    $fclose(handle);
+
+    // Read the input beats
+    $readmemh(in_path, in_lines);
+    beats.delete();
+    lines = 0;
+    while (lines < MAX_LINES && in_lines[lines][71:68] != 4'hF) begin
+      if (in_lines[lines][71:65] != 7'h0) begin
+        fail($sformatf("%s line %0d has reserved bits set", in_path, lines + 1));
+      end
+      beats.push_back(in_lines[lines][64:0]);
+      lines++;
+    end
+    if (lines >= MAX_LINES || in_lines[lines] != {4'hF, 68'h0}) begin
+      fail($sformatf("%s has no terminator line", in_path));
+    end
+    if (lines == 0 || !beats[lines - 1][64]) begin
+      fail($sformatf("%s does not end with a complete packet", in_path));
+    end
+
+    // Sort the packets by kind
+    header = 1'b1;
+    opens = 0;
+    chunks = 0;
+    configs = 0;
+    others = 0;
+    start = 0;
+    bist_packet_last = -1;
+    for (int i = 0; i < beats.size(); i++) begin
+      if (header) begin
+        start = i;
+        case (beats[i][7:0])
+          8'd1: opens++;
+          8'd2: chunks++;
+          8'd3: configs++;
+          default: others++;
+        endcase
+      end else if (beats[start][7:0] == 8'd3 && beats[i][7:0] == 8'h10 && beats[i][64]) begin
+        bist_packet_last = i;
+      end
+      header = beats[i][64];
+    end
+    if (bist_packet_last >= 0 && bist_packet_last != beats.size() - 1) begin
+      fail($sformatf("%s continues after its BIST_START packet", in_path));
+    end
+
+    // Read the expected words
+    $readmemh(out_path, out_lines);
+    for (int t = 0; t < SLOTS; t++) begin
+      expected[p][t].delete();
+      block_end[p][t].delete();
+      block_aborted[p][t].delete();
+      position[p][t] = 0;
+      cut[p][t] = 1'b0;
+    end
+    lines = 0;
+    while (lines < MAX_LINES && out_lines[lines][95:92] != 4'hF) begin
+      if (out_lines[lines][91:79] != 13'h0) begin
+        fail($sformatf("%s line %0d has reserved bits set", out_path, lines + 1));
+      end
+      if (is_report(out_lines[lines])) begin
+        reports.push_back(out_lines[lines]);
+      end else begin
+        tid = int'(out_lines[lines][78:74]);
+        expected[p][tid].push_back(out_lines[lines]);
+      end
+      lines++;
+    end
+    if (lines >= MAX_LINES || out_lines[lines] != {4'hF, 92'h0}) begin
+      fail($sformatf("%s has no terminator line", out_path));
+    end
+    words_expected[p] = lines;
+
+    // Mark each word with its block end
+    for (int t = 0; t < SLOTS; t++) begin
+      start = 0;
+      for (int i = 0; i < expected[p][t].size(); i++) begin
+        block_end[p][t].push_back(0);
+        block_aborted[p][t].push_back(1'b0);
+        if (expected[p][t][i][72]) begin
+          for (int j = start; j <= i; j++) begin
+            block_end[p][t][j] = i;
+            block_aborted[p][t][j] = is_abort(expected[p][t][i]);
+          end
+          start = i + 1;
+        end
+      end
+      if (start != expected[p][t].size()) begin
+        fail($sformatf("%s: tid %0d ends inside a block", out_path, t));
+      end
+    end
+    match_mode[p] = mode;
+    $display("[%0d] phase %0d loaded from %s: %0d beats (%0d opens, %0d chunks, %0d configurations, %0d other), %0d words, %0d tids",
+             cycle, p, case_dir, beats.size(), opens, chunks, configs, others, words_expected[p], tids_used(p));
+  endtask
+
+  // Count the tids that a phase expects
+  function automatic int tids_used(input int p);
+    int count;
+    count = 0;
+    for (int t = 0; t < SLOTS; t++) begin
+      if (expected[p][t].size() > 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Test whether every tid of a phase has begun to send
+  function automatic bit all_started(input int p);
+    for (int t = 0; t < SLOTS; t++) begin
+      if (expected[p][t].size() > 0 && position[p][t] == 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Test whether a phase has sent every expected word
+  function automatic bit phase_complete(input int p);
+    for (int t = 0; t < SLOTS; t++) begin
+      if (position[p][t] < expected[p][t].size()) begin
+        return 1'b0;
+      end
+    end
+    return report_pos >= reports.size();
+  endfunction
+
+  // Start the source on a phase
+  task automatic start_source(input int p);
+    src_index = 0;
+    src_stop = 1'b0;
+    src_packet_open = 1'b0;
+    src_enable = 1'b1;
+    $display("[%0d] phase %0d input started", cycle, p);
+  endtask
+
+  // Wait until a phase has sent every expected word
+  task automatic wait_complete(input int p);
+    while (!phase_complete(p)) begin
+      @(negedge clk);
+      if (cycle - last_progress > 20000) begin
+        fail($sformatf("no transfer for 20000 cycles in phase %0d: %s", p, missing_text(p)));
+      end
+    end
+    $display("[%0d] phase %0d complete: %0d words, %0d blocks, %0d aborted, %0d reports", cycle, p,
+             words_received[p], blocks_done[p], aborts_seen[p], report_pos);
+  endtask
+
+  // Describe what a phase still lacks
+  function automatic string missing_text(input int p);
+    string text;
+    int    tids;
+    text = "";
+    tids = 0;
+    for (int t = 0; t < SLOTS; t++) begin
+      if (position[p][t] < expected[p][t].size()) begin
+        if (tids < 4) begin
+          text = {text, $sformatf("tid %0d has %0d of %0d words; ", t, position[p][t], expected[p][t].size())};
+        end
+        tids++;
+      end
+    end
+    return $sformatf("%s%0d tids short, %0d of %0d beats in, %0d of %0d reports", text, tids, src_index,
+                     beats.size(), report_pos, reports.size());
+  endfunction
+
+  // Wait a random time after every slot is decoding
+  task automatic wait_mid_traffic(input int p);
+    int delay;
+    while (!all_started(p) && src_index < beats.size() / 2) begin
+      @(negedge clk);
+      if (cycle - last_progress > 20000) begin
+        fail($sformatf("no transfer for 20000 cycles in phase %0d: %s", p, missing_text(p)));
+      end
+    end
+    delay = $urandom_range(127);
+    repeat (delay) @(negedge clk);
+    if (phase_complete(p)) begin
+      fail("the phase ended before the mid-traffic event");
+    end
+    $display("[%0d] mid-traffic point: %0d of %0d beats in, %0d of %0d words out, %0d of %0d tids started", cycle,
+             src_index, beats.size(), words_received[p], words_expected[p], started_count(p), tids_used(p));
+  endtask
+
+  // Count the tids that have begun to send
+  function automatic int started_count(input int p);
+    int count;
+    count = 0;
+    for (int t = 0; t < SLOTS; t++) begin
+      if (expected[p][t].size() > 0 && position[p][t] > 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Say where the input stream stands
+  function automatic string packet_text();
+    string text;
+    if (src_packet_open) begin
+      text = "inside an s_axis packet";
+    end else begin
+      text = "between s_axis packets";
+    end
+    return text;
+  endfunction
+
+  // Check that MBIST left no block open
+  function automatic void check_blocks_closed(input int p);
+    int open;
+    int cuts;
+    open = 0;
+    cuts = 0;
+    for (int t = 0; t < SLOTS; t++) begin
+      if (cut[p][t]) begin
+        cuts++;
+      end else if (position[p][t] > 0 && !expected[p][t][position[p][t] - 1][72]) begin
+        $display("[%0d] tid %0d stopped after word %0d inside a block without an abort word", cycle, t,
+                 position[p][t]);
+        open++;
+      end
+    end
+    if (open > 0) begin
+      fail($sformatf("%0d blocks were left open by MBIST", open));
+    end
+    $display("[%0d] phase %0d closed: %0d blocks aborted by MBIST, %0d finished", cycle, p, cuts, blocks_done[p]);
+  endfunction
+
+  // Read the planted fault from the case manifest
+  task automatic read_fault();
+    int    handle;
+    string line;
+    string key;
+    string value;
+    string macro;
+    int    split;
+    int    expected_sel;
+    int    expected_addr;
+    macro = "";
+    expected_sel = -1;
+    expected_addr = -1;
+    handle = $fopen({case_dir, "/case.txt"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s/case.txt", case_dir));
+    end
+    while (!$feof(handle)) begin
+      line = "";
+      void'($fgets(line, handle));
+      split = -1;
+      for (int i = 0; i < line.len(); i++) begin
+        if (line.getc(i) == "=" && split < 0) begin
+          split = i;
+        end
+      end
+      if (split > 1) begin
+        key = trim(line.substr(0, split - 1));
+        value = trim(line.substr(split + 1, line.len() - 1));
+        if (key == "fault_macro") begin
+          macro = value;
+        end else if (key == "fault_address") begin
+          fault_address = parse_number(value);
+        end else if (key == "fault_bit") begin
+          fault_bit = parse_number(value);
+        end else if (key == "fault_value") begin
+          fault_value = parse_number(value);
+        end else if (key == "expected_bist_sel") begin
+          expected_sel = parse_number(value);
+        end else if (key == "expected_bist_fail_addr") begin
+          expected_addr = parse_number(value);
+        end
+      end
+    end
+    $fclose(handle);
+
+    // Take the lane and bank from the macro name
+    // The name reads u_laneK.u_cntJ.u_macro or u_laneK.u_wgtJ.u_macro.
+    if (macro.len() == 22 && macro.substr(0, 5) == "u_lane" && macro.substr(14, 21) == ".u_macro") begin
+      fault_lane = int'(macro.getc(6)) - 48;
+      fault_bank = int'(macro.getc(13)) - 48;
+      if (macro.substr(7, 12) == ".u_wgt") begin
+        fault_bank += 3;
+      end else if (macro.substr(7, 12) != ".u_cnt") begin
+        fault_bank = -1;
+      end
+    end
+    if (fault_lane < 0 || fault_lane > 7 || fault_bank < 0 || fault_bank > 5 || fault_address < 0
+        || fault_address > (fault_bank < 3 ? 255 : 63) || fault_bit < 0 || fault_bit > (fault_bank < 3 ? 127 : 255)
+        || fault_value < 0 || fault_value > 1) begin
+      fail($sformatf("case.txt gives no usable fault: macro '%s' address %0d bit %0d value %0d", macro,
+                     fault_address, fault_bit, fault_value));
+    end
+    if (expected_sel != fault_lane * 6 + fault_bank || expected_addr != fault_address) begin
+      fail($sformatf("case.txt expects bist_sel %0d and address %0d, but its fault is macro %0d address %0d",
+                     expected_sel, expected_addr, fault_lane * 6 + fault_bank, fault_address));
+    end
+  endtask
+
+  // Wait for MBIST to end
+  task automatic wait_bist_done();
+    while (bist_state != BIST_DONE) begin
+      @(negedge clk);
+      if (cycle - bist_start_cycle > 20000) begin
+        fail("bist_done did not rise within 20000 cycles of the MBIST start");
+      end
+    end
+    last_progress = cycle;
+  endtask
+
+  // Check the result pins of every macro
+  task automatic check_bist_results(input bit with_fault);
+    int fail_macro;
+    fail_macro = with_fault ? fault_lane * 6 + fault_bank : -1;
+    if (bist_pass !== !with_fault) begin
+      fail($sformatf("bist_pass is %0d with %s", bist_pass, with_fault ? "a planted fault" : "no fault"));
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      bist_sel = 6'(m);
+      repeat (40) @(negedge clk);
+      if (bist_fail !== (m == fail_macro)) begin
+        fail($sformatf("bist_fail is %0d for bist_sel %0d", bist_fail, m));
+      end
+      if (m == fail_macro) begin
+        if (bist_fail_addr !== 8'(fault_address)) begin
+          fail($sformatf("bist_fail_addr is %0d for bist_sel %0d, the fault is at %0d", bist_fail_addr, m,
+                         fault_address));
+        end
+        $display("[%0d] bist_sel %0d: fail at address %0d as planted", cycle, m, bist_fail_addr);
+      end
+    end
+    $display("[%0d] MBIST results checked on all %0d macros: pass %0d", cycle, MACROS, bist_pass);
+    last_progress = cycle;
+  endtask
+
+  // Finish a run that passed
+  task automatic finish_run(input int p);
+    repeat (300) @(negedge clk);
+    if (!phase_complete(p)) begin
+      fail($sformatf("phase %0d lost words: %s", p, missing_text(p)));
+    end
+    $display("[%0d] summary: %0d beats in, %0d words out, %0d reports", cycle, beats_accepted,
+             words_received[0] + words_received[1], report_pos);
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Workload with every slot decoding
+  task automatic run_workload();
+    longint window_start;
+    longint window_stop;
+    longint span;
+    longint bits;
+    gap_pct = 0;
+    stall_pct = 0;
+    load_phase(0, MATCH_EXACT);
+    if (tids_used(0) != SLOTS) begin
+      fail($sformatf("the workload case feeds %0d tids, not all %0d", tids_used(0), SLOTS));
+    end
+    wait_reset_end();
+    wait_complete(0);
+
+    // Measure the output rate
+    // The window is a whole number of 256-cycle slot word periods, so that a steady
+    // design counts the same number of words from every slot.
+    window_start = 0;
+    window_stop = -1;
+    for (int t = 0; t < SLOTS; t++) begin
+      if (first_word_cycle[t] > window_start) begin
+        window_start = first_word_cycle[t];
+      end
+      if (window_stop < 0 || last_word_cycle[t] < window_stop) begin
+        window_stop = last_word_cycle[t];
+      end
+    end
+    span = ((window_stop - 1 - window_start) / 256) * 256;
+    if (span < 16000) begin
+      fail($sformatf("all slots decode together for only %0d cycles, the figure needs 16000", span));
+      return;
+    end
+    bits = 0;
+    foreach (event_cycle[i]) begin
+      if (event_cycle[i] > window_start && event_cycle[i] <= window_start + span) begin
+        bits += longint'(event_bits[i]);
+      end
+    end
+    $display("[%0d] throughput window cycles %0d to %0d: %0d bits in %0d cycles", cycle, window_start,
+             window_start + span, bits, span);
+    $display("FIGURE out_bits_per_kcycle %0d", (bits * 1000 + span / 2) / span);
+    finish_run(0);
+  endtask
+
+  // Stream a case and check it exactly
+  task automatic run_stream();
+    load_phase(0, MATCH_EXACT);
+    wait_reset_end();
+    wait_complete(0);
+    finish_run(0);
+  endtask
+
+  // MBIST by pin with a planted fault
+  task automatic run_mbist_pin();
+    read_fault();
+    bist_sel = 6'(fault_lane * 6 + fault_bank);
+
+    // Plant the fault for the whole test
+    // No block of the case reads the faulty word, so the decoded output stays exact.
+    // The wrappers sit in generate scopes, one per counter bank and one per weight bank.
+    cmd_sram_fault_pkg::fault_instance = $sformatf("cmd_top_tb.dut.u_lane%0d.u_datapath.%s[%0d].%s.u_macro", fault_lane,
+                                                   fault_bank < 3 ? "g_counter_bank" : "g_weight_bank", fault_bank % 3,
+                                                   fault_bank < 3 ? "u_cnt" : "u_wgt");
+    cmd_sram_fault_pkg::fault_address = fault_address;
+    cmd_sram_fault_pkg::fault_bit = fault_bit;
+    cmd_sram_fault_pkg::fault_value = fault_value[0];
+    $display("[%0d] fault planted: %s address %0d bit %0d stuck at %0d", cycle, cmd_sram_fault_pkg::fault_instance,
+             fault_address, fault_bit, fault_value);
+    load_phase(0, MATCH_MBIST_CUT);
+    if (bist_packet_last >= 0) begin
+      fail("the pin case also starts MBIST by packet");
+    end
+    wait_reset_end();
+    wait_mid_traffic(0);
+
+    // Start by pin and stop the stream at the packet end
+    $display("[%0d] MBIST start by pin, %s", cycle, packet_text());
+    src_stop = 1'b1;
+    bist_start = 1'b1;
+    @(negedge clk);
+    bist_start = 1'b0;
+    bist_started = 1'b1;
+    bist_start_cycle = cycle;
+    bist_idle_since = cycle;
+    bist_state = BIST_WAIT_FALL;
+
+    wait_bist_done();
+    cmd_sram_fault_pkg::fault_instance = "";
+
+    // Report the figure from a run without stalls
+    if (gap_pct == 0 && stall_pct == 0) begin
+      $display("FIGURE bist_cycles %0d", bist_done_cycle - bist_start_cycle);
+    end
+    check_bist_results(1'b1);
+    check_blocks_closed(0);
+    run_phase_after_bist();
+  endtask
+
+  // MBIST by configuration packet without a fault
+  task automatic run_mbist_packet();
+    load_phase(0, MATCH_MBIST_CUT);
+    if (bist_packet_last < 0) begin
+      fail("the packet case has no BIST_START write");
+    end
+    wait_reset_end();
+    while (bist_state != BIST_DONE) begin
+      @(negedge clk);
+      if (bist_state == BIST_IDLE && cycle - last_progress > 20000) begin
+        fail($sformatf("no transfer for 20000 cycles before the MBIST start: %s", missing_text(0)));
+      end
+      if (bist_state != BIST_IDLE && cycle - bist_start_cycle > 20000) begin
+        fail("bist_done did not rise within 20000 cycles of the MBIST start");
+      end
+    end
+    last_progress = cycle;
+    $display("[%0d] MBIST by packet took %0d cycles", cycle, bist_done_cycle - bist_start_cycle);
+    check_bist_results(1'b0);
+    check_blocks_closed(0);
+    run_phase_after_bist();
+  endtask
+
+  // Decode phase 1 after MBIST
+  task automatic run_phase_after_bist();
+    src_enable = 1'b0;
+    @(negedge clk);
+    if (s_axis_tvalid) begin
+      fail("source still busy when phase 1 starts");
+    end
+    rx_phase = 1;
+    load_phase(1, MATCH_EXACT);
+    start_source(1);
+    wait_complete(1);
+    finish_run(1);
+  endtask
+
+  // Reset in mid-traffic, then decode phase 1
+  task automatic run_reset_mid();
+    load_phase(0, MATCH_RESET_CUT);
+    wait_reset_end();
+    wait_mid_traffic(0);
+    $display("[%0d] reset asserted for %0d cycles, %s", cycle, RESET_CYCLES, packet_text());
+    reset_request = 1'b1;
+    while (low_run < 3) begin
+      @(negedge clk);
+    end
+
+    // Give up on the words of phase 0
+    // Reports of phase 0 that had not arrived are dropped with the reset.
+    while (reports.size() > report_pos) begin
+      void'(reports.pop_back());
+    end
+    src_enable = 1'b0;
+    rx_phase = 1;
+    mid_reset_phase = 1'b1;
+    load_phase(1, MATCH_EXACT);
+    start_source(1);
+    wait_reset_end();
+    $display("[%0d] reset released, first beat offered in the first cycle", cycle);
+    wait_complete(1);
+    finish_run(1);
+  endtask
+
+  // Reset from a random state before any traffic
+  task automatic run_reset_start();
+    int delay;
+    delay = 1 + $urandom_range(63);
+    repeat (delay) @(negedge clk);
+    $display("[%0d] reset asserted for %0d cycles after %0d free cycles", cycle, RESET_CYCLES, delay);
+    reset_request = 1'b1;
+    @(negedge clk);
+    load_phase(0, MATCH_EXACT);
+    start_source(0);
+    wait_reset_end();
+    wait_complete(0);
+    finish_run(0);
+  endtask
+
+  // Wait for the release of the running reset
+  task automatic wait_reset_end();
+    if (!src_enable) begin
+      start_source(rx_phase);
+    end
+    while (!(rst_n && reset_remaining == 0 && !reset_request)) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Run the selected test
+  // The sequence steps on falling edges, so its requests reach the driver at the next rising edge.
+  initial begin
+    init_bench();
+    @(negedge clk);
+    void'($urandom(seed));
+    $display("[%0d] test %s, case %s, seed %0d, input gaps %0d%%, output stalls %0d%%, period %0.3f ns", cycle,
+             test_name, case_name, seed, gap_pct, stall_pct, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "stream": run_stream();
+      "mbist_pin": run_mbist_pin();
+      "mbist_packet": run_mbist_packet();
+      "reset_mid": run_reset_mid();
+      "reset_start": run_reset_start();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
