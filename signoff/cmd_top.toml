@@ -1,0 +1,40 @@
+include = "signoff/cmd_top.limits.toml"
+design = "designs/cmd_top.json"
+patience = 4
+
+[files]
+synth = "build/cmd_top/synth.v"
+odb = "build/cmd_top/final.odb"
+gds = "build/cmd_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cmd_top_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cmd_top_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cmd_top_shift.sdc"]
+
+[[macro]]
+name = "cmd_lane"
+lef = "build/cmd_lane/views/cmd_lane.lef"
+gds = "build/cmd_lane/final.gds"
+lib = { slow = "build/cmd_lane/views/cmd_lane_slow.lib", fast = "build/cmd_lane/views/cmd_lane_fast.lib", typical = "build/cmd_lane/views/cmd_lane_typical.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after synthesis"
