@@ -1,0 +1,102 @@
+# Top constraints
+
+# Clock
+if {$top_mode eq "shift"} {
+  set top_clock scan_clk
+  create_clock -name scan_clk -period 10000 [get_ports clk]
+} else {
+  set top_clock core_clk
+  create_clock -name core_clk -period 1176 [get_ports clk]
+}
+set_clock_uncertainty -setup 35 [get_clocks $top_clock]
+set_clock_uncertainty -hold 8 [get_clocks $top_clock]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks $top_clock]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# Derate the SRAMs by 10% where they are seen, because their Liberty is a typical view only.
+# They sit inside the lanes, so only a flat netlist of both levels has them.
+set top_typical_only [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]
+if {[llength $top_typical_only]} {
+  set_timing_derate -early -cell_delay 0.90 $top_typical_only
+  set_timing_derate -late -cell_delay 1.10 $top_typical_only
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Modes
+# The BIST controller's bist_en register hands the SRAMs to the collars, so the mode is held on
+# its output. Its flop has only an inverted output, so the value is inverted there.
+set top_collar_select [get_pins -quiet -of_objects [get_cells -quiet -hierarchical u_mbist_ctrl*bist_en*] \
+                         -filter "direction == output"]
+if {[llength $top_collar_select] != 1} {
+  error "expected one bist_en register in u_mbist_ctrl, found [llength $top_collar_select] outputs"
+}
+set top_collar_inverted [string match *QN [get_full_name $top_collar_select]]
+
+switch $top_mode {
+  func {
+    # Hold scan shift off and the BIST controller idle
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis [expr {$top_collar_inverted ? 1 : 0}] $top_collar_select
+  }
+  mbist {
+    # Hold scan shift off and the SRAMs on the collars
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis [expr {$top_collar_inverted ? 0 : 1}] $top_collar_select
+  }
+  shift {
+    # Hold scan shift on
+    set_case_analysis 1 [get_ports scan_en]
+  }
+  default {
+    error "unknown top mode $top_mode"
+  }
+}
+
+# Port budgets
+# Budgets count from the mean clock arrival at the top's registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $top_clock]
+
+set top_bist_inputs [get_ports bist_*  -filter "direction == input"]
+set top_bist_outputs [get_ports bist_* -filter "direction == output"]
+set top_other_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match bist_* [get_name $port]]} {
+    lappend top_other_inputs $port
+  }
+}
+set top_other_outputs {}
+foreach port [all_outputs] {
+  if {![string match bist_* [get_name $port]]} {
+    lappend top_other_outputs $port
+  }
+}
+
+if {$top_mode eq "shift"} {
+  set top_stream_max 4000
+  set top_bist_max 4000
+} else {
+  set top_stream_max 530
+  set top_bist_max 600
+}
+
+# Streams, scan, reset and the rest
+set_input_delay {*}$outside -max $top_stream_max $top_other_inputs
+set_input_delay {*}$outside -min 0 $top_other_inputs
+set_output_delay {*}$outside -max $top_stream_max $top_other_outputs
+set_output_delay {*}$outside -min 0 $top_other_outputs
+
+# BIST mode and status pins
+set_input_delay {*}$outside -max $top_bist_max $top_bist_inputs
+set_input_delay {*}$outside -min 0 $top_bist_inputs
+set_output_delay {*}$outside -max $top_bist_max $top_bist_outputs
+set_output_delay {*}$outside -min 0 $top_bist_outputs

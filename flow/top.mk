@@ -1,0 +1,74 @@
+# Top level build
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_BUILD ?= build/cmd_top
+TOP_LANE_LEF ?= build/cmd_lane/cmd_lane.lef
+TOP_LANE_LIB_SLOW ?= build/cmd_lane/cmd_lane_slow.lib
+TOP_VERILOG_FILES ?= rtl/cmd_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+TOP_STAMP = flow/common/stamp.sh
+TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) \
+               FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit
+TOP_COMMON = flow/top/settings.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) \
+             constraints/cmd_top_common.sdc constraints/cmd_top_func.sdc \
+             constraints/cmd_top_mbist.sdc constraints/cmd_top_shift.sdc
+
+# The platform sets its own list, so extend it on the command line of the synthesis run.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: top top-synth top-floorplan top-pdn top-place top-image top-check top-spacing top-force
+
+top: top-place
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-pdn: $(TOP_BUILD)/pdn.odb
+top-place: $(TOP_BUILD)/placed.odb
+
+top-force:
+
+# Synthesis
+$(TOP_BUILD)/stamps/synth: top-force
+	@$(TOP_STAMP) $@ flow/top/config.mk constraints/cmd_top_func.sdc $(TOP_VERILOG_FILES) \
+	  $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) --text "DONT_USE_CELLS $(TOP_DONT_USE)"
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
+	@echo "top: synthesis"
+	rm -rf $(TOP_BUILD)/orfs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(TOP_BUILD)/orfs) \
+	  NUM_CORES=4 'DONT_USE_CELLS=$(TOP_DONT_USE)' 'TOP_VERILOG_FILES=$(abspath $(TOP_VERILOG_FILES))' \
+	  TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_LANE_LIB_SLOW=$(abspath $(TOP_LANE_LIB_SLOW)) \
+	  do-yosys-canonicalize do-yosys
+	cp $(TOP_BUILD)/orfs/results/asap7/cmd_top/base/1_2_yosys.v $@
+	cp $(TOP_BUILD)/orfs/reports/asap7/cmd_top/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
+
+# Own stages
+# Each stage reads the database of the one before and writes its own.
+define top_stage
+$(TOP_BUILD)/stamps/$(1): $(2) top-force
+	@$(TOP_STAMP) $$@ flow/top/$(1).tcl $(TOP_COMMON) $(3) $(2)
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1)
+	@echo "top: $(1)"
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(1).log flow/top/$(1).tcl
+endef
+
+$(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,))
+$(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb,))
+$(eval $(call top_stage,placed,$(TOP_BUILD)/pdn.odb,))
+
+# Placed layout picture
+top-image: $(TOP_BUILD)/placed.png
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb flow/top/image.py
+	klayout -zz -r flow/top/image.py -rd design=$(TOP_BUILD)/placed.def -rd image=$@ \
+	  -rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef) $(abspath $(TOP_LANE_LEF))"
+
+# Checks and measurements
+top-check: $(TOP_BUILD)/placed.odb
+	openroad -python -exit scripts/check_floorplan_top.py --odb $(TOP_BUILD)/placed.odb
+
+top-spacing:
+	STATION_SPACING_DIR=$(TOP_BUILD)/station_spacing openroad -no_init -no_splash -threads 4 -exit \
+	  scripts/station_spacing.tcl
