@@ -256,7 +256,11 @@ the read. The mixer takes N cycles, which must not exceed four.
 The decoder's bit step is the deepest logic of the lane. Its compare is folded
 into the carry-save tree of the ``(range >> 12) * p`` product, the next node's
 probability is selected from registers by the previous bit, and the byte supply
-presents the next two bytes of the slot's FIFO from registers. If one step per
+presents the next four bytes of the slot's FIFO from registers. The bytes that a
+bit step consumes leave the datapath from a register and are removed from the
+FIFO one cycle later, so the FIFO update starts from a flop. A step that follows
+a step of the same slot therefore takes its two bytes at the offset of that
+pending pop within the four-byte window. If one step per
 cycle cannot close at SS, the fallback is two decoder units on alternating slots
 at two cycles per bit.
 

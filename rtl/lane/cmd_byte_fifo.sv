@@ -12,13 +12,13 @@ module cmd_byte_fifo (
   output logic [5:0]  count,
   output logic [2:0]  head_count,
   output logic [4:0]  storage_count,
-  output logic [15:0] window,
+  output logic [31:0] window,
   output logic [31:0] prime_code
 );
 
   // The FIFO holds 32 bytes: a 28-byte ring and a 4-byte head register that
-  // presents the next bytes from flops, so the late pop only steers a short
-  // shift of the head.
+  // presents the next bytes from flops, so the pop only steers a short shift
+  // of the head.
   localparam int DEPTH = 28;
 
   logic [DEPTH-1:0][7:0] storage;
@@ -38,6 +38,7 @@ module cmd_byte_fifo (
   logic [1:0]            option;
   logic [2:0]            stored;
   logic [5:0]            write_end;
+  logic [2:0]            spare_count;
 
   // Read the two oldest ring bytes
   assign second_pointer = (read_pointer == 5'(DEPTH - 1)) ? 5'd0 : read_pointer + 5'd1;
@@ -62,8 +63,8 @@ module cmd_byte_fifo (
   // Prepare the next state for each pop and for priming
   // Options 0 to 2 shift by the pop count and option 3 empties the head for
   // priming. A pop beyond the head is clamped so that the count never wraps.
-  // Every option is complete before the late pop arrives, which then only
-  // selects one.
+  // Every option is complete before the pop arrives, which then only selects
+  // one.
   for (genvar k = 0; k < 4; k++) begin : g_option
     logic [2:0] shift;
     logic [2:0] remaining;
@@ -130,8 +131,15 @@ module cmd_byte_fifo (
 
   // Present the byte window and the priming word
   assign count = {3'b0, head_count} + {1'b0, storage_count};
-  assign window = {head[1], head[0]};
+  assign window = {head[3], head[2], head[1], head[0]};
   assign prime_code = {head[0], head[1], head[2], head[3]};
+
+  // Keep the head bytes beyond the pop being applied
+  // The decoder's step in this cycle reads its bytes after that pop, so the
+  // next pop must fit in what is left of this cycle's head.
+  always_ff @(posedge clk) begin
+    spare_count <= head_count - {1'b0, pop};
+  end
 
   // Check ring space and the byte guarantee of the issue rule
   // Arm the checks once a reset has been seen
@@ -148,7 +156,7 @@ module cmd_byte_fifo (
     if (rst_n && checking) begin
       assert (!(write && ({1'b0, storage_count} + {3'b0, write_count} > 6'(DEPTH))));
       assert (!(write && write_count > 3'd4));
-      assert (prime || {1'b0, pop} <= head_count);
+      assert (prime || {1'b0, pop} <= spare_count);
       assert (pop != 2'd3);
       assert (!(flush && (write || prime || pop != 2'd0)));
     end

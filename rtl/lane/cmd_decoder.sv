@@ -14,8 +14,9 @@ module cmd_decoder
   input  logic [NODES-1:0][11:0] probability,
   input  logic [11:0]            root_probability,
   output logic [1:0]             byte_slot,
-  input  logic [15:0]            byte_window,
+  input  logic [31:0]            byte_window,
   output logic [1:0]             byte_pop,
+  output logic [1:0]             byte_pop_slot,
   output logic [3:1][3:0]        visit_node,
   output logic [3:0]             visit_bit,
   output logic [3:0][11:0]       visit_negated
@@ -41,6 +42,8 @@ module cmd_decoder
   logic [31:0]            step_range;
   logic [31:0]            step_code;
   logic [1:0]             step_pop;
+  logic [1:0]             pending_pop;
+  logic [15:0]            step_window;
   logic [4:0]             child_index;
 
   // Place the bit steps of a nibble
@@ -51,6 +54,12 @@ module cmd_decoder
   assign next_slot = step_slot + 2'd1;
   assign step_valid = |stage_valid[FIRST+3:FIRST];
 
+  // Skip the bytes of the pending pop
+  // The control applies a pop at the edge after the step that made it, so a step that follows
+  // a step of the same slot finds that slot's window not yet advanced and reads past those bytes.
+  assign pending_pop = (byte_pop_slot == byte_slot) ? byte_pop : 2'd0;
+  assign step_window = 16'(byte_window >> {pending_pop, 3'b000});
+
   // Run one bit step
   assign step_probability = last_bit ? candidate_one : candidate_zero;
 
@@ -58,14 +67,26 @@ module cmd_decoder
     .range_in    (range_work),
     .code_in     (code_work),
     .probability (step_probability),
-    .byte_window (byte_window),
+    .byte_window (step_window),
     .bit_out     (step_bit),
     .range_out   (step_range),
     .code_out    (step_code),
     .pop         (step_pop)
   );
 
-  assign byte_pop = step_valid ? step_pop : 2'd0;
+  // Register the byte consumption
+  // The pop leaves from flops so that the FIFO update starts a cycle of its own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      byte_pop <= 2'd0;
+    end else begin
+      byte_pop <= step_valid ? step_pop : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    byte_pop_slot <= byte_slot;
+  end
 
   // Present the slot of the next cycle's step
   always_ff @(posedge clk) begin

@@ -62,8 +62,9 @@ module cmd_lane (
   logic [3:0][2:0] counter_shift;
   logic [3:0][3:0] mixer_shift;
   logic [1:0]      byte_slot;
-  logic [15:0]     byte_window;
+  logic [31:0]     byte_window;
   logic [1:0]      byte_pop;
+  logic [1:0]      byte_pop_slot;
   logic            byte_valid;
   logic [1:0]      byte_out_slot;
   logic [7:0]      byte_data;
@@ -164,6 +165,7 @@ module cmd_lane (
     .byte_slot      (byte_slot),
     .byte_window    (byte_window),
     .byte_pop       (byte_pop),
+    .byte_pop_slot  (byte_pop_slot),
     .byte_valid     (byte_valid),
     .byte_out_slot  (byte_out_slot),
     .byte_data      (byte_data)
@@ -186,6 +188,7 @@ module cmd_lane (
     .byte_slot      (byte_slot),
     .byte_window    (byte_window),
     .byte_pop       (byte_pop),
+    .byte_pop_slot  (byte_pop_slot),
     .byte_valid     (byte_valid),
     .byte_out_slot  (byte_out_slot),
     .byte_data      (byte_data),

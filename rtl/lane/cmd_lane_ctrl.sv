@@ -41,8 +41,9 @@ module cmd_lane_ctrl (
 
   // Byte supply and decoded bytes
   input  logic [1:0]      byte_slot,
-  output logic [15:0]     byte_window,
+  output logic [31:0]     byte_window,
   input  logic [1:0]      byte_pop,
+  input  logic [1:0]      byte_pop_slot,
   input  logic            byte_valid,
   input  logic [1:0]      byte_out_slot,
   input  logic [7:0]      byte_data
@@ -97,7 +98,7 @@ module cmd_lane_ctrl (
   logic [3:0]                  byte_done;
   logic [3:0]                  byte_last;
   logic [3:0][1:0]             slot_pop;
-  logic [3:0][15:0]            slot_window;
+  logic [3:0][31:0]            slot_window;
   logic [3:0][31:0]            slot_prime_code;
   logic                        out_room;
   logic                        out_empty;
@@ -188,7 +189,7 @@ module cmd_lane_ctrl (
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
     assign queue_write[s] = feed_fire && (feed_is_config || (!stopped && feed_slot == 2'(s)));
-    assign slot_pop[s] = (byte_slot == 2'(s)) ? byte_pop : 2'd0;
+    assign slot_pop[s] = (byte_pop_slot == 2'(s)) ? byte_pop : 2'd0;
     assign byte_done[s] = byte_valid && byte_out_slot == 2'(s);
     assign clear_done[s] = clear_owner_valid && clear_owner == 2'(s) && clear_seen && !clear_busy;
 

@@ -18,8 +18,9 @@ module cmd_lane_datapath
   input  logic [3:0][2:0]      counter_shift,
   input  logic [3:0][3:0]      mixer_shift,
   output logic [1:0]           byte_slot,
-  input  logic [15:0]          byte_window,
+  input  logic [31:0]          byte_window,
   output logic [1:0]           byte_pop,
+  output logic [1:0]           byte_pop_slot,
   output logic                 byte_valid,
   output logic [1:0]           byte_out_slot,
   output logic [7:0]           byte_data,
@@ -195,6 +196,7 @@ module cmd_lane_datapath
     .byte_slot        (byte_slot),
     .byte_window      (byte_window),
     .byte_pop         (byte_pop),
+    .byte_pop_slot    (byte_pop_slot),
     .visit_node       (visit_node),
     .visit_bit        (visit_bit),
     .visit_negated    (visit_negated)

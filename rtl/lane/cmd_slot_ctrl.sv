@@ -44,7 +44,7 @@ module cmd_slot_ctrl #(
 
   // Byte supply
   input  logic [1:0]  pop,
-  output logic [15:0] window,
+  output logic [31:0] window,
   output logic [31:0] prime_code,
 
   // Active configuration

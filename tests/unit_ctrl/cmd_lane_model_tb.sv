@@ -31,6 +31,9 @@ module cmd_lane_model_tb;
   int          received = 0;
   int          errors = 0;
   longint      cycle_count = 0;
+  int          back_to_back = 0;
+  logic        pop_before = 1'b0;
+  logic [1:0]  pop_slot_before = 2'd0;
 
   always #5 clk = ~clk;
 
@@ -77,6 +80,16 @@ module cmd_lane_model_tb;
         feed_valid <= 1'b0;
       end
     end
+  end
+
+  // Count pops of one slot in back-to-back cycles
+  // The second of such a pair came from a step that read its bytes past the pending pop.
+  always @(posedge clk) begin
+    if (dut.u_datapath.byte_pop != 2'd0 && pop_before && dut.u_datapath.byte_pop_slot == pop_slot_before) begin
+      back_to_back++;
+    end
+    pop_before <= dut.u_datapath.byte_pop != 2'd0;
+    pop_slot_before <= dut.u_datapath.byte_pop_slot;
   end
 
   // Compare decoded bytes per slot
@@ -135,6 +148,7 @@ module cmd_lane_model_tb;
     repeat (100) @(posedge clk);
 
     $display("lane model bench: %0d bytes received in %0d cycles", received, cycle_count);
+    $display("lane model bench: %0d bit steps read past a pending pop", back_to_back);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

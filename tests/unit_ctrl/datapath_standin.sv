@@ -19,8 +19,9 @@ module cmd_lane_datapath
   input  logic [3:0][2:0] counter_shift,
   input  logic [3:0][3:0] mixer_shift,
   output logic [1:0]      byte_slot,
-  input  logic [15:0]     byte_window,
+  input  logic [31:0]     byte_window,
   output logic [1:0]      byte_pop,
+  output logic [1:0]      byte_pop_slot,
   output logic            byte_valid,
   output logic [1:0]      byte_out_slot,
   output logic [7:0]      byte_data,
@@ -49,6 +50,7 @@ module cmd_lane_datapath
   int          step_index;
   logic [31:0] step_next;
   int          step_count;
+  int          pending_pop;
   int          clear_left;
   int          clear_slot;
 
@@ -68,7 +70,17 @@ module cmd_lane_datapath
     step_next = step_state(state[step_slot]);
     step_count = step_active ? step_bytes(step_next, mixer_shift[step_slot]) : 0;
     byte_slot = 2'(step_slot);
-    byte_pop = 2'(step_count);
+    pending_pop = (byte_pop_slot == byte_slot) ? int'(byte_pop) : 0;
+  end
+
+  // Report the consumed bytes a cycle after the step
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      byte_pop <= 2'd0;
+    end else begin
+      byte_pop <= 2'(step_count);
+    end
+    byte_pop_slot <= byte_slot;
   end
 
   always @(posedge clk) begin
@@ -129,7 +141,7 @@ module cmd_lane_datapath
         logic [31:0] next_code;
         next_code = code[step_slot];
         for (int i = 0; i < step_count; i++) begin
-          next_code = {next_code[23:0], byte_window[8 * i +: 8]};
+          next_code = {next_code[23:0], byte_window[8 * (pending_pop + i) +: 8]};
         end
         code[step_slot] = next_code;
         state[step_slot] = step_next ^ next_code;

@@ -51,33 +51,36 @@ def main():
     generator = random.Random(args.seed)
 
     # Configure every slot, then queue each slot's blocks with their chunks interleaved
-    counter_shift = 5
-    mixer_shift = 12
-    feed = [
-        feed_word((counter_shift << 8) | 0x01, 0, KIND_CONFIG),
-        feed_word((mixer_shift << 8) | 0x02, 0, KIND_CONFIG),
-    ]
-    streams = []
+    # The second configuration adapts fast and trusts single models, so mispredicted bits
+    # cost many bits each and bit steps pop bytes back to back.
+    feed = []
     expected = []
-    for slot in range(4):
-        words = []
-        for block in range(args.blocks):
-            length = generator.randrange(16, 64)
-            data = make_data(generator, length)
-            chunks = cmd_algo.compress(data, slot=slot, counter_shift=counter_shift, mixer_shift=mixer_shift)
-            assert cmd_algo.decompress(chunks, length, slot=slot, counter_shift=counter_shift,
-                                       mixer_shift=mixer_shift) == data
-            print(f"slot {slot} block {block}: {length} bytes in {len(chunks)} chunks, "
-                  f"{sum(len(c) for c in chunks)} compressed bytes")
-            words.append(feed_word(length, slot, KIND_OPEN))
-            for chunk in chunks:
-                words += chunk_words(slot, chunk)
-            for index, value in enumerate(data):
-                expected.append((slot << 9) | ((index == length - 1) << 8) | value)
-        streams.append(words)
-    while any(streams):
-        slot = generator.choice([s for s in range(4) if streams[s]])
-        feed.append(streams[slot].pop(0))
+    for counter_shift, mixer_shift in [(5, 12), (0, 10)]:
+        feed += [
+            feed_word((counter_shift << 8) | 0x01, 0, KIND_CONFIG),
+            feed_word((mixer_shift << 8) | 0x02, 0, KIND_CONFIG),
+        ]
+        streams = []
+        for slot in range(4):
+            words = []
+            for block in range(args.blocks):
+                length = generator.randrange(16, 64)
+                data = make_data(generator, length)
+                chunks = cmd_algo.compress(data, slot=slot, counter_shift=counter_shift, mixer_shift=mixer_shift)
+                assert cmd_algo.decompress(chunks, length, slot=slot, counter_shift=counter_shift,
+                                           mixer_shift=mixer_shift) == data
+                print(f"slot {slot} block {block}: {length} bytes in {len(chunks)} chunks, "
+                      f"{sum(len(c) for c in chunks)} compressed bytes, "
+                      f"counter_shift {counter_shift} mixer_shift {mixer_shift}")
+                words.append(feed_word(length, slot, KIND_OPEN))
+                for chunk in chunks:
+                    words += chunk_words(slot, chunk)
+                for index, value in enumerate(data):
+                    expected.append((slot << 9) | ((index == length - 1) << 8) | value)
+            streams.append(words)
+        while any(streams):
+            slot = generator.choice([s for s in range(4) if streams[s]])
+            feed.append(streams[slot].pop(0))
 
     with open(os.path.join(args.out, "lane_feed.hex"), "w") as handle:
         for word in feed:

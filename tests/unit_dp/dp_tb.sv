@@ -26,8 +26,9 @@ module dp_tb #(
   logic [3:0][2:0] counter_shift;
   logic [3:0][3:0] mixer_shift;
   logic [1:0]      byte_slot;
-  logic [15:0]     byte_window;
+  logic [31:0]     byte_window;
   logic [1:0]      byte_pop;
+  logic [1:0]      byte_pop_slot;
   logic            byte_valid;
   logic [1:0]      byte_out_slot;
   logic [7:0]      byte_data;
@@ -52,6 +53,8 @@ module dp_tb #(
   int          blocks_done;
   int          block_count;
   int          bytes_checked;
+  int          pop_slot_before;
+  int          back_to_back;
   int          errors;
 
   cmd_lane_datapath #(
@@ -72,6 +75,7 @@ module dp_tb #(
     .byte_slot      (byte_slot),
     .byte_window    (byte_window),
     .byte_pop       (byte_pop),
+    .byte_pop_slot  (byte_pop_slot),
     .byte_valid     (byte_valid),
     .byte_out_slot  (byte_out_slot),
     .byte_data      (byte_data),
@@ -88,7 +92,8 @@ module dp_tb #(
 
   always #0.588 clk = ~clk;
 
-  // Present the next two stream bytes of the stepping slot
+  // Present the next four stream bytes of the stepping slot
+  // Like the lane control, the bench applies a pop at the edge after the datapath reports it.
   function automatic logic [7:0] stream_byte(input int slot, input int offset);
     if (state[slot] != DECODING && state[slot] != DRAINING) return 8'h00;
     if (offset >= stream_length[slot]) return 8'h00;
@@ -96,7 +101,9 @@ module dp_tb #(
   endfunction
 
   always_comb begin
-    byte_window = {stream_byte(int'(byte_slot), consumed[byte_slot] + 1), stream_byte(int'(byte_slot), consumed[byte_slot])};
+    for (int i = 0; i < 4; i++) begin
+      byte_window[8 * i +: 8] = stream_byte(int'(byte_slot), consumed[byte_slot] + i);
+    end
   end
 
   // Load the blocks
@@ -126,6 +133,8 @@ module dp_tb #(
       open_hold = 0;
       blocks_done = 0;
       bytes_checked = 0;
+      pop_slot_before = -1;
+      back_to_back = 0;
       errors = 0;
       for (int s = 0; s < 4; s++) begin
         state[s] = IDLE;
@@ -143,12 +152,18 @@ module dp_tb #(
 
       // Consume stream bytes
       if (byte_pop != 2'd0) begin
-        consumed[byte_slot] += int'(byte_pop);
-        if (consumed[byte_slot] > stream_length[byte_slot]) begin
-          $display("BENCH FAIL slot %0d consumed %0d of %0d stream bytes", byte_slot, consumed[byte_slot], stream_length[byte_slot]);
+        consumed[byte_pop_slot] += int'(byte_pop);
+        if (consumed[byte_pop_slot] > stream_length[byte_pop_slot]) begin
+          $display("BENCH FAIL slot %0d consumed %0d of %0d stream bytes", byte_pop_slot, consumed[byte_pop_slot], stream_length[byte_pop_slot]);
           errors++;
         end
       end
+
+      // Count steps that read past the pending pop of their slot
+      if (byte_pop != 2'd0 && int'(byte_pop_slot) == pop_slot_before) begin
+        back_to_back++;
+      end
+      pop_slot_before = (byte_pop != 2'd0) ? int'(byte_pop_slot) : -1;
 
       // Compare decoded bytes
       if (byte_valid) begin
@@ -253,6 +268,7 @@ module dp_tb #(
       if (state[0] == FINISHED && state[1] == FINISHED && state[2] == FINISHED && state[3] == FINISHED) begin
         if (errors == 0) begin
           $display("dp bench: %0d bytes checked in %0d blocks, each byte in C%0d of its low nibble", bytes_checked, blocks_done, BYTE_CYCLE);
+          $display("dp bench: %0d bit steps read past a pending pop", back_to_back);
           $display("BENCH PASS");
         end else begin
           $display("BENCH FAIL %0d errors", errors);

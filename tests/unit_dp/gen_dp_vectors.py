@@ -26,6 +26,14 @@ def block_data(kind, length, rng):
         while len(out) < length:
             out += bytes([rng.randrange(256)]) * rng.randrange(1, 40)
         return bytes(out[:length])
+    if kind == "spikes":
+        # Rare bytes in a long run cost many bits each, which makes a bit step pop
+        # right after a pop of the step before.
+        fill = rng.choice([0x00, 0xFF])
+        out = bytearray([fill]) * length
+        for k in range(0, length, rng.randrange(20, 60)):
+            out[k] = rng.randrange(256)
+        return bytes(out)
     raise ValueError(kind)
 
 
@@ -37,7 +45,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    kinds = ["zero", "random", "text", "runs"]
+    kinds = ["zero", "random", "text", "runs", "spikes"]
     words = []
     count = 0
     for block in range(args.blocks):
