@@ -35,13 +35,13 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload +case=workload +seed=1",
-      "+test=stream +case=chunks +seed=2 +gap_pct=30 +stall_pct=40",
+      "+test=stream +case=chunks +seed=2 +gap_pct=30 +stall_pct=40 +abort_sweep=16",
       "+test=stream +case=adversarial +seed=3 +gap_pct=30 +stall_pct=40",
       "+test=stream +case=malformed +seed=4 +gap_pct=20 +stall_pct=30",
       "+test=stream +case=backtoback +seed=5 +stall_pct=20",
       "+test=stream +case=bist +seed=6 +gap_pct=10 +stall_pct=95",
       "+test=mbist_pin +case=bist +seed=7",
-      "+test=mbist_pin +case=bist +seed=8 +gap_pct=20 +stall_pct=50",
+      "+test=mbist_pin +case=bist +seed=8 +gap_pct=20 +stall_pct=50 +fault_sel=36 +fault_bit=76 +fault_value=0",
       "+test=mbist_packet +case=bistcfg +seed=9 +stall_pct=20",
       "+test=reset_mid +case=reset +seed=10 +gap_pct=10 +stall_pct=20",
       "+test=reset_mid +case=reset +seed=11 +stall_pct=90",

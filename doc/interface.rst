@@ -41,7 +41,10 @@ Packets on ``s_axis`` follow the header format in ``doc/plan.rst``. The input
 follows AXI4-Stream rules: a beat transfers when ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. The output holds ``m_axis_tdata`` and its
 side-band signals stable while ``m_axis_tvalid`` is high and
-``m_axis_tready`` is low.
+``m_axis_tready`` is low. While ``m_axis_tvalid`` is low, ``m_axis_tuser`` and
+``m_axis_tlast`` are low, and ``m_axis_tdata``, ``m_axis_tkeep`` and
+``m_axis_tid`` keep the values of the last word sent. A reset clears them to
+zero.
 
 Lane ports
 ----------
@@ -139,3 +142,6 @@ Requests that meet
        order.
    * - A report word against block words
      - The order is free.
+   * - A malformed chunk against a nibble issue of its slot
+     - The block still ends with one empty ``tuser`` word, in whichever cycle
+       of the lane schedule the abort word arrives.

@@ -463,7 +463,9 @@ with zeros above.
 ``bist_pass`` is then high when no macro failed. ``bist_sel`` (lane times six
 plus bank, banks 0 to 2 the counter banks and 3 to 5 the weight banks) selects
 the macro whose fail flag and first failing address appear on ``bist_fail`` and
-``bist_fail_addr``.
+``bist_fail_addr``. A macro that passed reads 0 on both pins. Both pins show the
+selected macro's result within 32 cycles of a change of ``bist_sel`` and hold it
+while ``bist_sel`` and ``bist_done`` stay unchanged.
 
 Clocks, resets and modes
 ------------------------

@@ -7,6 +7,15 @@ package cmd_tb_pkg;
   localparam int SLOTS = 32;
   localparam int MACROS = 48;
 
+  // MBIST result pins
+  // The pins settle within RESULT_SETTLE cycles of a new bist_sel and are then read for RESULT_WINDOW cycles.
+  localparam int RESULT_SETTLE = 32;
+  localparam int RESULT_WINDOW = 8;
+
+  // Abort sweep
+  // Rounds are one cycle longer than a whole number of 16-cycle lane schedules and longer than a clear.
+  localparam int SWEEP_PERIOD = 20 * 16 + 1;
+
   // Word fields
   // An expected or received word is {4'h0, 13'h0, tid, tuser, tlast, tkeep, tdata}.
   typedef enum int {
@@ -25,6 +34,17 @@ package cmd_tb_pkg;
   // Identify a report word
   function automatic bit is_report(input logic [95:0] word);
     return word[73] && word[72] && word[71:64] == 8'hFF;
+  endfunction
+
+  // Form a packet header beat
+  function automatic logic [64:0] header_beat(input logic [7:0] kind, input int stream, input int length,
+                                              input int decoded, input bit last);
+    return {last, 8'h00, 24'(decoded), 16'(length), 3'b000, 5'(stream), kind};
+  endfunction
+
+  // Form the abort word of a stream
+  function automatic logic [95:0] abort_word(input int tid);
+    return {4'h0, 13'h0, 5'(tid), 1'b1, 1'b1, 8'h00, 64'h0};
   endfunction
 
   // Identify an abort word

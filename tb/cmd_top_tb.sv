@@ -68,6 +68,7 @@ module cmd_top_tb;
   bit      src_stop;
   bit      src_packet_open;
   int      src_index;
+  int      src_limit;
   int      beats_accepted;
   bit      reset_request;
   int      reset_remaining;
@@ -101,6 +102,11 @@ module cmd_top_tb;
   int      fault_address;
   int      fault_bit;
   int      fault_value;
+
+  // Abort sweep
+  int      sweep_rounds;
+  int      sweep_beats;
+  int      sweep_round_end [$];
 
   // Stop the run with a reason
   // The time step still completes after $finish, so only the first failure is printed.
@@ -140,6 +146,7 @@ module cmd_top_tb;
     src_stop = 1'b0;
     src_packet_open = 1'b0;
     src_index = 0;
+    src_limit = MAX_LINES;
     beats_accepted = 0;
     reset_request = 1'b0;
     reset_remaining = RESET_CYCLES;
@@ -166,6 +173,8 @@ module cmd_top_tb;
     fault_address = -1;
     fault_bit = -1;
     fault_value = 0;
+    sweep_beats = 0;
+    sweep_round_end.delete();
     for (int p = 0; p < 2; p++) begin
       match_mode[p] = MATCH_EXACT;
       words_received[p] = 0;
@@ -198,6 +207,9 @@ module cmd_top_tb;
     end
     if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
       max_cycles = 300000;
+    end
+    if (!$value$plusargs("abort_sweep=%d", sweep_rounds)) begin
+      sweep_rounds = 0;
     end
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
@@ -244,11 +256,12 @@ module cmd_top_tb;
   endtask
 
   // Offer the next beat
-  // The first beat after a reset goes out without a gap, to test the first cycle.
+  // The first beat after a reset goes out without a gap, to test the first cycle. Sweep beats also go
+  // out without gaps, so that each sweep round reaches the lanes in a known cycle.
   task automatic present_beat(input bit at_release);
     bit allowed;
-    allowed = src_enable && src_index < beats.size() && !(src_stop && !src_packet_open);
-    if (allowed && gap_pct > 0 && !at_release) begin
+    allowed = src_enable && src_index < beats.size() && src_index < src_limit && !(src_stop && !src_packet_open);
+    if (allowed && gap_pct > 0 && !at_release && src_index >= sweep_beats) begin
       allowed = $urandom_range(99) >= gap_pct;
     end
     if (allowed) begin
@@ -338,6 +351,8 @@ module cmd_top_tb;
   always @(posedge clk) begin
     logic [95:0] word;
     bit          in_reset;
+    bit          idle_held;
+    bit          idle_cleared;
     // Seed the stream generator
     if (cycle == 0) begin
       void'($urandom(seed + 1));
@@ -407,6 +422,23 @@ module cmd_top_tb;
         end
         if (word !== prev_word) begin
           fail($sformatf("m_axis word changed while stalled: %s became %s", word_text(prev_word), word_text(word)));
+        end
+      end
+
+      // Check the idle output
+      // With no word, tuser and tlast are low and the other fields keep the last word's values,
+      // which only a reset clears to zero.
+      if (!m_axis_tvalid) begin
+        idle_held = word[78:74] === prev_word[78:74] && word[71:0] === prev_word[71:0];
+        idle_cleared = (!rst_n || (since_release >= 0 && since_release <= 2)) && word[78:74] === 5'd0
+                       && word[71:0] === 72'd0;
+        if (m_axis_tuser !== 1'b0 || m_axis_tlast !== 1'b0) begin
+          fail($sformatf("m_axis_tuser %b and m_axis_tlast %b while m_axis_tvalid is low", m_axis_tuser,
+                         m_axis_tlast));
+        end
+        if (!idle_held && !idle_cleared) begin
+          fail($sformatf("m_axis changed while m_axis_tvalid is low: %s became %s", word_text(prev_word),
+                         word_text(word)));
         end
       end
 
@@ -571,8 +603,18 @@ module cmd_top_tb;
     end
     words_expected[p] = lines;
 
-    // Mark each word with its block end
+    mark_blocks(p, out_path);
+    match_mode[p] = mode;
+    $display("[%0d] phase %0d loaded from %s: %0d beats (%0d opens, %0d chunks, %0d configurations, %0d other), %0d words, %0d tids",
+             cycle, p, case_dir, beats.size(), opens, chunks, configs, others, words_expected[p], tids_used(p));
+  endtask
+
+  // Mark each expected word with its block end
+  function automatic void mark_blocks(input int p, input string source);
+    int start;
     for (int t = 0; t < SLOTS; t++) begin
+      block_end[p][t].delete();
+      block_aborted[p][t].delete();
       start = 0;
       for (int i = 0; i < expected[p][t].size(); i++) begin
         block_end[p][t].push_back(0);
@@ -586,13 +628,10 @@ module cmd_top_tb;
         end
       end
       if (start != expected[p][t].size()) begin
-        fail($sformatf("%s: tid %0d ends inside a block", out_path, t));
+        fail($sformatf("%s: tid %0d ends inside a block", source, t));
       end
     end
-    match_mode[p] = mode;
-    $display("[%0d] phase %0d loaded from %s: %0d beats (%0d opens, %0d chunks, %0d configurations, %0d other), %0d words, %0d tids",
-             cycle, p, case_dir, beats.size(), opens, chunks, configs, others, words_expected[p], tids_used(p));
-  endtask
+  endfunction
 
   // Count the tids that a phase expects
   function automatic int tids_used(input int p);
@@ -737,6 +776,7 @@ module cmd_top_tb;
     int    split;
     int    expected_sel;
     int    expected_addr;
+    int    fault_select;
     macro = "";
     expected_sel = -1;
     expected_addr = -1;
@@ -794,6 +834,22 @@ module cmd_top_tb;
       fail($sformatf("case.txt expects bist_sel %0d and address %0d, but its fault is macro %0d address %0d",
                      expected_sel, expected_addr, fault_lane * 6 + fault_bank, fault_address));
     end
+
+    // Move the fault to another macro, bit or value of the same address
+    // A stuck-at-0 bit whose checkerboard value equals its solid one is found only by the march's data-1
+    // patterns, and still fails first at the planted address.
+    if ($value$plusargs("fault_sel=%d", fault_select)) begin
+      fault_lane = fault_select / 6;
+      fault_bank = fault_select % 6;
+    end
+    void'($value$plusargs("fault_bit=%d", fault_bit));
+    void'($value$plusargs("fault_value=%d", fault_value));
+    if (fault_lane < 0 || fault_lane > 7 || fault_bank < 0 || fault_bank > 5
+        || fault_address > (fault_bank < 3 ? 255 : 63) || fault_bit < 0 || fault_bit > (fault_bank < 3 ? 127 : 255)
+        || fault_value < 0 || fault_value > 1) begin
+      fail($sformatf("no usable fault after the plusargs: macro %0d address %0d bit %0d value %0d",
+                     fault_lane * 6 + fault_bank, fault_address, fault_bit, fault_value));
+    end
   endtask
 
   // Wait for MBIST to end
@@ -808,27 +864,34 @@ module cmd_top_tb;
   endtask
 
   // Check the result pins of every macro
+  // The pins are read in every cycle of a window after each select, because a result that
+  // changes from cycle to cycle is as wrong as a wrong one. A passing macro reads address 0.
   task automatic check_bist_results(input bit with_fault);
-    int fail_macro;
+    int          fail_macro;
+    logic        want_fail;
+    logic [7:0]  want_address;
     fail_macro = with_fault ? fault_lane * 6 + fault_bank : -1;
     if (bist_pass !== !with_fault) begin
       fail($sformatf("bist_pass is %0d with %s", bist_pass, with_fault ? "a planted fault" : "no fault"));
     end
     for (int m = 0; m < MACROS; m++) begin
       bist_sel = 6'(m);
-      repeat (40) @(negedge clk);
-      if (bist_fail !== (m == fail_macro)) begin
-        fail($sformatf("bist_fail is %0d for bist_sel %0d", bist_fail, m));
-      end
-      if (m == fail_macro) begin
-        if (bist_fail_addr !== 8'(fault_address)) begin
-          fail($sformatf("bist_fail_addr is %0d for bist_sel %0d, the fault is at %0d", bist_fail_addr, m,
-                         fault_address));
+      want_fail = m == fail_macro;
+      want_address = want_fail ? 8'(fault_address) : 8'd0;
+      repeat (RESULT_SETTLE) @(negedge clk);
+      for (int i = 0; i < RESULT_WINDOW; i++) begin
+        if (bist_fail !== want_fail || bist_fail_addr !== want_address) begin
+          fail($sformatf("bist_sel %0d reads fail %0d at address %0d in cycle %0d of its window, expected %0d at %0d", m,
+                         bist_fail, bist_fail_addr, i, want_fail, want_address));
         end
+        @(negedge clk);
+      end
+      if (want_fail) begin
         $display("[%0d] bist_sel %0d: fail at address %0d as planted", cycle, m, bist_fail_addr);
       end
     end
-    $display("[%0d] MBIST results checked on all %0d macros: pass %0d", cycle, MACROS, bist_pass);
+    $display("[%0d] MBIST results checked on all %0d macros over %0d cycles each: pass %0d", cycle, MACROS,
+             RESULT_WINDOW, bist_pass);
     last_progress = cycle;
   endtask
 
@@ -894,18 +957,107 @@ module cmd_top_tb;
   // Stream a case and check it exactly
   task automatic run_stream();
     load_phase(0, MATCH_EXACT);
+    if (sweep_rounds > 0) begin
+      add_abort_sweep(0);
+    end
     wait_reset_end();
+    if (sweep_rounds > 0) begin
+      run_abort_sweep(0);
+    end
     wait_complete(0);
     finish_run(0);
   endtask
 
+  // Put the abort sweep ahead of a phase
+  // Each round opens a block on slot 3 of every lane and ends it at once with a chunk header whose tlast
+  // comes too early, so each block ends with one abort word while its clear runs. A second malformed
+  // chunk goes to an idle slot of the lane and must produce no word. The case's own blocks on slot 3
+  // open after the sweep's.
+  task automatic add_abort_sweep(input int p);
+    logic [64:0] sweep [$];
+    int          tid;
+    for (int r = 0; r < sweep_rounds; r++) begin
+      for (int k = 0; k < 8; k++) begin
+        tid = 4 * k + 3;
+        sweep.push_back(header_beat(8'd1, tid, 0, 8, 1'b1));
+        sweep.push_back(header_beat(8'd2, tid, 8, 0, 1'b1));
+        sweep.push_back(header_beat(8'd2, 4 * k + r % 3, 8, 0, 1'b1));
+        expected[p][tid].push_front(abort_word(tid));
+      end
+      sweep_round_end.push_back(sweep.size());
+    end
+    sweep_beats = sweep.size();
+    beats = {sweep, beats};
+    words_expected[p] += 8 * sweep_rounds;
+    mark_blocks(p, "the abort sweep");
+    src_limit = sweep_round_end[0];
+    $display("[%0d] abort sweep of %0d rounds put ahead of phase %0d: %0d beats, %0d abort words", cycle,
+             sweep_rounds, p, sweep_beats, 8 * sweep_rounds);
+  endtask
+
+  // Release the sweep rounds and wait for their abort words
+  // The first round goes out as the reset ends. Each later round starts SWEEP_PERIOD cycles after the one
+  // before, one cycle later in the 16-cycle lane schedule, so that over 16 rounds the abort of every lane
+  // meets every cycle of the schedule.
+  task automatic run_abort_sweep(input int p);
+    longint start;
+    longint deadline;
+    bit     done;
+    string  short;
+    start = cycle;
+    for (int r = 1; r < sweep_rounds; r++) begin
+      while (cycle < start + longint'(r) * SWEEP_PERIOD) begin
+        @(negedge clk);
+      end
+      src_limit = sweep_round_end[r];
+    end
+
+    // Wait for one abort word per round on slot 3 of every lane
+    deadline = cycle + 4 * SWEEP_PERIOD;
+    done = 1'b0;
+    while (!done) begin
+      done = src_index >= sweep_beats;
+      short = "";
+      for (int k = 0; k < 8; k++) begin
+        if (position[p][4 * k + 3] < sweep_rounds) begin
+          done = 1'b0;
+          short = {short, $sformatf(" tid %0d has %0d", 4 * k + 3, position[p][4 * k + 3])};
+        end
+      end
+      if (!done && cycle > deadline) begin
+        fail($sformatf("abort sweep incomplete after %0d of %0d beats, of %0d abort words each:%s", src_index,
+                       sweep_beats, sweep_rounds, short));
+      end
+      @(negedge clk);
+    end
+    src_limit = MAX_LINES;
+    $display("[%0d] abort sweep complete: %0d aborted blocks on slot 3 of every lane", cycle, sweep_rounds);
+  endtask
+
   // MBIST by pin with a planted fault
   task automatic run_mbist_pin();
+    int fault_tid;
     read_fault();
     bist_sel = 6'(fault_lane * 6 + fault_bank);
+    load_phase(0, MATCH_MBIST_CUT);
+    if (bist_packet_last >= 0) begin
+      fail("the pin case also starts MBIST by packet");
+    end
+    wait_reset_end();
+    wait_mid_traffic(0);
 
-    // Plant the fault for the whole test
-    // No block of the case reads the faulty word, so the decoded output stays exact.
+    // Wait for the block that owns the faulty word
+    // A counter word belongs to the slot in address bits 7:6 and a weight set to the slot in bits 5:4.
+    fault_tid = fault_lane * 4 + (fault_bank < 3 ? fault_address / 64 : fault_address / 16);
+    while (position[0][fault_tid] < expected[0][fault_tid].size()) begin
+      @(negedge clk);
+      if (cycle - last_progress > 20000) begin
+        fail($sformatf("no transfer for 20000 cycles before the MBIST start: %s", missing_text(0)));
+      end
+    end
+
+    // Plant the fault for the test
+    // The faulty word's slot has ended its block, so no block reads the word before MBIST.
     // The wrappers sit in generate scopes, one per counter bank and one per weight bank.
     cmd_sram_fault_pkg::fault_instance = $sformatf("cmd_top_tb.dut.u_lane%0d.u_datapath.%s[%0d].%s.u_macro", fault_lane,
                                                    fault_bank < 3 ? "g_counter_bank" : "g_weight_bank", fault_bank % 3,
@@ -913,14 +1065,8 @@ module cmd_top_tb;
     cmd_sram_fault_pkg::fault_address = fault_address;
     cmd_sram_fault_pkg::fault_bit = fault_bit;
     cmd_sram_fault_pkg::fault_value = fault_value[0];
-    $display("[%0d] fault planted: %s address %0d bit %0d stuck at %0d", cycle, cmd_sram_fault_pkg::fault_instance,
-             fault_address, fault_bit, fault_value);
-    load_phase(0, MATCH_MBIST_CUT);
-    if (bist_packet_last >= 0) begin
-      fail("the pin case also starts MBIST by packet");
-    end
-    wait_reset_end();
-    wait_mid_traffic(0);
+    $display("[%0d] fault planted: %s address %0d bit %0d stuck at %0d, tid %0d done", cycle,
+             cmd_sram_fault_pkg::fault_instance, fault_address, fault_bit, fault_value, fault_tid);
 
     // Start by pin and stop the stream at the packet end
     $display("[%0d] MBIST start by pin, %s", cycle, packet_text());
@@ -1042,6 +1188,15 @@ module cmd_top_tb;
     void'($urandom(seed));
     $display("[%0d] test %s, case %s, seed %0d, input gaps %0d%%, output stalls %0d%%, period %0.3f ns", cycle,
              test_name, case_name, seed, gap_pct, stall_pct, period_ns);
+
+    // Refuse a variation that the selected test would ignore
+    if (sweep_rounds > 0 && test_name != "stream") begin
+      fail($sformatf("abort_sweep applies to the stream test, not to %s", test_name));
+    end
+    if (test_name != "mbist_pin" && ($test$plusargs("fault_sel") || $test$plusargs("fault_bit")
+                                      || $test$plusargs("fault_value"))) begin
+      fail($sformatf("the fault plusargs apply to the mbist_pin test, not to %s", test_name));
+    end
     case (test_name)
       "workload": run_workload();
       "stream": run_stream();
