@@ -2,8 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= build/cmd_top
-TOP_LANE_LEF ?= build/cmd_lane/cmd_lane.lef
-TOP_LANE_LIB_SLOW ?= build/cmd_lane/cmd_lane_slow.lib
+TOP_LANE_LEF ?= build/cmd_lane/views/cmd_lane.lef
+TOP_LANE_LIB_SLOW ?= build/cmd_lane/views/cmd_lane_slow.lib
 TOP_VERILOG_FILES ?= rtl/cmd_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
 TOP_STAMP = flow/common/stamp.sh

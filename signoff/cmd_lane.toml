@@ -18,6 +18,25 @@ sdc = ["constraints/cmd_lane_mbist.sdc"]
 name = "shift"
 sdc = ["constraints/cmd_lane_shift.sdc"]
 
+# Port budgets, one set for all eight instances
+# Every lane port is a flop at the boundary, and the top places a station in the channel next to
+# every lane's pins, so the outside part of each path is a short wire from or to that station.
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -1,0 +1,98 @@
+# Lane partition build
+
+FLOW_HOME ?= /opt/orfs/flow
+LANE_BUILD ?= build/cmd_lane
+LANE_VERILOG_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+LANE_MODES = func mbist shift
+PYTHON_EXE ?= python3
+
+LANE_STAMP = flow/common/stamp.sh
+LANE_OPENROAD = LANE_BUILD=$(LANE_BUILD) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit
+LANE_COMMON = flow/lane/open.tcl flow/lane/settings.tcl \
+              constraints/cmd_lane_common.sdc constraints/cmd_lane_func.sdc \
+              constraints/cmd_lane_mbist.sdc constraints/cmd_lane_shift.sdc
+
+# The platform sets its own list, so extend it on the command line of the synthesis run: no
+# DFFHQx4, which has no scan twin, and no RVT cell.
+LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+.PHONY: lane lane-synth lane-floorplan lane-taps lane-grid lane-scan lane-gplace lane-place \
+        lane-timing lane-check lane-ci lane-force
+
+lane: lane-timing lane-check
+lane-synth: $(LANE_BUILD)/synth.v
+lane-floorplan: $(LANE_BUILD)/floorplan.odb
+lane-taps: $(LANE_BUILD)/taps.odb
+lane-grid: $(LANE_BUILD)/grid.odb
+lane-scan: $(LANE_BUILD)/scan.odb
+lane-gplace: $(LANE_BUILD)/gplace.odb
+lane-place: $(LANE_BUILD)/placed.odb
+lane-timing: $(foreach mode,$(LANE_MODES),$(LANE_BUILD)/reports/placed_$(mode).txt)
+
+lane-force:
+
+# Synthesis
+$(LANE_BUILD)/stamps/synth: lane-force
+	@$(LANE_STAMP) $@ flow/lane/config.mk constraints/cmd_lane_func.sdc $(LANE_VERILOG_FILES) \
+	  --text "DONT_USE_CELLS $(LANE_DONT_USE)"
+
+$(LANE_BUILD)/synth.v: $(LANE_BUILD)/stamps/synth
+	@echo "lane: synthesis"
+	rm -rf $(LANE_BUILD)/orfs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/lane/config.mk) WORK_HOME=$(abspath $(LANE_BUILD)/orfs) \
+	  NUM_CORES=4 'DONT_USE_CELLS=$(LANE_DONT_USE)' 'LANE_VERILOG_FILES=$(abspath $(LANE_VERILOG_FILES))' \
+	  do-yosys-canonicalize do-yosys
+	cp $(LANE_BUILD)/orfs/reports/asap7/cmd_lane/base/synth_stat.txt $(LANE_BUILD)/synth_stat.txt
+	cp $(LANE_BUILD)/orfs/results/asap7/cmd_lane/base/1_2_yosys.v $@
+
+# Own stages
+# A step reruns when the content of its script, the shared setup, the constraints or its inputs
+# changes: name, script, inputs, output, environment.
+define lane_step
+$(LANE_BUILD)/stamps/$(1): $(3) lane-force
+	@$(LANE_STAMP) $$@ $(2) $(LANE_COMMON) $(3)
+
+$(4): $(LANE_BUILD)/stamps/$(1)
+	@echo "lane: $(1)"
+	@mkdir -p $(LANE_BUILD)/logs
+	$(5) $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/$(1).log $(2)
+endef
+
+$(eval $(call lane_step,floorplan,flow/lane/floorplan.tcl,$(LANE_BUILD)/synth.v flow/common/scan.tcl,$(LANE_BUILD)/floorplan.odb,))
+$(eval $(call lane_step,taps,flow/lane/taps.tcl,$(LANE_BUILD)/floorplan.odb,$(LANE_BUILD)/taps.odb,))
+$(eval $(call lane_step,grid,flow/lane/grid.tcl,$(LANE_BUILD)/taps.odb,$(LANE_BUILD)/grid.odb,))
+$(eval $(call lane_step,scan,flow/lane/scan.tcl,$(LANE_BUILD)/grid.odb flow/common/scan.tcl,$(LANE_BUILD)/scan.odb,))
+$(eval $(call lane_step,gplace,flow/lane/gplace.tcl,$(LANE_BUILD)/scan.odb flow/common/scan.tcl,$(LANE_BUILD)/gplace.odb,))
+$(eval $(call lane_step,placed,flow/lane/placed.tcl,$(LANE_BUILD)/gplace.odb,$(LANE_BUILD)/placed.odb,))
+
+# Timing and constraint checks by mode
+$(foreach stage,gplace placed,$(foreach mode,$(LANE_MODES),$(eval $(call lane_step,$(stage)_$(mode),flow/lane/modes.tcl,\
+  $(LANE_BUILD)/$(stage).odb,$(LANE_BUILD)/reports/$(stage)_$(mode).txt,LANE_STAGE=$(stage) LANE_MODE=$(mode)))))
+
+# Floorplan and scan targets
+lane-check: $(LANE_BUILD)/scan.odb $(LANE_BUILD)/placed.odb
+	LANE_BUILD=$(LANE_BUILD) $(PYTHON_EXE) scripts/check_floorplan_lane.py
+
+# Continuous integration: synthesis and global placement, every mode's constraints, and the targets
+lane-ci: $(foreach mode,$(LANE_MODES),$(LANE_BUILD)/reports/gplace_$(mode).txt)
+	LANE_BUILD=$(LANE_BUILD) $(PYTHON_EXE) scripts/check_floorplan_lane.py --placed $(LANE_BUILD)/gplace.odb
+
+# Abstract views for the top
+# A stage's database gives the LEF and one Liberty file per corner, each from a session of its own.
+LANE_VIEW_STAGE ?= placed
+
+$(LANE_BUILD)/views/cmd_lane_slow.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb flow/lane/views.tcl
+	@mkdir -p $(LANE_BUILD)/logs
+	LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW_CORNER=ss $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_ss.log flow/lane/views.tcl
+
+$(LANE_BUILD)/views/cmd_lane_fast.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb flow/lane/views.tcl
+	@mkdir -p $(LANE_BUILD)/logs
+	LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW_CORNER=ff $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_ff.log flow/lane/views.tcl
+
+$(LANE_BUILD)/views/cmd_lane_typical.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb flow/lane/views.tcl
+	@mkdir -p $(LANE_BUILD)/logs
+	LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW_CORNER=tt $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_tt.log flow/lane/views.tcl
+
+$(LANE_BUILD)/views/cmd_lane.lef: $(LANE_BUILD)/views/cmd_lane_slow.lib
+
+lane-views: $(LANE_BUILD)/views/cmd_lane_slow.lib $(LANE_BUILD)/views/cmd_lane_typical.lib $(LANE_BUILD)/views/cmd_lane_fast.lib

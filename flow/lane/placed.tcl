@@ -1,0 +1,46 @@
+# Lane placement repair and legalisation
+
+source [file join [file dirname [info script]] open.tcl]
+open_lane_stage gplace
+set block [ord::get_db_block]
+read_lane_constraints func
+free_lane_modes
+estimate_parasitics -placement
+
+# Buffer the ports and repair slew, capacitance and fanout
+progress "buffering ports and repairing the design"
+buffer_ports
+repair_design
+progress "legalising"
+detailed_placement
+
+# Repair setup
+progress "repairing setup"
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check the result
+global_connect
+check_lane_macros $block
+check_lane_supplies $block
+check_lane_timing_setup
+
+# Report setup and the threshold voltage mix
+estimate_parasitics -placement
+progress [format "worst setup slack at ss %.1f ps, total negative slack %.1f ps, all modes at once" \
+  [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max]]
+set flavours [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour] && [[$inst getMaster] getType] eq "CORE"} {
+    dict incr flavours $flavour
+  }
+}
+set cells [tcl::mathop::+ {*}[dict values $flavours]]
+progress [format "%d cells, SLVT %.1f%%, LVT %.1f%%, RVT %.1f%%" $cells \
+  [expr {100.0 * [dict get $flavours SL] / $cells}] [expr {100.0 * [dict get $flavours L] / $cells}] \
+  [expr {100.0 * [dict get $flavours R] / $cells}]]
+
+save_lane_stage placed
