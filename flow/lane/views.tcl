@@ -36,6 +36,12 @@ if {$corner eq "ss"} {
 # A driving cell on the clock port would count into every arc of the view.
 read_sdc $lane_root/constraints/cmd_lane_func.sdc
 set_drive 0 [get_ports clk]
+
+# Hold the clock ideal before the tree is built
+# An unbuffered clock net to every flop would put nanoseconds of insertion into the view.
+if {$stage in {floorplan taps grid scan gplace placed}} {
+  set_ideal_network [get_ports clk]
+}
 estimate_parasitics -placement
 progress "writing the $view timing view"
 write_timing_model -library_name cmd_lane_$view $lane_build/views/cmd_lane_$view.lib
