@@ -37,11 +37,40 @@ if {$corner eq "ss"} {
 read_sdc $lane_root/constraints/cmd_lane_func.sdc
 set_drive 0 [get_ports clk]
 
-# Hold the clock ideal before the tree is built
-# An unbuffered clock net to every flop would put nanoseconds of insertion into the view.
-if {$stage in {floorplan taps grid scan gplace placed}} {
-  set_ideal_network [get_ports clk]
-}
 estimate_parasitics -placement
 progress "writing the $view timing view"
 write_timing_model -library_name cmd_lane_$view $lane_build/views/cmd_lane_$view.lib
+
+# Drop the clock insertion from a view written before the tree is built
+# write_timing_model traces the unbuffered clock net to every flop, which gives several
+# nanoseconds of insertion; the top then times the lane as with an ideal clock, as it does itself.
+if {$stage in {floorplan taps grid scan gplace placed}} {
+  set path $lane_build/views/cmd_lane_$view.lib
+  set stream [open $path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set kept {}
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{} $line]} {
+      set group [list $line]
+      set depth 1
+      continue
+    }
+    if {$depth > 0} {
+      lappend group $line
+      incr depth [regexp -all {\{} $line]
+      incr depth -[regexp -all {\}} $line]
+      if {$depth == 0 && ![regexp {clock_tree_path} [join $group "\n"]]} {
+        lappend kept {*}$group
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  set stream [open $path w]
+  puts -nonewline $stream [join $kept "\n"]
+  close $stream
+  progress "dropped the clock insertion arcs of the pre-tree view"
+}

@@ -30,7 +30,8 @@ module cmd_mbist_ctrl #(
 
   localparam int LANES = 8;
   localparam int BANKS = 6;
-  localparam int SETTLE_CYCLES = RESULT_LATENCY + 3;
+  localparam int ROUND_TRIP = RESULT_LATENCY + 1;
+  localparam int SETTLE_CYCLES = ROUND_TRIP + 3;
   localparam int WAIT_BITS = $clog2(SETTLE_CYCLES + 2);
 
   typedef enum logic [2:0] {
@@ -63,6 +64,7 @@ module cmd_mbist_ctrl #(
   logic [2:0]           collect_bank;
   logic                 bank_sample;
   logic [5:0]           select_q;
+  logic [8:0]           lane_result [8];
   logic [5:0]           select_lane_full;
   logic [2:0]           select_bank;
   logic [2:0]           select_lane;
@@ -125,11 +127,12 @@ module cmd_mbist_ctrl #(
   end
 
   // Count wait cycles from each state entry
-  // RESULT_LATENCY is the round trip from res_sel to lane_res through the stations and the lane's port
-  // registers. The drain after the last command waits as long, which covers the collar's four-cycle compare.
-  assign wait_latency = wait_count >= WAIT_BITS'(RESULT_LATENCY);
+  // ROUND_TRIP is the round trip from res_sel through the stations, the lane's port registers and the
+  // hub's result register. The drain after the last command waits as long, which covers the collar's
+  // four-cycle compare.
+  assign wait_latency = wait_count >= WAIT_BITS'(ROUND_TRIP);
   assign wait_settle = wait_count >= WAIT_BITS'(SETTLE_CYCLES);
-  assign bank_sample = state == COLLECT && wait_count == WAIT_BITS'(RESULT_LATENCY + 1);
+  assign bank_sample = state == COLLECT && wait_count == WAIT_BITS'(ROUND_TRIP + 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -222,8 +225,14 @@ module cmd_mbist_ctrl #(
     cmd_addr <= descending ? ~address_count : address_count;
   end
 
+  // Register the lane results at the hub
+  // They return from all eight lane slots, so they get a cycle of wire before the select.
+  always_ff @(posedge clk) begin
+    lane_result <= lane_res;
+  end
+
   // Collect fail flags bank by bank
-  // Each bank is held for RESULT_LATENCY + 2 cycles, one more than the round trip, because
+  // Each bank is held for ROUND_TRIP + 2 cycles, one more than the round trip, because
   // res_sel is registered after collect_bank.
   always_ff @(posedge clk) begin
     if (state != COLLECT) begin
@@ -236,7 +245,7 @@ module cmd_mbist_ctrl #(
   always_ff @(posedge clk) begin
     if (bank_sample) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        fail_vector[lane * BANKS + int'(collect_bank)] <= lane_res[lane][8];
+        fail_vector[lane * BANKS + int'(collect_bank)] <= lane_result[lane][8];
       end
     end
   end
@@ -269,8 +278,8 @@ module cmd_mbist_ctrl #(
       bist_fail <= 1'b0;
       bist_fail_addr <= 8'd0;
     end else if (present && select_valid) begin
-      bist_fail <= lane_res[select_lane][8];
-      bist_fail_addr <= lane_res[select_lane][7:0];
+      bist_fail <= lane_result[select_lane][8];
+      bist_fail_addr <= lane_result[select_lane][7:0];
     end else begin
       bist_fail <= 1'b0;
       bist_fail_addr <= 8'd0;
