@@ -19,7 +19,8 @@ module cmd_decoder
   output logic [1:0]             byte_pop_slot,
   output logic [3:1][3:0]        visit_node,
   output logic [3:0]             visit_bit,
-  output logic [3:0][11:0]       visit_negated
+  output logic                   step_bit,
+  output logic [11:0]            step_negated
 );
 
   localparam int FIRST = decode_first(MODELS);
@@ -28,6 +29,13 @@ module cmd_decoder
   logic [SLOTS-1:0][31:0] code_store;
   logic [31:0]            range_work;
   logic [31:0]            code_work;
+  logic [31:0]            range_next;
+  logic [31:0]            code_next;
+  logic                   first_step;
+  logic                   store_write;
+  logic [1:0]             store_slot;
+  logic [31:0]            range_in;
+  logic [31:0]            code_in;
   logic [11:0]            candidate_zero;
   logic [11:0]            candidate_one;
   logic                   last_bit;
@@ -38,7 +46,6 @@ module cmd_decoder
   logic [1:0]             next_slot;
   logic                   step_valid;
   logic [11:0]            step_probability;
-  logic                   step_bit;
   logic [31:0]            step_range;
   logic [31:0]            step_code;
   logic [1:0]             step_pop;
@@ -64,8 +71,8 @@ module cmd_decoder
   assign step_probability = last_bit ? candidate_one : candidate_zero;
 
   cmd_decoder_step u_step (
-    .range_in    (range_work),
-    .code_in     (code_work),
+    .range_in    (range_in),
+    .code_in     (code_in),
     .probability (step_probability),
     .byte_window (step_window),
     .bit_out     (step_bit),
@@ -98,26 +105,46 @@ module cmd_decoder
   end
 
   // Keep range and code per slot
-  // The last step of a slot writes its store while the working registers load the next slot's,
-  // which is the cycle before that slot's first step.
+  // The working registers take every step's result without a select, and the first step of a
+  // slot reads that slot's stored pair, loaded the cycle before, in their place. The last step's
+  // result is stored a cycle later from the working registers, so no store write starts at the
+  // step's compare.
+  always_ff @(posedge clk) begin
+    range_work <= step_range;
+    code_work <= step_code;
+  end
+
+  always_ff @(posedge clk) begin
+    first_step <= step_depth == 2'd3;
+    if (step_depth == 2'd3) begin
+      range_next <= range_store[next_slot];
+      code_next <= code_store[next_slot];
+    end
+  end
+
+  assign range_in = first_step ? range_next : range_work;
+  assign code_in = first_step ? code_next : code_work;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_write <= 1'b0;
+    end else begin
+      store_write <= step_valid && step_depth == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_slot <= step_slot;
+  end
+
   always_ff @(posedge clk) begin
     if (prime_valid) begin
       range_store[cycle[3:2]] <= 32'hFFFF_FFFF;
       code_store[cycle[3:2]] <= prime_code;
     end
-    if (step_valid && step_depth == 2'd3) begin
-      range_store[step_slot] <= step_range;
-      code_store[step_slot] <= step_code;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step_depth == 2'd3) begin
-      range_work <= range_store[next_slot];
-      code_work <= code_store[next_slot];
-    end else if (step_valid) begin
-      range_work <= step_range;
-      code_work <= step_code;
+    if (store_write) begin
+      range_store[store_slot] <= range_work;
+      code_store[store_slot] <= code_work;
     end
   end
 
@@ -139,11 +166,13 @@ module cmd_decoder
     end
   end
 
+  // Present the step's error terms to the node update
+  assign step_negated = 12'(-step_probability);
+
   // Record the visited nodes
   always_ff @(posedge clk) begin
     if (step_valid) begin
       visit_bit[step_depth] <= step_bit;
-      visit_negated[step_depth] <= 12'(-step_probability);
       if (step_depth != 2'd3) begin
         visit_node[step_depth + 2'd1] <= {node[2:0], step_bit};
       end

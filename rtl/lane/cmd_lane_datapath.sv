@@ -53,6 +53,7 @@ module cmd_lane_datapath
   logic [SLOTS-1:0][MODELS-1:0][7:0]    slot_check;
   logic [SLOTS-1:0][3:0]                slot_weight;
   logic [SLOTS-1:0][MODELS-1:0]         slot_hit;
+  logic [MODELS-1:0][7:0]               select_check;
   logic [3:0]                           select_position;
   logic [MODELS-1:0]                    hit;
   logic [MODELS-1:0][127:0]             counter_rdata;
@@ -66,7 +67,8 @@ module cmd_lane_datapath
   logic [11:0]                          root_probability;
   logic [3:1][3:0]                      visit_node;
   logic [3:0]                           visit_bit;
-  logic [3:0][11:0]                     visit_negated;
+  logic                                 step_bit;
+  logic [11:0]                          step_negated;
   logic                                 nibble_valid;
   logic [3:0]                           nibble_position;
   logic [MODELS-1:0][127:0]             counter_wdata;
@@ -124,6 +126,7 @@ module cmd_lane_datapath
       slot_index[cycle[3:2]] <= hash_index;
       slot_check[cycle[3:2]] <= hash_check;
       slot_weight[cycle[3:2]] <= hash_weight;
+      select_check <= hash_check;
     end
     if (stage_valid[3]) begin
       slot_hit[select_position[3:2]] <= hit;
@@ -138,10 +141,9 @@ module cmd_lane_datapath
   ) u_select_stretch (
     .clk            (clk),
     .scan_en        (scan_en),
-    .cycle          (cycle),
     .stage_valid    (stage_valid),
     .counter_rdata  (counter_rdata),
-    .expected_check (slot_check[select_position[3:2]]),
+    .expected_check (select_check),
     .hit            (hit),
     .stretched      (stretched)
   );
@@ -157,8 +159,8 @@ module cmd_lane_datapath
     .MODELS (MODELS)
   ) u_mixer (
     .clk          (clk),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .cycle        (cycle),
     .stage_valid  (stage_valid),
     .weight_rdata (weight_set),
     .stretched    (stretched),
@@ -199,7 +201,8 @@ module cmd_lane_datapath
     .byte_pop_slot    (byte_pop_slot),
     .visit_node       (visit_node),
     .visit_bit        (visit_bit),
-    .visit_negated    (visit_negated)
+    .step_bit         (step_bit),
+    .step_negated     (step_negated)
   );
 
   assign nibble_valid = stage_valid[FIRST+4];
@@ -210,6 +213,7 @@ module cmd_lane_datapath
     .MODELS (MODELS)
   ) u_node_update (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .cycle         (cycle),
     .stage_valid   (stage_valid),
@@ -219,8 +223,8 @@ module cmd_lane_datapath
     .slot_check    (slot_check),
     .stretched     (stretched),
     .visit_node    (visit_node),
-    .visit_bit     (visit_bit),
-    .visit_negated (visit_negated),
+    .step_bit      (step_bit),
+    .step_negated  (step_negated),
     .counter_shift (counter_shift),
     .mixer_shift   (mixer_shift),
     .counter_wdata (counter_wdata),

@@ -6,6 +6,7 @@ module cmd_node_update
   parameter int MODELS = N_MODELS
 ) (
   input  logic                                  clk,
+  input  logic                                  rst_n,
   input  logic                                  scan_en,
   input  logic [3:0]                            cycle,
   input  logic [14:1]                           stage_valid,
@@ -15,45 +16,53 @@ module cmd_node_update
   input  logic [SLOTS-1:0][MODELS-1:0][7:0]     slot_check,
   input  logic [NODES-1:0][11:0]                stretched,
   input  logic [3:1][3:0]                       visit_node,
-  input  logic [3:0]                            visit_bit,
-  input  logic [3:0][11:0]                      visit_negated,
+  input  logic                                  step_bit,
+  input  logic [11:0]                           step_negated,
   input  logic [SLOTS-1:0][2:0]                 counter_shift,
   input  logic [SLOTS-1:0][3:0]                 mixer_shift,
   output logic [MODELS-1:0][127:0]              counter_wdata,
   output logic [NODES-1:0][MODELS:0][11:0]      weight_wdata
 );
 
+  localparam int FIRST = decode_first(MODELS);
+
+  logic [13:9]                            strobe;
   logic [1:0][MODELS-1:0][11:0]           root_stretch;
   logic [3:0]                             capture_position;
+  logic [3:0]                             reread_position;
+  logic [1:0]                             reread_slot;
+  logic                                   root_select;
+  logic [MODELS-1:0]                      reread_hit;
+  logic [MODELS-1:0][7:0]                 reread_check;
+  logic [2:0]                             nibble_counter_shift;
+  logic [3:0]                             nibble_mixer_shift;
   logic                                   hold_load;
-  logic [3:0]                             load_position;
-  logic [MODELS-1:0]                      load_hit;
-  logic [MODELS-1:0][7:0]                 load_check;
   logic [MODELS-1:0][NODES-1:0][7:0]      hold_counter;
   logic [NODES-1:0][MODELS:0][11:0]       hold_weight;
   logic [MODELS-1:0][7:0]                 hold_check;
-  logic [3:0]                             select_position;
-  logic [1:0]                             select_depth;
-  logic [1:0]                             select_slot;
-  logic                                   select_valid;
-  logic [3:0]                             select_node;
   logic [MODELS-1:0][11:0]                select_stretch;
-  logic [3:0]                             multiply_position;
-  logic [1:0]                             multiply_depth;
-  logic [1:0]                             multiply_slot;
-  logic                                   multiply_valid;
+  logic                                   recent_bit;
+  logic [11:0]                            recent_negated;
+  logic                                   delayed_bit;
+  logic [11:0]                            delayed_negated;
+  logic                                   operand_bit;
+  logic [11:0]                            operand_negated;
   logic signed [12:0]                     error;
-  logic [3:0]                             shift;
   logic [MODELS:0][23:0]                  delta;
-  logic [3:0]                             update_position;
-  logic [1:0]                             update_depth;
-  logic [1:0]                             update_slot;
-  logic                                   update_valid;
-  logic                                   update_write;
-  logic [3:0]                             update_node;
-  logic                                   update_bit;
-  logic [MODELS-1:0][7:0]                 new_counter;
+  logic [MODELS-1:0][7:0]                 update_counter;
+  logic [MODELS:0][11:0]                  update_weight;
+  logic [NODES-1:0]                       update_select;
   logic [MODELS:0][11:0]                  new_weight;
+
+  // Copy the stage flags of C9 to C13
+  // The hold register and the operand selects load these flags heavily, so the unit keeps its own copy.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobe <= '0;
+    end else begin
+      strobe <= stage_valid[12:8];
+    end
+  end
 
   // Capture the root stretches
   // The mixer's stretch of node 1 is the stretch that the root's update needs. Two copies,
@@ -68,13 +77,29 @@ module cmd_node_update
     end
   end
 
+  // Capture the nibble's lookups and settings one cycle ahead
+  // The later stages then start from these flops instead of a decode of the lane counter.
+  assign reread_position = cycle - 4'd7;
+  assign reread_slot = reread_position[3:2];
+
+  // The settings are captured at C9 because the next slot's C8 comes before this slot's last use.
+  always_ff @(posedge clk) begin
+    if (stage_valid[8]) begin
+      root_select <= reread_slot[0];
+      reread_hit <= slot_hit[reread_slot];
+      reread_check <= slot_check[reread_slot];
+    end
+    if (strobe[9]) begin
+      nibble_counter_shift <= counter_shift[reread_slot];
+      nibble_mixer_shift <= mixer_shift[reread_slot];
+    end
+  end
+
   // Load the hold register at C10
   // A missed word is loaded as neutral counters with the new check byte, so the write-back
-  // always stores the fifteen counters of one context.
-  assign hold_load = stage_valid[10];
-  assign load_position = cycle - 4'd9;
-  assign load_hit = slot_hit[load_position[3:2]];
-  assign load_check = slot_check[load_position[3:2]];
+  // always stores the fifteen counters of one context. Nodes 1 to 7 take their new fields
+  // at C11 to C13, and nodes 8 to 15 are merged into the write words instead.
+  assign hold_load = strobe[10];
 
   for (genvar n = 0; n < NODES; n++) begin : g_hold
     logic                          node_clock;
@@ -82,7 +107,11 @@ module cmd_node_update
     logic [MODELS-1:0][7:0]        counter;
     logic [MODELS:0][11:0]         weight;
 
-    assign node_enable = hold_load | (update_write & (update_node == 4'(n + 1)));
+    if (n < 7) begin : g_written
+      assign node_enable = hold_load | update_select[n];
+    end else begin : g_merged
+      assign node_enable = hold_load;
+    end
 
     cmd_clock_gate u_gate (
       .clk       (clk),
@@ -93,7 +122,7 @@ module cmd_node_update
 
     always_ff @(posedge node_clock) begin
       for (int m = 0; m < MODELS; m++) begin
-        counter[m] <= hold_load ? (load_hit[m] ? counter_rdata[m][8*n +: 8] : 8'h80) : new_counter[m];
+        counter[m] <= hold_load ? (reread_hit[m] ? counter_rdata[m][8*n +: 8] : 8'h80) : update_counter[m];
       end
       weight <= hold_load ? weight_rdata[n] : new_weight;
     end
@@ -106,28 +135,27 @@ module cmd_node_update
 
   always_ff @(posedge clk) begin
     if (hold_load) begin
-      hold_check <= load_check;
+      hold_check <= reread_check;
     end
   end
 
   // Select and stretch node d's counters at C(9+d)
   // The root takes the mixer's stretch, node 2 or 3 reads the re-read data directly, and the
-  // deeper nodes read the hold register.
-  assign select_position = cycle - 4'd8;
-  assign select_depth = select_position[1:0];
-  assign select_slot = select_position[3:2];
-  assign select_valid = |stage_valid[12:9];
-  assign select_node = visit_node[(select_depth == 2'd0) ? 2'd1 : select_depth];
-
+  // deeper nodes read the hold register. The nodes of one depth are a contiguous group, so each
+  // depth selects within its group by the path bits.
   for (genvar m = 0; m < MODELS; m++) begin : g_select
-    logic [7:0] read_counter;
-    logic [7:0] held_counter;
-    logic [7:0] source;
-    logic [11:0] lookup;
+    logic [3:0][7:0] depth_two;
+    logic [7:0][7:0] depth_three;
+    logic [7:0]      read_counter;
+    logic [7:0]      held_counter;
+    logic [7:0]      source;
+    logic [11:0]     lookup;
 
-    assign read_counter = !load_hit[m] ? 8'h80 : visit_node[1][0] ? counter_rdata[m][23:16] : counter_rdata[m][15:8];
-    assign held_counter = hold_counter[m][select_node - 4'd1];
-    assign source = (select_depth == 2'd1) ? read_counter : held_counter;
+    assign depth_two = hold_counter[m][6:3];
+    assign depth_three = hold_counter[m][14:7];
+    assign read_counter = !reread_hit[m] ? 8'h80 : visit_node[1][0] ? counter_rdata[m][23:16] : counter_rdata[m][15:8];
+    assign held_counter = strobe[11] ? depth_two[visit_node[2][1:0]] : depth_three[visit_node[3][2:0]];
+    assign source = strobe[10] ? read_counter : held_counter;
 
     cmd_stretch u_stretch (
       .counter (source),
@@ -135,78 +163,185 @@ module cmd_node_update
     );
 
     always_ff @(posedge clk) begin
-      if (select_valid) begin
-        select_stretch[m] <= (select_depth == 2'd0) ? root_stretch[select_slot[0]][m] : lookup;
-      end
+      select_stretch[m] <= strobe[9] ? root_stretch[root_select][m] : lookup;
     end
   end
 
+  // Hold each step's bit and probability until C(10+d)
+  // Step d runs at C(FIRST+d), one or two cycles before its node's update scales the error.
+  always_ff @(posedge clk) begin
+    recent_bit <= step_bit;
+    recent_negated <= step_negated;
+    delayed_bit <= recent_bit;
+    delayed_negated <= recent_negated;
+  end
+
+  assign operand_bit = (FIRST == 9) ? recent_bit : delayed_bit;
+  assign operand_negated = (FIRST == 9) ? recent_negated : delayed_negated;
+
   // Scale the error by each input at C(10+d)
   // With p between 1 and 4095, 4096 y - p is the 13-bit value {~y, -p[11:0]}.
-  assign multiply_position = cycle - 4'd9;
-  assign multiply_depth = multiply_position[1:0];
-  assign multiply_slot = multiply_position[3:2];
-  assign multiply_valid = |stage_valid[13:10];
-  assign error = {~visit_bit[multiply_depth], visit_negated[multiply_depth]};
-  assign shift = mixer_shift[multiply_slot];
+  assign error = {~operand_bit, operand_negated};
 
   for (genvar m = 0; m < MODELS; m++) begin : g_multiply
     logic signed [23:0] product;
+    logic signed [23:0] scaled;
 
-    assign product = error * $signed(select_stretch[m]);
+    cmd_multiply_add #(
+      .A_BITS (13),
+      .B_BITS (12),
+      .WIDTH  (24)
+    ) u_multiply (
+      .multiplicand (error),
+      .multiplier   (select_stretch[m]),
+      .addend       (24'h000000),
+      .result       (product)
+    );
+
+    assign scaled = product >>> nibble_mixer_shift;
 
     always_ff @(posedge clk) begin
-      if (multiply_valid) begin
-        delta[m] <= product >>> shift;
-      end
+      delta[m] <= scaled;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (multiply_valid) begin
-      delta[MODELS] <= $signed({{3{error[12]}}, error, 8'h00}) >>> shift;
-    end
+    delta[MODELS] <= $signed({{3{error[12]}}, error, 8'h00}) >>> nibble_mixer_shift;
   end
 
-  // Update node d at C(11+d)
-  assign update_position = cycle - 4'd10;
-  assign update_depth = update_position[1:0];
-  assign update_slot = update_position[3:2];
-  assign update_valid = |stage_valid[14:11];
-  assign update_write = update_valid & (update_depth != 2'd3);
-  assign update_node = (update_depth == 2'd0) ? 4'd1 : visit_node[update_depth];
-  assign update_bit = visit_bit[update_depth];
-
+  // Train node d's counters at C(10+d)
   for (genvar m = 0; m < MODELS; m++) begin : g_counter
+    logic [1:0][7:0]   depth_one;
+    logic [3:0][7:0]   depth_two;
+    logic [7:0][7:0]   depth_three;
     logic [7:0]        old_counter;
     logic signed [9:0] difference;
     logic signed [9:0] step;
+    logic [7:0]        new_counter;
 
-    assign old_counter = hold_counter[m][update_node - 4'd1];
-    assign difference = $signed({2'b00, update_bit ? 8'hFF : 8'h00}) - $signed({2'b00, old_counter});
-    assign step = difference >>> counter_shift[update_slot];
-    assign new_counter[m] = old_counter + step[7:0];
+    assign depth_one = hold_counter[m][2:1];
+    assign depth_two = hold_counter[m][6:3];
+    assign depth_three = hold_counter[m][14:7];
+
+    always_comb begin
+      if (strobe[10]) begin
+        old_counter = reread_hit[m] ? counter_rdata[m][7:0] : 8'h80;
+      end else if (strobe[11]) begin
+        old_counter = depth_one[visit_node[1][0]];
+      end else if (strobe[12]) begin
+        old_counter = depth_two[visit_node[2][1:0]];
+      end else begin
+        old_counter = depth_three[visit_node[3][2:0]];
+      end
+    end
+
+    assign difference = $signed({2'b00, operand_bit ? 8'hFF : 8'h00}) - $signed({2'b00, old_counter});
+    assign step = difference >>> nibble_counter_shift;
+
+    cmd_prefix_add #(
+      .WIDTH (8)
+    ) u_add (
+      .a   (old_counter),
+      .b   (step[7:0]),
+      .sum (new_counter)
+    );
+
+    always_ff @(posedge clk) begin
+      update_counter[m] <= new_counter;
+    end
   end
 
-  for (genvar i = 0; i <= MODELS; i++) begin : g_weight
-    logic signed [11:0] old_weight;
-    logic signed [24:0] total;
+  // Hold node d's old weights for C(11+d)
+  for (genvar i = 0; i <= MODELS; i++) begin : g_operand
+    logic [1:0][11:0] depth_one;
+    logic [3:0][11:0] depth_two;
+    logic [7:0][11:0] depth_three;
 
-    assign old_weight = hold_weight[update_node - 4'd1][i];
-    assign total = $signed({{13{old_weight[11]}}, old_weight}) + $signed({delta[i][23], delta[i]});
-    assign new_weight[i] = (total > 25'sd2047) ? 12'h7FF : (total < -25'sd2048) ? 12'h800 : total[11:0];
+    for (genvar k = 0; k < 8; k++) begin : g_node
+      if (k < 2) begin : g_one
+        assign depth_one[k] = hold_weight[1+k][i];
+      end
+      if (k < 4) begin : g_two
+        assign depth_two[k] = hold_weight[3+k][i];
+      end
+      assign depth_three[k] = hold_weight[7+k][i];
+    end
+
+    always_ff @(posedge clk) begin
+      if (strobe[10]) begin
+        update_weight[i] <= weight_rdata[0][i];
+      end else if (strobe[11]) begin
+        update_weight[i] <= depth_one[visit_node[1][0]];
+      end else if (strobe[12]) begin
+        update_weight[i] <= depth_two[visit_node[2][1:0]];
+      end else begin
+        update_weight[i] <= depth_three[visit_node[3][2:0]];
+      end
+    end
+  end
+
+  // Mark the node that C(11+d) updates
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < NODES; n++) begin
+      if (n == 0) begin
+        update_select[n] <= strobe[10];
+      end else if (n < 3) begin
+        update_select[n] <= strobe[11] && 32'(visit_node[1][0]) == n - 1;
+      end else if (n < 7) begin
+        update_select[n] <= strobe[12] && 32'(visit_node[2][1:0]) == n - 3;
+      end else begin
+        update_select[n] <= strobe[13] && 32'(visit_node[3][2:0]) == n - 7;
+      end
+    end
+  end
+
+  // Update node d's weights at C(11+d)
+  // A weight lies between -2048 and 2047, so a step beyond 4095 either way saturates the sum
+  // whatever the weight. The step's range is therefore tested beside a 14-bit add of its low bits.
+  for (genvar i = 0; i <= MODELS; i++) begin : g_weight
+    logic               step_high;
+    logic               step_low;
+    logic signed [13:0] total;
+    logic               overflow;
+
+    assign step_high = !delta[i][23] && (|delta[i][22:12]);
+    assign step_low = delta[i][23] && !(&delta[i][22:12]);
+    cmd_prefix_add #(
+      .WIDTH (14)
+    ) u_add (
+      .a   ({{2{update_weight[i][11]}}, update_weight[i]}),
+      .b   ({delta[i][12], delta[i][12:0]}),
+      .sum (total)
+    );
+
+    assign overflow = total[13:11] != {3{total[13]}};
+
+    always_comb begin
+      if (step_high) begin
+        new_weight[i] = 12'h7FF;
+      end else if (step_low) begin
+        new_weight[i] = 12'h800;
+      end else if (overflow) begin
+        new_weight[i] = total[13] ? 12'h800 : 12'h7FF;
+      end else begin
+        new_weight[i] = total[11:0];
+      end
+    end
   end
 
   // Merge the last node into the write words at C14
   for (genvar n = 0; n < NODES; n++) begin : g_merge
-    logic last_node;
-
-    assign last_node = update_node == 4'(n + 1);
-
-    for (genvar m = 0; m < MODELS; m++) begin : g_model
-      assign counter_wdata[m][8*n +: 8] = last_node ? new_counter[m] : hold_counter[m][n];
+    if (n < 7) begin : g_held
+      for (genvar m = 0; m < MODELS; m++) begin : g_model
+        assign counter_wdata[m][8*n +: 8] = hold_counter[m][n];
+      end
+      assign weight_wdata[n] = hold_weight[n];
+    end else begin : g_last
+      for (genvar m = 0; m < MODELS; m++) begin : g_model
+        assign counter_wdata[m][8*n +: 8] = update_select[n] ? update_counter[m] : hold_counter[m][n];
+      end
+      assign weight_wdata[n] = update_select[n] ? new_weight : hold_weight[n];
     end
-    assign weight_wdata[n] = last_node ? new_weight : hold_weight[n];
   end
 
   for (genvar m = 0; m < MODELS; m++) begin : g_check

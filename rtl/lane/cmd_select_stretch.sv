@@ -7,7 +7,6 @@ module cmd_select_stretch
 ) (
   input  logic                                clk,
   input  logic                                scan_en,
-  input  logic [3:0]                          cycle,
   input  logic [14:1]                         stage_valid,
   input  logic [MODELS-1:0][127:0]            counter_rdata,
   input  logic [MODELS-1:0][7:0]              expected_check,
@@ -18,9 +17,8 @@ module cmd_select_stretch
   localparam logic signed [11:0] NEUTRAL_STRETCH = 12'sd2;
 
   logic                                 hold_clock;
+  logic                                 hold_enable;
   logic [MODELS-2:0][NODES-1:0][7:0]    counter_hold;
-  logic [3:0]                           step_position;
-  logic [1:0]                           model;
   logic                                 step_valid;
   logic [NODES-1:0][7:0]                source;
   logic [NODES-1:0][11:0]               lookup;
@@ -32,27 +30,39 @@ module cmd_select_stretch
 
   // Hold the later models' counters
   // A missed word is replaced here by neutral counters, so every later use sees the miss rule applied.
+  // The held counters shift down by one model per step, so the stretch of model m > 0 reads one register.
+  assign step_valid = |stage_valid[2+MODELS:3];
+  assign hold_enable = stage_valid[3] | step_valid;
+
   cmd_clock_gate u_hold_gate (
     .clk       (clk),
-    .enable    (stage_valid[3]),
+    .enable    (hold_enable),
     .test_en   (scan_en),
     .gated_clk (hold_clock)
   );
 
-  always_ff @(posedge hold_clock) begin
-    for (int m = 1; m < MODELS; m++) begin
-      counter_hold[m-1] <= hit[m] ? counter_rdata[m][119:0] : {NODES{8'h80}};
+  for (genvar m = 1; m < MODELS; m++) begin : g_hold
+    logic [NODES-1:0][7:0] next_counter;
+
+    if (m == MODELS - 1) begin : g_last
+      assign next_counter = counter_hold[m-1];
+    end else begin : g_shift
+      assign next_counter = counter_hold[m];
+    end
+
+    always_ff @(posedge hold_clock) begin
+      if (stage_valid[3]) begin
+        counter_hold[m-1] <= hit[m] ? counter_rdata[m][119:0] : {NODES{8'h80}};
+      end else begin
+        counter_hold[m-1] <= next_counter;
+      end
     end
   end
 
   // Stretch model m at C(3+m)
   // Model 0 is stretched straight from the read data, and a miss selects stretch(128) after the lookup.
-  assign step_position = cycle - 4'd2;
-  assign model = step_position[1:0];
-  assign step_valid = |stage_valid[2+MODELS:3];
-
   for (genvar n = 0; n < NODES; n++) begin : g_node
-    assign source[n] = (model == 2'd0) ? counter_rdata[0][8*n +: 8] : counter_hold[model - 2'd1][n];
+    assign source[n] = stage_valid[3] ? counter_rdata[0][8*n +: 8] : counter_hold[0][n];
 
     cmd_stretch u_stretch (
       .counter (source[n]),
@@ -63,7 +73,7 @@ module cmd_select_stretch
   always_ff @(posedge clk) begin
     if (step_valid) begin
       for (int n = 0; n < NODES; n++) begin
-        stretched[n] <= (model == 2'd0 && !hit[0]) ? NEUTRAL_STRETCH : lookup[n];
+        stretched[n] <= (stage_valid[3] && !hit[0]) ? NEUTRAL_STRETCH : lookup[n];
       end
     end
   end
