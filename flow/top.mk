@@ -16,12 +16,13 @@ TOP_COMMON = flow/top/settings.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) \
 # The platform sets its own list, so extend it on the command line of the synthesis run.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-image top-check top-spacing top-force
+.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-image top-check top-spacing top-force
 
 top: top-place
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
+top-scan: $(TOP_BUILD)/scan.odb
 top-place: $(TOP_BUILD)/placed.odb
 
 top-force:
@@ -55,7 +56,8 @@ endef
 
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,))
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb,))
-$(eval $(call top_stage,placed,$(TOP_BUILD)/pdn.odb,))
+$(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb,flow/common/scan.tcl))
+$(eval $(call top_stage,placed,$(TOP_BUILD)/scan.odb,flow/common/scan.tcl))
 
 # Placed layout picture
 top-image: $(TOP_BUILD)/placed.png

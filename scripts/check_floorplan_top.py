@@ -20,6 +20,9 @@ LANE_COUNT = 8
 EDGE_TOLERANCE_UM = 1.0
 OUTLINE_TOLERANCE = 0.005
 STATION_REACH_UM = 12.0
+TOP_CHAIN_BITS = range(32, 36)
+LANE_CHAINS = 4
+CHAIN_BALANCE = 0.10
 STREAM_PATTERNS = ("s_axis_", "m_axis_")
 BOTTOM_PATTERNS = ("clk", "rst_n", "bist_", "scan_")
 
@@ -277,6 +280,117 @@ def check_pins(block, notch):
            f"({len(misplaced)} misplaced{': ' + misplaced[0] if misplaced else ''})")
 
 
+def check_scan(block, chain_map):
+    print("check_floorplan_top: scan chains", flush=True)
+    flops = []
+    gates = []
+    plain = []
+    si_loads = {}
+    passes = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        name = master.getName()
+        pins = {iterm.getMTerm().getName(): iterm.getNet().getName()
+                for iterm in inst.getITerms() if iterm.getNet() is not None and iterm.getSigType() == "SIGNAL"}
+        if name.startswith("SDFH"):
+            flops.append((inst.getName(), pins))
+            si_loads.setdefault(pins.get("SI"), []).append(inst.getName())
+        elif name.startswith("ICG"):
+            gates.append((inst.getName(), pins))
+        elif re.match(r"(DFF|DHL|DLL|ASYNC)", name):
+            plain.append(inst.getName())
+        elif set(pins) == {"A", "Y"}:
+            passes.setdefault(pins["A"], []).append(pins["Y"])
+    ports = {bterm.getName(): bterm.getNet().getName() for bterm in block.getBTerms() if bterm.getNet() is not None}
+
+    # Nets that carry a signal through buffers and inverters
+    def reach(net):
+        found, stack = set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in found:
+                continue
+            found.add(current)
+            stack.extend(passes.get(current, []))
+        return found
+
+    report(not plain, f"every flop of the top is a scan flop ({len(plain)} plain{': ' + plain[0] if plain else ''})")
+    enable_nets = reach(ports.get("scan_en"))
+    off = [name for name, pins in flops + gates if pins.get("SE") not in enable_nets]
+    report(flops and not off, f"scan enable of {len(flops)} scan flops and {len(gates)} clock gates on scan_en "
+           f"({len(off)} elsewhere{': ' + off[0] if off else ''})")
+
+    # Top chains
+    # Each chain is followed from its scan_in bit through SI and QN, buffers and inverters.
+    drivers = {name: pins.get("QN") for name, pins in flops}
+    orders = {}
+    seen = set()
+    for bit in TOP_CHAIN_BITS:
+        net = ports.get(f"scan_in[{bit}]")
+        out = ports.get(f"scan_out[{bit}]")
+        order, ended = [], False
+        while net is not None and out is not None:
+            nets = reach(net)
+            if out in nets:
+                ended = True
+                break
+            loads = [flop for candidate in nets for flop in si_loads.get(candidate, [])]
+            if len(loads) != 1 or loads[0] in seen:
+                break
+            seen.add(loads[0])
+            order.append(loads[0])
+            net = drivers[loads[0]]
+        report(ended, f"chain {bit} runs from scan_in[{bit}] to scan_out[{bit}] through {len(order)} flops")
+        if ended:
+            orders[bit] = order
+    report(len(orders) == len(TOP_CHAIN_BITS), f"{len(orders)} top chains, {len(TOP_CHAIN_BITS)} expected")
+    report(len(seen) == len(flops), f"every scan flop on one top chain ({len(seen)} of {len(flops)})")
+    lengths = [len(order) for order in orders.values()]
+    mean = sum(lengths) / len(lengths) if lengths else 0
+    spread = max(abs(length - mean) for length in lengths) / mean if mean else 1.0
+    report(len(lengths) == len(TOP_CHAIN_BITS) and spread <= CHAIN_BALANCE,
+           f"top chain lengths {lengths} within {100 * CHAIN_BALANCE:.0f}% of their mean ({100 * spread:.1f}%)")
+
+    # Lane chains at the boundary
+    # Bits 4k to 4k+3 of the scan ports go to lane k's own four chains.
+    lanes = {}
+    for inst in block.getInsts():
+        match = re.search(r"(\d+)$", inst.getName())
+        if inst.getMaster().isBlock() and match:
+            lanes[int(match.group(1))] = inst
+    wired = 0
+    for bit in range(LANE_CHAINS * LANE_COUNT):
+        lane = lanes.get(bit // LANE_CHAINS)
+        if lane is None:
+            continue
+        lane_in = lane.findITerm(f"scan_in[{bit % LANE_CHAINS}]")
+        lane_out = lane.findITerm(f"scan_out[{bit % LANE_CHAINS}]")
+        if lane_in is None or lane_out is None or lane_in.getNet() is None or lane_out.getNet() is None:
+            continue
+        if (lane_in.getNet().getName() in reach(ports.get(f"scan_in[{bit}]"))
+                and ports.get(f"scan_out[{bit}]") in reach(lane_out.getNet().getName())):
+            wired += 1
+    chains = wired + len(orders)
+    expected = LANE_CHAINS * LANE_COUNT + len(TOP_CHAIN_BITS)
+    report(chains == expected, f"{chains} scan chains at the boundary ({wired} through the lanes), {expected} expected")
+
+    # Chain map
+    # The map lists each chain's flops from scan_in to scan_out, one 'BIT NAME' line a flop.
+    if not chain_map.is_file():
+        fail_to_run(f"missing chain map {chain_map}")
+    listed = {}
+    for number, line in enumerate(chain_map.read_text().splitlines(), 1):
+        match = re.fullmatch(r"(\d+) (\S+)", line)
+        if not match:
+            fail_to_run(f"{chain_map} line {number} unparsed: {line!r}")
+        listed.setdefault(int(match.group(1)), []).append(match.group(2))
+    differing = [bit for bit in sorted(set(listed) | set(orders)) if listed.get(bit) != orders.get(bit)]
+    report(not differing, f"chain map {chain_map.name} lists every top chain in its database order "
+           f"({len(differing)} differ{': chain ' + str(differing[0]) if differing else ''})")
+
+
 def check_layers(block):
     tech = block.getDataBase().getTech()
     top = block.getMaxRoutingLayer()
@@ -301,6 +415,7 @@ def check_layers(block):
 parser = argparse.ArgumentParser(description="Hold the top's placed database and flow settings to the floorplan targets")
 parser.add_argument("--odb", required=True, type=Path)
 parser.add_argument("--root", default=Path.cwd(), type=Path)
+parser.add_argument("--chains", type=Path, help="chain map, scan_chains.txt beside the database unless given")
 arguments = parser.parse_args()
 if not arguments.odb.is_file():
     fail_to_run(f"missing {arguments.odb}")
@@ -320,6 +435,7 @@ top_lanes = check_lanes(top_block, top_notch)
 check_stations(top_block, top_lanes)
 check_pins(top_block, top_notch)
 check_layers(top_block)
+check_scan(top_block, arguments.chains or arguments.odb.parent / "scan_chains.txt")
 
 if misses:
     print(f"check_floorplan_top: FAIL, {len(misses)} misses", flush=True)

@@ -1,10 +1,17 @@
 # Top placement
 
 source flow/top/settings.tcl
-read_db $top_build/pdn.odb
+source flow/common/scan.tcl
+read_db $top_build/scan.odb
 source $top_build/floorplan_geometry.tcl
 source $platform_dir/setRC.tcl
 read_top_sdc
+
+# Free scan_en for the flow
+# With scan_en held at 0, the stitched shift paths would get no repair. With it held at 1, OpenSTA
+# passes no clock edge through the clock gates, whose test enable is scan_en, and their registers
+# would go untimed. So the flow times shift and functional paths at once on core_clk.
+unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
 file mkdir $top_build/reports
@@ -65,6 +72,74 @@ dict for {inst index} $station_cells {
   $inst setPlacementStatus PLACED
 }
 
+# Free the top's chain outputs
+# Synthesis drives the unused scan_out bits 32 to 35 from a tie cell through a buffer each, which
+# buffer_ports leaves alone. The ports go onto the tie net itself, so that stitching removes the
+# tie cell once the last chain drives its port. Each port joins the tie net before its buffer and
+# net are removed, because a port left without a net stops OpenROAD (ORD-2008).
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set top_scan_first_bit 32
+set top_scan_chains 4
+for {set bit $top_scan_first_bit} {$bit < $top_scan_first_bit + $top_scan_chains} {incr bit} {
+  set port [$block findBTerm "scan_out\[$bit\]"]
+  set net [$port getNet]
+  set buffer [net_driver $net]
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set tie_net [[$buffer findITerm A] getNet]
+  set tie [net_driver $tie_net]
+  if {$tie ne "" && [string match TIE* [[$tie getMaster] getName]]} {
+    $port connect $tie_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# Stitch the top's own chains
+# The chain procedure numbers its ports from bit 0, and the top's chains take bits 32 to 35 of the
+# scan ports. Those ports carry a name of their own while it runs, and the map then gives each
+# chain by its scan_in bit, as the lanes' bits appear at the boundary.
+set chain_ports {}
+for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
+  set bit [expr {$top_scan_first_bit + $chain}]
+  foreach {port local} [list scan_in\[$bit\] top_chain_in\[$chain\] scan_out\[$bit\] top_chain_out\[$chain\]] {
+    [$block findBTerm $port] rename $local
+    lappend chain_ports $local $port
+  }
+}
+set lengths [stitch_scan_chains $block $top_scan_chains top_chain_in top_chain_out \
+  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $top_build/scan_chains.local]
+foreach {local port} $chain_ports {
+  [$block findBTerm $local] rename $port
+}
+
+set local_map [open $top_build/scan_chains.local]
+set map [open $top_build/scan_chains.txt w]
+while {[gets $local_map line] >= 0} {
+  regexp {^(\d+) (.*)$} $line -> chain name
+  puts $map "[expr {$top_scan_first_bit + $chain}] $name"
+}
+close $local_map
+close $map
+file delete $top_build/scan_chains.local
+puts "place: stitched $top_scan_chains scan chains of $lengths flops, map in $top_build/scan_chains.txt"
+
+# Buffer the chain inputs
+# buffer_ports passed these inputs over, because nothing loaded them until now.
+for {set bit $top_scan_first_bit} {$bit < $top_scan_first_bit + $top_scan_chains} {incr bit} {
+  insert_buffer -net scan_in\[$bit\] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_in_${bit}_input
+}
+global_connect
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
@@ -110,6 +185,7 @@ puts $out [format "tap_area_um2 %.1f" $tap_area]
 puts $out [format "macro_area_um2 %.1f" $macro_area]
 puts $out [format "core_area_um2 %.1f" $core_area]
 puts $out [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+puts $out [format "scan_chain_lengths %s" [join $lengths ,]]
 puts $out [format "worst_slack_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $out [format "total_negative_slack_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 close $out
