@@ -507,3 +507,97 @@ cells behind the wrapper ``cmd_clock_gate``, with the test enable tied to
 ``scan_en``. The flow swaps flops for scan flops and stitches the chains by
 location with its own database script, because OpenROAD's ``scan_replace``
 crashes on ASAP7.
+
+Sizes and floorplan
+-------------------
+
+Size of the lane
+~~~~~~~~~~~~~~~~
+
+The table gives the cells and flops of each lane unit from a synthesis that
+keeps every module (ORFS Yosys and ABC at the slow corner, LVT and RVT cells),
+before scan and placement repair, as ``scripts/unit_sizes.py`` reads them from
+its report. The macro wrappers, collars and the hold register are rows of their
+own. It replaces the estimates of the plan. The flow itself synthesizes the lane
+flat, which optimizes across the units and gives 72,176 cells (5,363 of them
+buffers) and 6,975 flops.
+
+=================================== ====== ====== =======
+Unit                                Cells  Flops  Buffers
+=================================== ====== ====== =======
+hash and slot history               965    127    76
+select and stretch                  9917   421    1327
+mixer                               18692  932    955
+squash                              12366  181    799
+decoder                             4952   438    423
+node update and hold register       14266  1473   1149
+clear engine                        50     9      0
+counter bank wrappers and collars   2958   555    543
+weight bank wrappers and collars    5223   933    1014
+slot queues, packers and byte FIFOs 13510  1632   1196
+issue and output FIFO               641    112    48
+lane top, port slices and the rest  3919   393    351
+lane                                87459  7206   7881
+=================================== ====== ====== =======
+
+The lane is about 2.6 times the planned 26,000 cells, buffers aside. The fifteen mixer
+multiply-adds, the fifteen squash units and the roughly 1,100-bit words that
+are held, merged and multiplexed several times make most of it, and all are
+stated structures. ``N_MODELS`` = 2 would come nearer the estimate by a few
+thousand cells, but it leaves five macros in a lane, 40 in all, against the 48
+SRAMs that the memory test must cover. ``N_MODELS`` therefore stays 3, and the
+planned size of a lane is corrected to the synthesized count.
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane core is sized for 54% utilization from the cell area after the scan
+swap (9,076 um2) and the six macros (8,882 um2), so the core is about 33,300 um2.
+Its height is 1.5 times its width less 2 um, because eight lanes and the hub
+fill the nine slots of the 2:1 L with 12 um horizontal and 8 um vertical
+channels and 2 um edge margins (``W = 6 Pw + 44`` and ``H = 2 Ph + 26``, so
+``W = 2H`` gives ``Ph = 1.5 Pw - 2``). Snapped to the row and site grid, the
+core is 150.1 x 224.4 um and the outline 152.3 x 226.5 um. The macros sit flush
+with the core's edges with their pins facing the logic. Each macro input has a
+strip beside its pins for five hold buffers.
+
+Die
+~~~
+
+The die's bounding box follows from the lane outline: about 967 x 483 um, with
+the upper-right quarter left to the neighbouring block and blocked on every
+layer. Snapping to the grids makes the channels 11.88 um (horizontal) and
+7.78 um (vertical), within the 12 um limit.
+
+Pipeline stations
+~~~~~~~~~~~~~~~~~
+
+Station spacing follows the latch-repeater spacing rule of "Throughput-Driven IC
+Communication Fabric Synthesis" (section 4.3): a hop may be as long as a
+repeated wire reaches in one cycle, less the register and the slice logic at its
+end. ``scripts/station_spacing.tcl`` measured the repeated-wire delay of each
+channel layer at SS with the best repeater and its spacing:
+
+===== =============== ============ ============== ===================
+Layer Repeater every  Delay        Hop overhead   Reach in one cycle
+===== =============== ============ ============== ===================
+M4    100 um          0.567 ps/um  238 ps         1,594 um
+M5    125 um          0.525 ps/um  247 ps         1,704 um
+M6    150 um          0.427 ps/um  272 ps         2,036 um
+M7    150 um          0.394 ps/um  253 ps         2,254 um
+===== =============== ============ ============== ===================
+
+The farthest lane pin lies about 620 um from the hub logic, about half a
+cycle's reach, so no lane needs a station part-way along a channel. Every lane
+path still has two stations: one beside the hub, whose handshake meets the
+dispatcher and the collector in the same cycle, and one in the channel next to
+the lane's pins, so that the last hop is the same short wire for all eight
+instances and one budget set serves them. Equal depths also give every lane the
+same reset and MBIST result latency.
+
+Power
+~~~~~
+
+The static IR-drop limit of 3% per rail is shared as 2.0% for the top grid and
+1.0% inside a lane, in both ``func`` and ``mbist``, because the drops of the two
+levels add. Macro power is 4 mW per 256x128 and 3 mW per 64x256 macro.

@@ -33,7 +33,7 @@ read its bytes at the pending offset within a four-byte window. After it, paths
 into the FIFO have 498 ps of slack, and the worst path moved to the mixer
 (-239 ps, from the lane cycle counter through the model select).
 
-The lane is 2.2 times the 26,000-cell estimate. N_MODELS = 2 would come nearer
+The lane was 3.2 times the 26,000-cell estimate, buffers aside. N_MODELS = 2 would come nearer
 (about 4,300 fewer datapath cells by a Yosys count), but it leaves five macros
 in a lane, 40 in all, against the 48 SRAMs that the memory test requirement
 names, so N_MODELS stays 3 and the planned size is corrected instead.

@@ -32,5 +32,5 @@ if [ -f "$stamp" ] && cmp -s "$new" "$stamp"; then
   echo "stamp $name: inputs unchanged"
 else
   echo "stamp $name: inputs changed"
-  cp "$new" "$stamp"
+  cat "$new" >"$stamp"
 fi

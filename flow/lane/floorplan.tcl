@@ -12,7 +12,6 @@ link_design cmd_lane
 set_dont_use $lane_dont_use
 read_lane_constraints func
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -166,7 +165,8 @@ foreach inst [concat $counters $weights] {
 }
 
 # Place the pins
-# Every pin sits on the bottom edge, in interface groups, with the clock near the middle.
+# Every pin sits on the bottom edge on an M5 track, in interface groups two pitches apart, with
+# the clock near the middle.
 set groups {feed_* rst_n clk out_* bist_* scan_*}
 set ordered {}
 set placed {}
@@ -190,7 +190,8 @@ if {[llength $placed] != [llength [$block getBTerms]]} {
   error "floorplan: [expr {[llength [$block getBTerms]] - [llength $placed]}] ports fit no pin group"
 }
 set span [expr {([llength $ordered] - 1) * $lane_pin_pitch}]
-set x [expr {0.012 + [snap_down [expr {($die_width - $span) / 2.0}] $track]}]
+set m5_offset 0.012
+set x [expr {$m5_offset + [snap_down [expr {($die_width - $span) / 2.0}] $track]}]
 foreach name $ordered {
   if {$name ne ""} {
     place_pin -pin_name $name -layer $lane_pin_layer -location [list $x [expr {$lane_pin_length / 2.0}]] \

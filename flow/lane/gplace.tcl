@@ -22,7 +22,7 @@ global_connect
 
 # Check the placed database
 check_lane_macros $block
-check_lane_supplies $block 0
+check_lane_supplies $block floorplan
 check_lane_timing_setup
 
 save_lane_stage gplace

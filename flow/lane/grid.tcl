@@ -31,6 +31,6 @@ define_pdn_grid -name banks -macro -cells $lane_macros -orient {R0 MY} \
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
-check_lane_supplies [ord::get_db_block]
+check_lane_supplies [ord::get_db_block] full
 
 save_lane_stage grid

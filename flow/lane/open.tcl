@@ -214,8 +214,9 @@ proc check_lane_macros {block} {
 }
 
 # Check that every supply pin is on its net and that each net's grid is in one piece
-# Until detailed placement the cells sit off their rows, so the grid is checked without them.
-proc check_lane_supplies {block {legal 1}} {
+# The grid check takes in the cells only once they sit on their rows (full), checks the grid
+# alone before that (floorplan), and is left out where a stage only added cells (none).
+proc check_lane_supplies {block grid} {
   set faults 0
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -234,9 +235,9 @@ proc check_lane_supplies {block {legal 1}} {
     error "$faults supply pins are not connected"
   }
   foreach net {VDD VSS} {
-    if {$legal} {
+    if {$grid eq "full"} {
       check_power_grid -net $net
-    } else {
+    } elseif {$grid eq "floorplan"} {
       check_power_grid -net $net -floorplanning
     }
   }

@@ -18,6 +18,43 @@ detailed_placement
 progress "repairing setup"
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+
+# Speed up the critical cells with SLVT
+# Cells on failing paths take their SLVT twins, which share the footprint, worst slack first,
+# until SLVT holds its budget of the cells.
+set ranked {}
+set cells 0
+set slvt 0
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base flavour] || [string match TAPCELL* $master]} {
+    continue
+  }
+  incr cells
+  if {$flavour eq "SL"} {
+    incr slvt
+    continue
+  }
+  set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+  if {$output eq ""} {
+    continue
+  }
+  set slack [get_property $output slack_max]
+  if {$slack ne "INF" && $slack < 0 && [llength [get_lib_cells */${base}_ASAP7_75t_SL]]} {
+    lappend ranked [list $slack $inst [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]]
+  }
+}
+set budget [expr {int($lane_slvt_budget * $cells) - $slvt}]
+set swapped 0
+foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$budget - 1}]] {
+  replace_cell [lindex $item 1] [lindex $item 2]
+  incr swapped
+}
+progress "swapped $swapped of [llength $ranked] failing cells to SLVT"
+
+# Repair setup again without further swaps
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -25,7 +62,7 @@ check_placement -verbose
 # Check the result
 global_connect
 check_lane_macros $block
-check_lane_supplies $block
+check_lane_supplies $block full
 check_lane_timing_setup
 
 # Report setup and the threshold voltage mix

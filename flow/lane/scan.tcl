@@ -12,6 +12,6 @@ progress "swapping flops for scan flops"
 set swapped [swap_scan_flops $block scan_en]
 progress "swapped $swapped flops"
 global_connect
-check_lane_supplies $block 0
+check_lane_supplies $block none
 
 save_lane_stage scan

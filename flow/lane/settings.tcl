@@ -42,4 +42,7 @@ set lane_scan_balance 0.10
 set lane_scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Placement
+# SLVT takes at most a quarter of the cells here, which leaves room below the 28% limit for the
+# repair of the later stages.
 set lane_place_density 0.65
+set lane_slvt_budget 0.25
