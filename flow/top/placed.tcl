@@ -66,9 +66,130 @@ foreach entry [lane_instances] {
   puts "place: $placed lane-side station cells in front of $lane_name"
 }
 
+# Find the hub-side stations
+# A station slice whose registers reach the dispatcher, the collector or the MBIST controller
+# without passing a register closes a loop through that logic in one cycle: the collector's slot
+# check feeds the slice's load enable, and the dispatcher's valid meets its in_ready. Left free,
+# the placer drew these slices toward their lanes, up to 350 um from the hub, and the loop carried
+# that wire twice.
+set hub_units {u_dispatch u_collect u_mbist_ctrl}
+set slices {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(g_link\\\[\d+\\\]\.u_\w+_station\.g_slice\\\[\d+\\\])\.} [$inst getName] -> slice]} {
+    dict lappend slices $slice $inst
+  }
+}
+set hub_groups {}
+dict for {slice insts} $slices {
+  set outputs {}
+  foreach inst $insts {
+    if {[[$inst getMaster] isSequential]} {
+      lappend outputs {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    }
+  }
+  foreach cell [get_fanout -from $outputs -flat -only_cells] {
+    if {[lindex [split [get_full_name $cell] .] 0] in $hub_units} {
+      dict set hub_groups $slice $insts
+      break
+    }
+  }
+}
+
+# Add the MBIST controller with its lane result registers
+# The result select reads all eight lanes' results in one cycle, so they stay together at the hub.
+set controller {}
+foreach inst [$block getInsts] {
+  if {[string match u_mbist_ctrl.* [$inst getName]]} {
+    lappend controller $inst
+  }
+}
+dict set hub_groups u_mbist_ctrl $controller
+puts "place: [expr {[dict size $hub_groups] - 1}] hub-side station slices"
+
+# Hold each lane-side slice together
+# The pin cones leave out a lane-side slice's skid entry. With the hub-side slice held at the hub,
+# the placer drew that entry toward it, and the skid select then crossed the whole bus to the
+# output register. The rest of the slice starts beside its pre-placed cells, in the same channel half.
+set tile_fill 0.5
+set row_height 0.270
+set lane_rest 0
+dict for {slice insts} $slices {
+  if {[dict exists $hub_groups $slice]} {
+    continue
+  }
+  set xs {}
+  set index ""
+  foreach inst $insts {
+    if {[dict exists $station_cells $inst]} {
+      lappend xs [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+      set index [dict get $station_cells $inst]
+    }
+  }
+  if {$index eq ""} {
+    continue
+  }
+  set lane [lindex [lsearch -index 0 -inline [lane_instances] $index] 1]
+  set lane_y [ord::dbu_to_microns [[$lane getBBox] yMin]]
+  set tile_width 16.0
+  set tile_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - $tile_width / 2}]
+  set x $tile_x
+  set y [expr {$lane_y - 0.5}]
+  foreach inst $insts {
+    if {[dict exists $station_cells $inst]} {
+      continue
+    }
+    set width [expr {[ord::dbu_to_microns [[$inst getMaster] getWidth]] / $tile_fill}]
+    if {$x + $width > $tile_x + $tile_width} {
+      set x $tile_x
+      set y [expr {max($y - 2 * $row_height, $lane_y - $station_depth + 0.5)}]
+    }
+    place_inst -name [$inst getName] -location [list $x [expr {floor($y / $row_height) * $row_height}]] -status FIRM
+    dict set station_cells $inst $index
+    set x [expr {$x + $width}]
+    incr lane_rest
+  }
+}
+puts "place: $lane_rest more lane-side slice cells beside their slices"
+
+# Pre-place the hub logic
+# Each group starts in a tile of its own near the hub's top-left corner, where the s_axis and
+# m_axis pins meet, and is held there while the rest is placed. Cells take every other row at
+# half the row's width, so the logic that joins them fits in between.
+set tile_width 9.0
+set tile_gap 2.0
+set hub_top [expr {$lower_y + $lane_height - 6.0}]
+set hub_cells {}
+set tile_x [expr {$hub_x + 4.0}]
+set tile_y $hub_top
+set row_bottom $hub_top
+foreach slice [lsort -dictionary [dict keys $hub_groups]] {
+  if {$tile_x + $tile_width > $hub_x + $lane_width - 4.0} {
+    set tile_x [expr {$hub_x + 4.0}]
+    set tile_y [expr {$row_bottom - $tile_gap}]
+  }
+  set x $tile_x
+  set y $tile_y
+  foreach inst [dict get $hub_groups $slice] {
+    set width [expr {[ord::dbu_to_microns [[$inst getMaster] getWidth]] / $tile_fill}]
+    if {$x + $width > $tile_x + $tile_width} {
+      set x $tile_x
+      set y [expr {$y - 2 * $row_height}]
+    }
+    place_inst -name [$inst getName] -location [list $x [expr {floor($y / $row_height) * $row_height}]] -status FIRM
+    lappend hub_cells $inst
+    set x [expr {$x + $width}]
+  }
+  set row_bottom [expr {min($row_bottom, $y - 2 * $row_height)}]
+  set tile_x [expr {$tile_x + $tile_width + $tile_gap}]
+}
+puts "place: [llength $hub_cells] hub cells in tiles down to y = [format %.1f $row_bottom] um"
+
 # Place globally
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 dict for {inst index} $station_cells {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $hub_cells {
   $inst setPlacementStatus PLACED
 }
 
@@ -144,6 +265,14 @@ global_connect
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 5
+detailed_placement
+
+# Repair again after legalization
+# The upper lanes' scan outputs cross a lower lane to their pins on M7, with no room for a buffer
+# on the way. The first round left them 76 ps short of the port budget, and a second round with
+# more passes gained 17 ps on them.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes 20
 detailed_placement
 check_placement
 
