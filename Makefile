@@ -50,6 +50,7 @@ early-top: $(TOP_BUILD)/synth.v
 
 # Whole sign-off of both levels
 signoff: lane-place top-place
+	$(MAKE) xcheck
 	signoff run signoff/cmd_lane.toml
 	signoff run signoff/cmd_top.toml
 
@@ -60,6 +61,10 @@ signoff: lane-place top-place
 ci-test:
 	@echo "ci: reference model"
 	$(MAKE) model-test
+	@echo "ci: lane elaboration at every model count"
+	$(MAKE) elaborate-models
+	@echo "ci: four-state reset check"
+	$(MAKE) xcheck
 	@echo "ci: lane function checks"
 	signoff run signoff/cmd_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lane
 	@echo "ci: top function checks"

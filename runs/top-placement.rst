@@ -63,4 +63,35 @@ included, so the 450 um from the upper arm to the bottom edge, after the lane's
 need a stronger drive at the lane's edge or an M7 route with wider repeater
 spacing; this stays open.
 
+Fourth placement
+----------------
+
+Against the old lane views, the second placement's worst paths were the
+hub-side station slices: the placer had put them next to their lanes, up to
+350 um from the collector and dispatcher with which they close their
+handshakes in the same cycle, so each loop crossed that wire twice (-445 ps).
+The placement now finds the slices whose registers reach the dispatcher,
+collector or MBIST controller without a register, starts them with the
+controller in tiles at the hub, keeps each lane-side slice together beside its
+lane's pins, and repairs timing once more after legalisation. The fourth
+placement used that script with the views of the lane's second placement.
+
+============================== ===================
+Figure                         Fourth
+============================== ===================
+Worst setup slack, func        -41.8 ps
+Total negative slack, func     -66.1 ps
+Worst setup slack, mbist       -41.8 ps
+Worst setup slack, shift       +5,312 ps
+Placed cells (taps aside)      23,919
+Standard cell area             3,654 um2
+SLVT share                     0%
+Scan chains                    4, 1,298 to 1,299
+============================== ===================
+
+The failing endpoints are still upper-arm lane scan outputs to top ports in
+``func`` and ``mbist``, within the -59 ps target of this stage. The flow's own
+figure, which times every mode at once on ``core_clk`` with ``scan_en`` free,
+is -104 ps on scan-enable pins that every sign-off mode holds by case analysis.
+
 Hold, clock trees, routing and extracted timing were not run.
