@@ -31,5 +31,5 @@ export SYNTH_HIERARCHICAL = 0
 
 # Map to LVT only
 # The RVT views stay loaded for the clock gate cell that the RTL instantiates, and the make
-# fragment bars RVT from mapping. SLVT is left to timing repair, which keeps it under 28%.
+# fragment bars RVT from mapping. SLVT is left to the placement stage, within its budget.
 export ASAP7_USE_VT = LVT RVT

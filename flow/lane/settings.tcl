@@ -16,7 +16,8 @@ set lane_core_margin 1.08
 
 # Macros
 # Each macro input gets room for five hold buffers in a strip beside its pins, which the buffers
-# fill to 70%.
+# fill to 70%. The channel in front of the first two counter banks takes 40% of the width that
+# the banks leave, and the mixer channel the rest.
 set lane_macro_halo 1.08
 set lane_hold_buffers 5
 set lane_hold_buffer_cell BUFx2_ASAP7_75t_R

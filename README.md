@@ -20,7 +20,7 @@ placed lane is in `doc/img/cmd_lane_placed.png`.
 The design is **not signed off**: no level has been through its clock tree,
 routing or a whole `signoff run` yet. The placement figures below come from
 the flow and RTL of commit `733242e`; the bench and mutant figures from
-commit `733242e` as well.
+commit `9940579`.
 
 ## Targets and results
 
@@ -37,8 +37,9 @@ commit `733242e` as well.
 | Lane utilization | 54% planned | 55% after repair | `runs/lane-placement.rst` |
 | SLVT share | at most 28% per level | lane 8.1%, top 0% | `runs/*-placement.rst` |
 | Scan chains | 36, each within 10% of its level's mean | lane 4 of 1,743 to 1,744; top 4 of 1,298 to 1,299 | placement runs |
-| Coverage (lines, branches) | 90% | passes | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants` |
+| Coverage (lines, branches) | 90% each | 99.0%, 99.2% | `signoff --only coverage` (lane) |
+| Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (open), 14 of 20 | `signoff --only mutants` |
 | Hold, clock trees, routing, DRC, LVS, IR drop, sign-off timing | SIGNOFF PASS at both levels | not run | |
 
 Timing at placement is OpenSTA at SS with placement parasitics, 5% derate,
