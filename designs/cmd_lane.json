@@ -35,7 +35,7 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload +case=workload +seed=1",
-      "+test=stream +case=chunks +seed=2 +gap_pct=30 +stall_pct=40 +abort_sweep=16",
+      "+test=stream +case=chunks +seed=2 +gap_pct=30 +stall_pct=40 +abort_sweep=32",
       "+test=stream +case=adversarial +seed=3 +gap_pct=30 +stall_pct=40",
       "+test=stream +case=malformed +seed=4 +gap_pct=20 +stall_pct=30",
       "+test=stream +case=backtoback +seed=5 +stall_pct=20",

@@ -15,9 +15,11 @@ from cmd_algo import (  # noqa: E402
     SlotCoder,
     code_nibble,
     compress,
+    weight_set,
 )
 from cmd_model import (  # noqa: E402
     BANKS,
+    COUNTER_BANKS,
     KIND_CHUNK,
     KIND_CONFIG,
     KIND_OPEN,
@@ -114,6 +116,17 @@ def counter_addresses(data, slot, counter_shift, mixer_shift, model):
             addresses.add(coder.predict()[0][model][0])
             code_nibble(coder, nibble, lambda probability, bit: bit)
             coder.advance(nibble)
+    return addresses
+
+
+def weight_addresses(data, slot):
+    """Return the weight bank addresses that a block reads."""
+    addresses = set()
+    history = 0
+    for byte in data:
+        for position in (0, 1):
+            addresses.add(weight_set(slot, history, position))
+        history = ((history << 8) | byte) & 0xFFFFFFFF
     return addresses
 
 
@@ -356,7 +369,9 @@ def backtoback_case():
     phase.round_robin([second] + late)
 
     third = phase.open(stream_id(0, 0), text_block(rng, 32), "text, third, opened after the write")
-    phase.round_robin([third])
+    others = [phase.open(stream_id(5, 3), text_block(rng, 32), "text, opened after the write"),
+              phase.open(stream_id(6, 1), random_block(rng, 64), "random, opened after the write")]
+    phase.round_robin([third] + others)
     case.notes.append("configuration_write = COUNTER_SHIFT 2, MIXER_SHIFT 11 after the second open of stream 0")
     return case
 
@@ -405,10 +420,10 @@ def traffic_blocks(phase, rng, length, label):
 def bist_case():
     seed = 1006
     rng = random.Random(seed)
-    case = Case("bist", "traffic on all 32 slots, MBIST started by bist_start in mid-traffic with one planted "
-                "stuck-at bit, then every slot reopened", seed)
+    case = Case("bist", "traffic on all 32 slots, MBIST started by bist_start in mid-traffic with planted "
+                "stuck-at bits in three macros, then every slot reopened", seed)
 
-    # Keep the faulty slot's blocks short so that neither reads the faulty word
+    # Keep the first faulty slot's blocks short so that neither reads the faulty word
     fault_lane = 6
     fault_bank = 1
     fault_slot = 3
@@ -421,27 +436,40 @@ def bist_case():
             length = 6 if stream == fault_stream else 96
             blocks.append(phase.open(stream, text_block(rng, length), "text"))
         phase.round_robin(blocks)
-        phase_blocks.append(blocks[fault_stream])
+        phase_blocks.append(blocks)
     read = set()
-    for block in phase_blocks:
+    for blocks in phase_blocks:
+        block = blocks[fault_stream]
         read |= counter_addresses(block.data, fault_slot, block.counter_shift, block.mixer_shift, fault_bank)
     low = min(set(range(64)) - read, key=lambda address: abs(address - 0x2D))
-    fault = StuckAt(fault_lane, fault_bank, (fault_slot << 6) | low, 77, 1)
-    results = run_mbist([fault])
+    faults = [StuckAt(fault_lane, fault_bank, (fault_slot << 6) | low, 77, 1)]
+
+    # Plant weight bank faults in the sets of slot 3 that no block reads
+    # Slot 3 owns addresses 48 to 63, so the reported 6-bit address has its top bit set.
+    for lane, bit, value, target in ((2, 200, 0, 0x36), (4, 13, 1, 0x3C)):
+        stream = stream_id(lane, 3)
+        read = set()
+        for blocks in phase_blocks:
+            read |= weight_addresses(blocks[stream].data, 3)
+        address = min(set(range(48, 64)) - read, key=lambda candidate: abs(candidate - target))
+        faults.append(StuckAt(lane, COUNTER_BANKS + 1, address, bit, value))
+
+    results = run_mbist(faults)
     failing = [index for index, (fail, _) in enumerate(results) if fail]
-    assert failing == [fault.select] and results[fault.select][1] == fault.address
-    case.notes += [f"fault_macro = u_lane{fault.lane}.u_cnt{fault.bank}.u_macro",
-                   f"fault_address = {fault.address}",
-                   f"fault_bit = {fault.bit}",
-                   f"fault_value = {fault.value}",
-                   "fault_note = no block of either phase reads this word, so the fault can stay planted for the "
-                   "whole run",
+    assert failing == sorted(fault.select for fault in faults)
+    assert all(results[fault.select][1] == fault.address for fault in faults)
+    for fault in faults:
+        kind = "cnt" if fault.bank < COUNTER_BANKS else "wgt"
+        case.notes += [f"fault_macro = u_lane{fault.lane}.u_{kind}{fault.bank % COUNTER_BANKS}.u_macro",
+                       f"fault_address = {fault.address}",
+                       f"fault_bit = {fault.bit}",
+                       f"fault_value = {fault.value}"]
+    case.notes += ["fault_note = no block of either phase reads a faulty word, so the faults can stay planted for "
+                   "the whole run",
                    "mbist_start = bist_start pin during phase 0",
-                   "expected_bist_pass = 0",
-                   f"expected_bist_sel = {fault.select}",
-                   "expected_bist_fail = 1",
-                   f"expected_bist_fail_addr = {fault.address}",
-                   f"expected_failing_macros = {fault.select}",
+                   "expected_bist_pass = 0"]
+    case.notes += [f"expected_failure = {index} {results[index][1]}" for index in failing]
+    case.notes += [f"expected_failing_macros = {' '.join(str(index) for index in failing)}",
                    f"macros_per_lane = {BANKS}"]
     return case
 

@@ -97,16 +97,20 @@ module cmd_top_tb;
   int      event_bits [$];
 
   // Fault plan
-  int      fault_lane;
-  int      fault_bank;
-  int      fault_address;
-  int      fault_bit;
-  int      fault_value;
+  int      fault_count;
+  int      fault_lane [cmd_sram_fault_pkg::MAX_FAULTS];
+  int      fault_bank [cmd_sram_fault_pkg::MAX_FAULTS];
+  int      fault_address [cmd_sram_fault_pkg::MAX_FAULTS];
+  int      fault_bit [cmd_sram_fault_pkg::MAX_FAULTS];
+  int      fault_value [cmd_sram_fault_pkg::MAX_FAULTS];
+  bit      macro_fails [MACROS];
+  int      macro_fail_address [MACROS];
 
   // Abort sweep
   int      sweep_rounds;
   int      sweep_beats;
   int      sweep_round_end [$];
+  int      sweep_aborts [SLOTS];
 
   // Stop the run with a reason
   // The time step still completes after $finish, so only the first failure is printed.
@@ -168,11 +172,18 @@ module cmd_top_tb;
     rx_phase = 0;
     report_pos = 0;
     bist_packet_last = -1;
-    fault_lane = -1;
-    fault_bank = -1;
-    fault_address = -1;
-    fault_bit = -1;
-    fault_value = 0;
+    fault_count = 0;
+    for (int i = 0; i < cmd_sram_fault_pkg::MAX_FAULTS; i++) begin
+      fault_lane[i] = -1;
+      fault_bank[i] = -1;
+      fault_address[i] = -1;
+      fault_bit[i] = -1;
+      fault_value[i] = 0;
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      macro_fails[m] = 1'b0;
+      macro_fail_address[m] = 0;
+    end
     sweep_beats = 0;
     sweep_round_end.delete();
     for (int p = 0; p < 2; p++) begin
@@ -766,20 +777,25 @@ module cmd_top_tb;
     $display("[%0d] phase %0d closed: %0d blocks aborted by MBIST, %0d finished", cycle, p, cuts, blocks_done[p]);
   endfunction
 
-  // Read the planted fault from the case manifest
-  task automatic read_fault();
+  // Read the planted faults from the case manifest
+  // Each fault_macro line starts a fault, and the fault_address, fault_bit and fault_value lines
+  // after it complete it. Each expected_failure line gives a failing macro and its first failing address.
+  task automatic read_faults();
     int    handle;
     string line;
     string key;
     string value;
-    string macro;
+    string macro [cmd_sram_fault_pkg::MAX_FAULTS];
     int    split;
-    int    expected_sel;
-    int    expected_addr;
+    int    listed_select;
+    int    listed_address;
+    bit    listed_fails [MACROS];
+    int    listed_fail_address [MACROS];
     int    fault_select;
-    macro = "";
-    expected_sel = -1;
-    expected_addr = -1;
+    for (int m = 0; m < MACROS; m++) begin
+      listed_fails[m] = 1'b0;
+      listed_fail_address[m] = 0;
+    end
     handle = $fopen({case_dir, "/case.txt"}, "r");
     if (handle == 0) begin
       fail($sformatf("cannot open %s/case.txt", case_dir));
@@ -797,60 +813,116 @@ module cmd_top_tb;
         key = trim(line.substr(0, split - 1));
         value = trim(line.substr(split + 1, line.len() - 1));
         if (key == "fault_macro") begin
-          macro = value;
-        end else if (key == "fault_address") begin
-          fault_address = parse_number(value);
-        end else if (key == "fault_bit") begin
-          fault_bit = parse_number(value);
-        end else if (key == "fault_value") begin
-          fault_value = parse_number(value);
-        end else if (key == "expected_bist_sel") begin
-          expected_sel = parse_number(value);
-        end else if (key == "expected_bist_fail_addr") begin
-          expected_addr = parse_number(value);
+          if (fault_count == cmd_sram_fault_pkg::MAX_FAULTS) begin
+            fail($sformatf("case.txt lists more than %0d faults", cmd_sram_fault_pkg::MAX_FAULTS));
+          end
+          macro[fault_count] = value;
+          fault_count++;
+        end else if (key == "fault_address" && fault_count > 0) begin
+          fault_address[fault_count - 1] = parse_number(value);
+        end else if (key == "fault_bit" && fault_count > 0) begin
+          fault_bit[fault_count - 1] = parse_number(value);
+        end else if (key == "fault_value" && fault_count > 0) begin
+          fault_value[fault_count - 1] = parse_number(value);
+        end else if (key == "expected_failure") begin
+          if ($sscanf(value, "%d %d", listed_select, listed_address) != 2 || listed_select < 0
+              || listed_select >= MACROS) begin
+            fail($sformatf("case.txt has an unreadable expected_failure '%s'", value));
+          end
+          listed_fails[listed_select] = 1'b1;
+          listed_fail_address[listed_select] = listed_address;
         end
       end
     end
     $fclose(handle);
+    if (fault_count == 0) begin
+      fail("case.txt plants no fault");
+    end
 
-    // Take the lane and bank from the macro name
+    // Take the lane and bank from each macro name
     // The name reads u_laneK.u_cntJ.u_macro or u_laneK.u_wgtJ.u_macro.
-    if (macro.len() == 22 && macro.substr(0, 5) == "u_lane" && macro.substr(14, 21) == ".u_macro") begin
-      fault_lane = int'(macro.getc(6)) - 48;
-      fault_bank = int'(macro.getc(13)) - 48;
-      if (macro.substr(7, 12) == ".u_wgt") begin
-        fault_bank += 3;
-      end else if (macro.substr(7, 12) != ".u_cnt") begin
-        fault_bank = -1;
+    for (int i = 0; i < fault_count; i++) begin
+      if (macro[i].len() == 22 && macro[i].substr(0, 5) == "u_lane" && macro[i].substr(14, 21) == ".u_macro") begin
+        fault_lane[i] = int'(macro[i].getc(6)) - 48;
+        fault_bank[i] = int'(macro[i].getc(13)) - 48;
+        if (macro[i].substr(7, 12) == ".u_wgt") begin
+          fault_bank[i] += 3;
+        end else if (macro[i].substr(7, 12) != ".u_cnt") begin
+          fault_bank[i] = -1;
+        end
+      end
+      if (!fault_usable(i)) begin
+        fail($sformatf("case.txt gives no usable fault %0d: macro '%s' address %0d bit %0d value %0d", i, macro[i],
+                       fault_address[i], fault_bit[i], fault_value[i]));
       end
     end
-    if (fault_lane < 0 || fault_lane > 7 || fault_bank < 0 || fault_bank > 5 || fault_address < 0
-        || fault_address > (fault_bank < 3 ? 255 : 63) || fault_bit < 0 || fault_bit > (fault_bank < 3 ? 127 : 255)
-        || fault_value < 0 || fault_value > 1) begin
-      fail($sformatf("case.txt gives no usable fault: macro '%s' address %0d bit %0d value %0d", macro,
-                     fault_address, fault_bit, fault_value));
-    end
-    if (expected_sel != fault_lane * 6 + fault_bank || expected_addr != fault_address) begin
-      fail($sformatf("case.txt expects bist_sel %0d and address %0d, but its fault is macro %0d address %0d",
-                     expected_sel, expected_addr, fault_lane * 6 + fault_bank, fault_address));
+
+    // Compare the case's expected results with the faults
+    plan_failures();
+    for (int m = 0; m < MACROS; m++) begin
+      if (listed_fails[m] != macro_fails[m] || (macro_fails[m] && listed_fail_address[m] != macro_fail_address[m])) begin
+        fail($sformatf("case.txt expects macro %0d to read fail %0d at %0d, but its faults give %0d at %0d", m,
+                       listed_fails[m], listed_fail_address[m], macro_fails[m], macro_fail_address[m]));
+      end
     end
 
-    // Move the fault to another macro, bit or value of the same address
+    // Move the first fault to another macro, bit or value of the same address
     // A stuck-at-0 bit whose checkerboard value equals its solid one is found only by the march's data-1
     // patterns, and still fails first at the planted address.
     if ($value$plusargs("fault_sel=%d", fault_select)) begin
-      fault_lane = fault_select / 6;
-      fault_bank = fault_select % 6;
+      fault_lane[0] = fault_select / 6;
+      fault_bank[0] = fault_select % 6;
     end
-    void'($value$plusargs("fault_bit=%d", fault_bit));
-    void'($value$plusargs("fault_value=%d", fault_value));
-    if (fault_lane < 0 || fault_lane > 7 || fault_bank < 0 || fault_bank > 5
-        || fault_address > (fault_bank < 3 ? 255 : 63) || fault_bit < 0 || fault_bit > (fault_bank < 3 ? 127 : 255)
-        || fault_value < 0 || fault_value > 1) begin
+    void'($value$plusargs("fault_bit=%d", fault_bit[0]));
+    void'($value$plusargs("fault_value=%d", fault_value[0]));
+    if (!fault_usable(0)) begin
       fail($sformatf("no usable fault after the plusargs: macro %0d address %0d bit %0d value %0d",
-                     fault_lane * 6 + fault_bank, fault_address, fault_bit, fault_value));
+                     fault_lane[0] * 6 + fault_bank[0], fault_address[0], fault_bit[0], fault_value[0]));
     end
+    plan_failures();
   endtask
+
+  // Test one fault against its macro's size
+  function automatic bit fault_usable(input int i);
+    return fault_lane[i] >= 0 && fault_lane[i] <= 7 && fault_bank[i] >= 0 && fault_bank[i] <= 5
+           && fault_address[i] >= 0 && fault_address[i] <= (fault_bank[i] < 3 ? 255 : 63) && fault_bit[i] >= 0
+           && fault_bit[i] <= (fault_bank[i] < 3 ? 127 : 255) && fault_value[i] >= 0 && fault_value[i] <= 1;
+  endfunction
+
+  // Derive each macro's result from the faults
+  // A single stuck-at bit first fails at its own address, whatever march element finds it.
+  function automatic void plan_failures();
+    int m;
+    for (int n = 0; n < MACROS; n++) begin
+      macro_fails[n] = 1'b0;
+      macro_fail_address[n] = 0;
+    end
+    for (int i = 0; i < fault_count; i++) begin
+      m = fault_lane[i] * 6 + fault_bank[i];
+      if (macro_fails[m]) begin
+        fail($sformatf("two faults in macro %0d", m));
+      end
+      macro_fails[m] = 1'b1;
+      macro_fail_address[m] = fault_address[i];
+    end
+  endfunction
+
+  // Name the model of a faulty macro
+  // The wrappers sit in generate scopes, one per counter bank and one per weight bank.
+  // String literals in a conditional are padded to one width, so the names are chosen in an if.
+  function automatic string fault_path(input int i);
+    string scope;
+    string wrapper;
+    if (fault_bank[i] < 3) begin
+      scope = "g_counter_bank";
+      wrapper = "u_cnt";
+    end else begin
+      scope = "g_weight_bank";
+      wrapper = "u_wgt";
+    end
+    return $sformatf("cmd_top_tb.dut.u_lane%0d.u_datapath.%s[%0d].%s.u_macro", fault_lane[i], scope,
+                     fault_bank[i] % 3, wrapper);
+  endfunction
 
   // Wait for MBIST to end
   task automatic wait_bist_done();
@@ -866,18 +938,16 @@ module cmd_top_tb;
   // Check the result pins of every macro
   // The pins are read in every cycle of a window after each select, because a result that
   // changes from cycle to cycle is as wrong as a wrong one. A passing macro reads address 0.
-  task automatic check_bist_results(input bit with_fault);
-    int          fail_macro;
+  task automatic check_bist_results();
     logic        want_fail;
     logic [7:0]  want_address;
-    fail_macro = with_fault ? fault_lane * 6 + fault_bank : -1;
-    if (bist_pass !== !with_fault) begin
-      fail($sformatf("bist_pass is %0d with %s", bist_pass, with_fault ? "a planted fault" : "no fault"));
+    if (bist_pass !== (fault_count == 0)) begin
+      fail($sformatf("bist_pass is %0d with %0d planted faults", bist_pass, fault_count));
     end
     for (int m = 0; m < MACROS; m++) begin
       bist_sel = 6'(m);
-      want_fail = m == fail_macro;
-      want_address = want_fail ? 8'(fault_address) : 8'd0;
+      want_fail = macro_fails[m];
+      want_address = want_fail ? 8'(macro_fail_address[m]) : 8'd0;
       repeat (RESULT_SETTLE) @(negedge clk);
       for (int i = 0; i < RESULT_WINDOW; i++) begin
         if (bist_fail !== want_fail || bist_fail_addr !== want_address) begin
@@ -969,20 +1039,26 @@ module cmd_top_tb;
   endtask
 
   // Put the abort sweep ahead of a phase
-  // Each round opens a block on slot 3 of every lane and ends it at once with a chunk header whose tlast
+  // Each round opens a block on one slot of every lane and ends it at once with a chunk header whose tlast
   // comes too early, so each block ends with one abort word while its clear runs. A second malformed
-  // chunk goes to an idle slot of the lane and must produce no word. The case's own blocks on slot 3
-  // open after the sweep's.
+  // chunk goes to an idle slot of the lane and must produce no word. The first 16 rounds aim at slot 3,
+  // the next 16 at slot 2, and so on. The case's own blocks on those slots open after the sweep's.
   task automatic add_abort_sweep(input int p);
     logic [64:0] sweep [$];
+    int          slot;
     int          tid;
+    for (int t = 0; t < SLOTS; t++) begin
+      sweep_aborts[t] = 0;
+    end
     for (int r = 0; r < sweep_rounds; r++) begin
+      slot = sweep_slot(r);
       for (int k = 0; k < 8; k++) begin
-        tid = 4 * k + 3;
+        tid = 4 * k + slot;
         sweep.push_back(header_beat(8'd1, tid, 0, 8, 1'b1));
         sweep.push_back(header_beat(8'd2, tid, 8, 0, 1'b1));
-        sweep.push_back(header_beat(8'd2, 4 * k + r % 3, 8, 0, 1'b1));
+        sweep.push_back(header_beat(8'd2, 4 * k + (slot + 1 + r % 3) % 4, 8, 0, 1'b1));
         expected[p][tid].push_front(abort_word(tid));
+        sweep_aborts[tid]++;
       end
       sweep_round_end.push_back(sweep.size());
     end
@@ -994,6 +1070,11 @@ module cmd_top_tb;
     $display("[%0d] abort sweep of %0d rounds put ahead of phase %0d: %0d beats, %0d abort words", cycle,
              sweep_rounds, p, sweep_beats, 8 * sweep_rounds);
   endtask
+
+  // Choose the slot of a sweep round
+  function automatic int sweep_slot(input int round);
+    return 3 - (round / 16) % 4;
+  endfunction
 
   // Release the sweep rounds and wait for their abort words
   // The first round goes out as the reset ends. Each later round starts SWEEP_PERIOD cycles after the one
@@ -1012,33 +1093,32 @@ module cmd_top_tb;
       src_limit = sweep_round_end[r];
     end
 
-    // Wait for one abort word per round on slot 3 of every lane
+    // Wait for every abort word of the sweep
     deadline = cycle + 4 * SWEEP_PERIOD;
     done = 1'b0;
     while (!done) begin
       done = src_index >= sweep_beats;
       short = "";
-      for (int k = 0; k < 8; k++) begin
-        if (position[p][4 * k + 3] < sweep_rounds) begin
+      for (int t = 0; t < SLOTS; t++) begin
+        if (position[p][t] < sweep_aborts[t]) begin
           done = 1'b0;
-          short = {short, $sformatf(" tid %0d has %0d", 4 * k + 3, position[p][4 * k + 3])};
+          short = {short, $sformatf(" tid %0d has %0d of %0d", t, position[p][t], sweep_aborts[t])};
         end
       end
       if (!done && cycle > deadline) begin
-        fail($sformatf("abort sweep incomplete after %0d of %0d beats, of %0d abort words each:%s", src_index,
-                       sweep_beats, sweep_rounds, short));
+        fail($sformatf("abort sweep incomplete after %0d of %0d beats:%s", src_index, sweep_beats, short));
       end
       @(negedge clk);
     end
     src_limit = MAX_LINES;
-    $display("[%0d] abort sweep complete: %0d aborted blocks on slot 3 of every lane", cycle, sweep_rounds);
+    $display("[%0d] abort sweep complete: %0d aborted blocks in every lane", cycle, sweep_rounds);
   endtask
 
   // MBIST by pin with a planted fault
   task automatic run_mbist_pin();
     int fault_tid;
-    read_fault();
-    bist_sel = 6'(fault_lane * 6 + fault_bank);
+    read_faults();
+    bist_sel = 6'(fault_lane[0] * 6 + fault_bank[0]);
     load_phase(0, MATCH_MBIST_CUT);
     if (bist_packet_last >= 0) begin
       fail("the pin case also starts MBIST by packet");
@@ -1046,9 +1126,9 @@ module cmd_top_tb;
     wait_reset_end();
     wait_mid_traffic(0);
 
-    // Wait for the block that owns the faulty word
+    // Wait for the block that owns the first faulty word
     // A counter word belongs to the slot in address bits 7:6 and a weight set to the slot in bits 5:4.
-    fault_tid = fault_lane * 4 + (fault_bank < 3 ? fault_address / 64 : fault_address / 16);
+    fault_tid = fault_lane[0] * 4 + (fault_bank[0] < 3 ? fault_address[0] / 64 : fault_address[0] / 16);
     while (position[0][fault_tid] < expected[0][fault_tid].size()) begin
       @(negedge clk);
       if (cycle - last_progress > 20000) begin
@@ -1056,17 +1136,18 @@ module cmd_top_tb;
       end
     end
 
-    // Plant the fault for the test
-    // The faulty word's slot has ended its block, so no block reads the word before MBIST.
-    // The wrappers sit in generate scopes, one per counter bank and one per weight bank.
-    cmd_sram_fault_pkg::fault_instance = $sformatf("cmd_top_tb.dut.u_lane%0d.u_datapath.%s[%0d].%s.u_macro", fault_lane,
-                                                   fault_bank < 3 ? "g_counter_bank" : "g_weight_bank", fault_bank % 3,
-                                                   fault_bank < 3 ? "u_cnt" : "u_wgt");
-    cmd_sram_fault_pkg::fault_address = fault_address;
-    cmd_sram_fault_pkg::fault_bit = fault_bit;
-    cmd_sram_fault_pkg::fault_value = fault_value[0];
-    $display("[%0d] fault planted: %s address %0d bit %0d stuck at %0d, tid %0d done", cycle,
-             cmd_sram_fault_pkg::fault_instance, fault_address, fault_bit, fault_value, fault_tid);
+    // Plant the faults for the test
+    // The case's blocks read none of the faulty words. The first one, which the plusargs may move to
+    // another macro, also waits for its slot to end its block, so no block reads it before MBIST.
+    for (int i = 0; i < fault_count; i++) begin
+      cmd_sram_fault_pkg::fault_instance[i] = fault_path(i);
+      cmd_sram_fault_pkg::fault_address[i] = fault_address[i];
+      cmd_sram_fault_pkg::fault_bit[i] = fault_bit[i];
+      cmd_sram_fault_pkg::fault_value[i] = fault_value[i][0];
+      $display("[%0d] fault planted: %s address %0d bit %0d stuck at %0d", cycle, fault_path(i), fault_address[i],
+               fault_bit[i], fault_value[i]);
+    end
+    $display("[%0d] tid %0d, the owner of the first faulty word, is done", cycle, fault_tid);
 
     // Start by pin and stop the stream at the packet end
     $display("[%0d] MBIST start by pin, %s", cycle, packet_text());
@@ -1080,13 +1161,15 @@ module cmd_top_tb;
     bist_state = BIST_WAIT_FALL;
 
     wait_bist_done();
-    cmd_sram_fault_pkg::fault_instance = "";
+    for (int i = 0; i < cmd_sram_fault_pkg::MAX_FAULTS; i++) begin
+      cmd_sram_fault_pkg::fault_instance[i] = "";
+    end
 
     // Report the figure from a run without stalls
     if (gap_pct == 0 && stall_pct == 0) begin
       $display("FIGURE bist_cycles %0d", bist_done_cycle - bist_start_cycle);
     end
-    check_bist_results(1'b1);
+    check_bist_results();
     check_blocks_closed(0);
     run_phase_after_bist();
   endtask
@@ -1109,7 +1192,7 @@ module cmd_top_tb;
     end
     last_progress = cycle;
     $display("[%0d] MBIST by packet took %0d cycles", cycle, bist_done_cycle - bist_start_cycle);
-    check_bist_results(1'b0);
+    check_bist_results();
     check_blocks_closed(0);
     run_phase_after_bist();
   endtask

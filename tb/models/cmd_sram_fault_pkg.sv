@@ -2,12 +2,14 @@
 
 package cmd_sram_fault_pkg;
 
-  // Plant one stuck-at bit
-  // A model whose hierarchical name equals fault_instance reads bit fault_bit of word fault_address
-  // as fault_value. An empty name plants nothing.
-  string fault_instance = "";
-  int    fault_address = 0;
-  int    fault_bit = 0;
-  bit    fault_value = 1'b0;
+  localparam int MAX_FAULTS = 4;
+
+  // Plant stuck-at bits
+  // A model whose hierarchical name equals fault_instance[i] reads bit fault_bit[i] of word
+  // fault_address[i] as fault_value[i]. An empty name plants nothing.
+  string fault_instance [MAX_FAULTS];
+  int    fault_address [MAX_FAULTS];
+  int    fault_bit [MAX_FAULTS];
+  bit    fault_value [MAX_FAULTS];
 
 endpackage

@@ -18,12 +18,15 @@ module fakeram7_64x256 (
     instance_name = $sformatf("%m");
   end
 
-  // Apply the planted fault
+  // Apply the planted faults
   function automatic logic [255:0] faulty(input logic [255:0] word, input logic [5:0] address);
     logic [255:0] result;
     result = word;
-    if (fault_address == int'(address) && fault_bit >= 0 && fault_bit < 256 && fault_instance == instance_name) begin
-      result[fault_bit] = fault_value;
+    for (int i = 0; i < MAX_FAULTS; i++) begin
+      if (fault_address[i] == int'(address) && fault_bit[i] >= 0 && fault_bit[i] < 256
+          && fault_instance[i] == instance_name) begin
+        result[fault_bit[i]] = fault_value[i];
+      end
     end
     return result;
   endfunction
