@@ -4,7 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 
 .PHONY: all test ci ci-test tables cases model-test units elaborate-models xcheck \
-        function-lane function-top mutants-lane early-lane early-top check-lane check-top signoff clean
+        function-lane function-top mutants-lane early-lane early-top check-lane check-top signoff clean \
+        scan-flush scan-flush-lane scan-flush-top scan-flush-broken top-bumps
 
 all: lane-place top-place
 
@@ -48,11 +49,39 @@ early-lane: $(LANE_BUILD)/gplace.odb
 early-top: $(TOP_BUILD)/synth.v
 	signoff run signoff/cmd_top.toml --early $(TOP_BUILD)/synth.v --out build/signoff/early-top
 
+# Scan shift through every chain of the final netlists
+SCAN_LANE_NETLIST ?= build/signoff/cmd_lane/layout/final.v
+SCAN_TOP_NETLIST ?= build/signoff/cmd_top/layout/final.v
+SCAN_LANE_CHAINS ?= $(LANE_BUILD)/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.txt
+
+scan-flush: scan-flush-lane scan-flush-top scan-flush-broken
+
+scan-flush-lane:
+	$(PYTHON) scripts/scan_flush.py --netlist $(SCAN_LANE_NETLIST) --chains $(SCAN_LANE_CHAINS) --build build/scan/lane
+
+scan-flush-top:
+	$(PYTHON) scripts/scan_flush.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_LANE_NETLIST) \
+	  --chains $(SCAN_TOP_CHAINS) --block-chains cmd_lane=$(SCAN_LANE_CHAINS) --build build/scan/top
+
+# Show the flush failing on a chain with one flop's scan input moved
+scan-flush-broken:
+	$(PYTHON) tests/scan/broken_chain.py --netlist $(SCAN_LANE_NETLIST) --chains $(SCAN_LANE_CHAINS) --build build/scan/broken
+
+# Supply bumps of the top, held to the committed feed points
+top-bumps: $(TOP_BUILD)/final.odb
+	openroad -python -exit scripts/power_sources.py --odb $(TOP_BUILD)/final.odb --check signoff/cmd_top_bumps.toml
+
 # Whole sign-off of both levels
-signoff: lane-place top-place
+# The lane is signed off first, since the top's levels check reads the lane's run. The memory
+# test's power and IR drop are judged in variants whose workload is the BIST run.
+signoff: lane-final lane-views top-final
 	$(MAKE) xcheck
 	signoff run signoff/cmd_lane.toml
+	signoff run signoff/cmd_lane_mbist.toml --only power,ir --out build/signoff/cmd_lane_mbist
 	signoff run signoff/cmd_top.toml
+	signoff run signoff/cmd_top_mbist.toml --only power,ir --out build/signoff/cmd_top_mbist
+	$(MAKE) top-bumps scan-flush
 
 # Continuous integration
 # The function checks, the lane through global placement with its floorplan and scan checks, and
@@ -68,7 +97,7 @@ ci-test:
 	@echo "ci: lane function checks"
 	signoff run signoff/cmd_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lane
 	@echo "ci: top function checks"
-	signoff run signoff/cmd_top.toml --only lock,design,bench,mutants --out build/signoff/ci-top
+	signoff run signoff/cmd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top
 	@echo "ci: lane through global placement"
 	$(MAKE) lane-ci
 	signoff run signoff/cmd_lane.toml --early $(LANE_BUILD)/gplace.odb --out build/signoff/ci-early-lane

@@ -1,4 +1,4 @@
-include = "signoff/cmd_top.limits.toml"
+include = ["signoff/cmd_top.limits.toml", "signoff/cmd_top_bumps.toml"]
 design = "designs/cmd_top.json"
 patience = 4
 

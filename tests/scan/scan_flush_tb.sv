@@ -8,6 +8,7 @@ module scan_flush_tb;
 
   localparam real PERIOD_NS = 10.0;
   localparam logic [7:0] PATTERN = 8'b1010_1100;
+  localparam int PATTERN_BITS = 16;
   localparam int REPORT_LIMIT = 5;
 
   logic              clk;
@@ -43,8 +44,10 @@ module scan_flush_tb;
   endfunction
 
   // Flush every chain at once
-  // Each chain takes its pattern for its length plus eight cycles and unknown bits after that, so a
-  // chain that is longer or shorter than its map entry shows an unknown or shifted bit at its output.
+  // Each chain takes 16 pattern bits and unknown bits after that, and its output is compared for
+  // 16 cycles from its length on. Every bit has then passed every flop, and a chain that is longer
+  // or shorter than its map entry shows an unknown or shifted bit at its output. The flops start
+  // unknown, so the check also holds for a length error of a multiple of the pattern's period.
   initial begin
     if (!$value$plusargs("lengths=%s", length_file) || !$value$plusargs("parities=%s", parity_file)) begin
       $display("SCAN FAIL: give +lengths=FILE and +parities=FILE");
@@ -59,18 +62,19 @@ module scan_flush_tb;
         $finish;
       end
       errors[i] = 0;
-      if (2 * length[i] + 8 > cycles) begin
-        cycles = 2 * length[i] + 8;
+      if (length[i] + PATTERN_BITS > cycles) begin
+        cycles = length[i] + PATTERN_BITS;
       end
     end
     $display("scan: flush %0d chains for %0d cycles", CHAINS, cycles);
+    $fflush();
 
     // Shift and compare before each clock edge
     chain_in = 'x;
     @(negedge clk);
     for (int t = 0; t < cycles; t++) begin
       for (int i = 0; i < CHAINS; i++) begin
-        if (t >= length[i] && t < 2 * length[i] + 8) begin
+        if (t >= length[i] && t < length[i] + PATTERN_BITS) begin
           if (chain_out[i] !== (pattern_bit(t - length[i]) ^ parity[i][0])) begin
             errors[i]++;
             if (errors[i] <= REPORT_LIMIT) begin
@@ -79,10 +83,11 @@ module scan_flush_tb;
             end
           end
         end
-        chain_in[i] = (t < length[i] + 8) ? pattern_bit(t) : 1'bx;
+        chain_in[i] = (t < PATTERN_BITS) ? pattern_bit(t) : 1'bx;
       end
       if (t > 0 && t % 500 == 0) begin
         $display("scan: %0d cycles shifted", t);
+        $fflush();
       end
       @(negedge clk);
     end
@@ -91,7 +96,7 @@ module scan_flush_tb;
     total_errors = 0;
     for (int i = 0; i < CHAINS; i++) begin
       $display("scan: chain %0d length %0d parity %0d: %0d of %0d bits wrong", i, length[i], parity[i][0],
-               errors[i], length[i] + 8);
+               errors[i], PATTERN_BITS);
       total_errors += errors[i];
     end
     if (total_errors == 0) begin
