@@ -5,6 +5,7 @@ LANE_BUILD ?= build/cmd_lane
 LANE_VERILOG_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
 LANE_MODES = func mbist shift
 PYTHON_EXE ?= python3
+LANE_ROUTE_THREADS ?= 8
 
 LANE_STAMP = flow/common/stamp.sh
 LANE_OPENROAD = LANE_BUILD=$(LANE_BUILD) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit
@@ -17,7 +18,7 @@ LANE_COMMON = flow/lane/open.tcl flow/lane/settings.tcl \
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
 .PHONY: lane lane-synth lane-floorplan lane-taps lane-grid lane-scan lane-gplace lane-place \
-        lane-timing lane-check lane-ci lane-force
+        lane-cts lane-groute lane-route lane-final lane-timing lane-check lane-ci lane-force
 
 lane: lane-timing lane-check
 lane-synth: $(LANE_BUILD)/synth.v
@@ -27,6 +28,10 @@ lane-grid: $(LANE_BUILD)/grid.odb
 lane-scan: $(LANE_BUILD)/scan.odb
 lane-gplace: $(LANE_BUILD)/gplace.odb
 lane-place: $(LANE_BUILD)/placed.odb
+lane-cts: $(LANE_BUILD)/cts.odb
+lane-groute: $(LANE_BUILD)/groute.odb
+lane-route: $(LANE_BUILD)/route.odb
+lane-final: $(LANE_BUILD)/final.gds
 lane-timing: $(foreach mode,$(LANE_MODES),$(LANE_BUILD)/reports/placed_$(mode).txt)
 
 lane-force:
@@ -64,6 +69,22 @@ $(eval $(call lane_step,grid,flow/lane/grid.tcl,$(LANE_BUILD)/taps.odb,$(LANE_BU
 $(eval $(call lane_step,scan,flow/lane/scan.tcl,$(LANE_BUILD)/grid.odb flow/common/scan.tcl,$(LANE_BUILD)/scan.odb,))
 $(eval $(call lane_step,gplace,flow/lane/gplace.tcl,$(LANE_BUILD)/scan.odb flow/common/scan.tcl,$(LANE_BUILD)/gplace.odb,))
 $(eval $(call lane_step,placed,flow/lane/placed.tcl,$(LANE_BUILD)/gplace.odb,$(LANE_BUILD)/placed.odb,))
+$(eval $(call lane_step,cts,flow/lane/cts.tcl,$(LANE_BUILD)/placed.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/cts.odb,))
+$(eval $(call lane_step,groute,flow/lane/groute.tcl,$(LANE_BUILD)/cts.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/groute.odb,))
+$(eval $(call lane_step,route,flow/lane/route.tcl,$(LANE_BUILD)/groute.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/route.odb,LANE_ROUTE_THREADS=$(LANE_ROUTE_THREADS)))
+$(eval $(call lane_step,final,flow/lane/final.tcl,$(LANE_BUILD)/route.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/final.odb,))
+
+# Layout stream
+# The kit's fakeram macros have no layout, so they stay black boxes in the GDS.
+LANE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+            asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef)
+LANE_CELL_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+                asap7sc7p5t_28_SL_220121a.gds)
+
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb flow/common/stream.py
+	$(PYTHON_EXE) flow/common/stream.py --def $(LANE_BUILD)/final.def --top cmd_lane --out $@.part \
+	  --lef $(LANE_LEFS) --gds $(LANE_CELL_GDS) --allow-empty 'fakeram.*'
+	mv $@.part $@
 
 # Timing and constraint checks by mode
 $(foreach stage,gplace placed,$(foreach mode,$(LANE_MODES),$(eval $(call lane_step,$(stage)_$(mode),flow/lane/modes.tcl,\
@@ -79,7 +100,7 @@ lane-ci: $(foreach mode,$(LANE_MODES),$(LANE_BUILD)/reports/gplace_$(mode).txt)
 
 # Abstract views for the top
 # A stage's database gives the LEF and one Liberty file per corner, each from a session of its own.
-LANE_VIEW_STAGE ?= placed
+LANE_VIEW_STAGE ?= final
 
 $(LANE_BUILD)/views/cmd_lane_slow.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb flow/lane/views.tcl
 	@mkdir -p $(LANE_BUILD)/logs

@@ -34,17 +34,26 @@ if {$corner eq "ss"} {
 
 # Time the lane with the clock port free of a driving cell
 # A driving cell on the clock port would count into every arc of the view.
+set pre_tree [expr {$stage in {floorplan taps grid scan gplace placed}}]
+if {!$pre_tree} {
+  set ::clock_tree_built 1
+}
 read_sdc $lane_root/constraints/cmd_lane_func.sdc
 set_drive 0 [get_ports clk]
 
-estimate_parasitics -placement
+# Take parasitics from the routed wires once there are any
+if {$stage in {route final}} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 progress "writing the $view timing view"
 write_timing_model -library_name cmd_lane_$view $lane_build/views/cmd_lane_$view.lib
 
 # Drop the clock insertion from a view written before the tree is built
 # write_timing_model traces the unbuffered clock net to every flop, which gives several
 # nanoseconds of insertion; the top then times the lane as with an ideal clock, as it does itself.
-if {$stage in {floorplan taps grid scan gplace placed}} {
+if {$pre_tree} {
   set path $lane_build/views/cmd_lane_$view.lib
   set stream [open $path]
   set lines [split [read $stream] "\n"]

@@ -1,0 +1,245 @@
+# Lane clock tree
+
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] finish_settings.tcl]
+open_lane_stage placed
+set block [ord::get_db_block]
+read_lane_constraints func
+free_lane_modes
+
+# Find the cell that drives a pin, through buffers and inverters
+proc driving_cell {pin} {
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+      return $cell
+    }
+    set pin [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+  }
+}
+
+# Collect the macros and their wrapper flops
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set flops {}
+  foreach pin [get_pins $name/*] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "clk"} {
+      continue
+    }
+    set cell [driving_cell $pin]
+    if {$cell ne "" && [regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      foreach cell_pin [get_pins -of_objects $cell] {
+        if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
+          dict set flops [get_full_name $cell_pin] $cell_pin
+        }
+      }
+    }
+  }
+  if {![dict size $flops]} {
+    error "no wrapper flop drives the inputs of $name"
+  }
+  lappend macros [list $name [dict values $flops]]
+}
+progress "[llength $macros] macros with [tcl::mathop::+ {*}[lmap m $macros {llength [lindex $m 1]}]] wrapper flops"
+
+# Take the macros off the clock net
+# The tree builder would put them on a macro tree of their own and balance it to the flops; they
+# are hung back on the register tree once it stands.
+set clock_net ""
+foreach macro $macros {
+  set iterm [[$block findInst [lindex $macro 0]] findITerm clk]
+  set clock_net [$iterm getNet]
+  $iterm disconnect
+}
+
+# Build the register tree
+progress "building the register clock tree"
+set_wire_rc -clock -layer $lane_clock_layer
+clock_tree_synthesis -root_buf $lane_clock_root_buffer -buf_list $lane_clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $lane_clock_cluster_size \
+  -sink_clustering_max_diameter $lane_clock_cluster_diameter -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Measure the early clock arrival at a set of pins, which is the fast corner's
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc mean_slow_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# List the taps of the free-running tree with their arrival and place
+# The walk goes from the clock port through buffers only, so no tap lies behind a clock gate.
+proc clock_taps {root} {
+  set taps {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set tap_net [$output getNet]
+      if {$tap_net eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/Y]
+      lassign [$inst getLocation] x y
+      lappend taps [list [$tap_net getName] [get_property $pin arrival_min_rise] $x $y]
+      lappend nets $tap_net
+    }
+  }
+  return $taps
+}
+
+# Hang each macro on the tap that puts its clock pin the lead ahead of its wrapper flops
+# The macros sit at the far edges of the lane, so each gets a branch of two buffers, one halfway
+# from the tap and one at its clock pin. The lead is set at the fast corner, where the macros'
+# hold binds; at the slow corner it is larger. The first choice assumes 30 ps through the branch,
+# and later passes correct it by what was measured.
+proc undo_branch {iterm buffers} {
+  $iterm disconnect
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    foreach buffer_iterm [$buffer getITerms] {
+      $buffer_iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set taps [clock_taps [[$block findBTerm clk] getNet]]
+progress "[llength $taps] taps on the free-running tree"
+set index 0
+foreach macro $macros {
+  lassign $macro name flops
+  set flop_arrival [mean_arrival $flops]
+  set target [expr {$flop_arrival - $lane_macro_clock_lead}]
+  set iterm [[$block findInst $name] findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set branch_delay 30.0
+  set tried {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set best ""
+    set best_cost ""
+    foreach tap $taps {
+      lassign $tap tap_net tap_arrival x y
+      if {$tap_net in $tried} {
+        continue
+      }
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      set cost [expr {abs($tap_arrival + $branch_delay - $target) + 0.05 * $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $tap
+        set best_cost $cost
+      }
+    }
+    lassign $best tap_net tap_arrival tap_x tap_y
+    lappend tried $tap_net
+
+    # Build the branch
+    $iterm connect [$block findNet $tap_net]
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell $lane_macro_clock_buffer -load_pins [list $name/clk] \
+      -location [list [expr {$pin_x / double($dbu) - 3.0}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name lane_macro_clock_${index}_pin
+    set pin_buffer [driver_of [$iterm getNet]]
+    [$iterm getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell $lane_macro_branch_buffer -load_pins [list [$pin_buffer getName]/A] \
+      -location [list [expr {($pin_x + $tap_x) / 2.0 / $dbu}] [expr {($pin_y + $tap_y) / 2.0 / $dbu}]] \
+      -buffer_name lane_macro_clock_${index}_mid
+    set mid_buffer [driver_of [[$pin_buffer findITerm A] getNet]]
+    [[$pin_buffer findITerm A] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+
+    # Measure the lead
+    set macro_arrival [get_property [get_pins $name/clk] arrival_min_rise]
+    set lead [expr {$flop_arrival - $macro_arrival}]
+    set slow_lead [expr {[mean_slow_arrival $flops] - [get_property [get_pins $name/clk] arrival_max_rise]}]
+    progress [format "%s on %s (%.1f ps): clock %.1f ps, wrapper flops %.1f ps, lead %.1f ps at ff, %.1f ps at ss" \
+      $name $tap_net $tap_arrival $macro_arrival $flop_arrival $lead $slow_lead]
+    if {abs($lead - $lane_macro_clock_lead) <= $lane_macro_clock_tolerance || $pass == 3} {
+      break
+    }
+
+    # Undo the branch and try again with the measured delay
+    set branch_delay [expr {$macro_arrival - $tap_arrival}]
+    undo_branch $iterm [list $pin_buffer $mid_buffer]
+    estimate_parasitics -placement
+  }
+  if {abs($lead - $lane_macro_clock_lead) > 2 * $lane_macro_clock_tolerance} {
+    error [format "%s: no tap gives a lead within %d ps of %d ps" $name [expr {2 * $lane_macro_clock_tolerance}] $lane_macro_clock_lead]
+  }
+  incr index
+}
+
+# Legalise the new buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Time the built tree
+# Reading the constraints again with the tree built moves the port delays to the mean arrival at
+# the registers.
+set ::clock_tree_built 1
+read_lane_constraints func
+free_lane_modes
+estimate_parasitics -placement
+progress [format "after the tree: setup at ss %.1f ps, hold at ff %.1f ps" \
+  [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
+
+# Repair setup, then hold at both corners
+progress "repairing setup"
+repair_timing -setup -repair_tns 100 -skip_pin_swap
+progress "repairing hold"
+repair_timing -hold -hold_margin $lane_hold_margin -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check the result
+global_connect
+check_lane_macros $block
+check_lane_supplies $block full
+check_lane_timing_setup
+estimate_parasitics -placement
+progress [format "after repair: setup at ss %.1f ps (total %.1f ps), hold at ff %.1f ps, hold at ss %.1f ps" \
+  [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
+  [sta::worst_slack -corner ff -min] [sta::worst_slack -corner ss -min]]
+report_clock_skew -setup -corner ss
+report_clock_skew -hold -corner ff
+
+save_lane_stage cts
