@@ -5,7 +5,7 @@ PYTHON ?= python3
 
 .PHONY: all test ci ci-test tables cases model-test units elaborate-models xcheck \
         function-lane function-top mutants-lane early-lane early-top check-lane check-top signoff clean \
-        scan-flush scan-flush-lane scan-flush-top scan-flush-broken top-bumps
+        scan-flush scan-flush-lane scan-flush-top scan-flush-broken top-bumps flat-timing
 
 all: lane-place top-place
 
@@ -68,6 +68,10 @@ scan-flush-top:
 scan-flush-broken:
 	$(PYTHON) tests/scan/broken_chain.py --netlist $(SCAN_LANE_NETLIST) --chains $(SCAN_LANE_CHAINS) --build build/scan/broken
 
+# Flat timing and clocks across both levels, from the sign-off runs' netlists and parasitics
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py
+
 # Supply bumps of the top, held to the committed feed points
 top-bumps: $(TOP_BUILD)/final.odb
 	openroad -python -exit scripts/power_sources.py --odb $(TOP_BUILD)/final.odb --check signoff/cmd_top_bumps.toml
@@ -81,7 +85,7 @@ signoff: lane-final lane-views top-final
 	signoff run signoff/cmd_lane_mbist.toml --only power,ir --out build/signoff/cmd_lane_mbist
 	signoff run signoff/cmd_top.toml
 	signoff run signoff/cmd_top_mbist.toml --only power,ir --out build/signoff/cmd_top_mbist
-	$(MAKE) top-bumps scan-flush
+	$(MAKE) top-bumps scan-flush flat-timing
 
 # Continuous integration
 # The function checks, the lane through global placement with its floorplan and scan checks, and
