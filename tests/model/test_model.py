@@ -474,26 +474,46 @@ def test_adversarial_case_reaches_limits():
     assert sum(value[1] for value in worst.values()) >= 2
 
 
-def test_bist_case_fault():
-    notes = case_notes("bist")
-    macro = notes["fault_macro"]
-    lane = int(macro.split(".")[0][len("u_lane"):])
-    bank = int(macro.split(".")[1][len("u_cnt"):])
-    fault = StuckAt(lane, bank, int(notes["fault_address"]), int(notes["fault_bit"]), int(notes["fault_value"]))
-    print(f"bist case: {fault} fails macro {fault.select} at {fault.address} and no block reads it")
-    assert int(notes["expected_bist_sel"]) == fault.select == lane * BANKS + bank
-    results = run_mbist([fault])
-    assert results[fault.select] == (True, int(notes["expected_bist_fail_addr"]))
-    assert sum(fail for fail, _ in results) == 1
-    slot = (fault.address >> 6) & 3
-    for number in range(2):
-        model = CmdModel()
-        model.run(read_beats(CASES / "bist" / f"in{number}.hex"))
-        owner = model.slots[stream_id(lane, slot)]
-        data = bytes(owner.block.output)
-        _, counter_shift, mixer_shift = owner.opened[-1]
-        read = gen_cases.counter_addresses(data, slot, counter_shift, mixer_shift, bank)
-        assert fault.address & 0x3F not in read
+def case_values(name, key):
+    return [value for line in (CASES / name / "case.txt").read_text().splitlines()
+            for found, _, value in [line.partition(" = ")] if found == key]
+
+
+def test_bist_case_faults():
+    macros = case_values("bist", "fault_macro")
+    fields = [case_values("bist", key) for key in ("fault_address", "fault_bit", "fault_value")]
+    faults = []
+    for macro, address, bit, value in zip(macros, *fields):
+        lane_name, bank_name, _ = macro.split(".")
+        lane = int(lane_name[len("u_lane"):])
+        bank = int(bank_name[len("u_cnt"):]) + (gen_cases.COUNTER_BANKS if bank_name.startswith("u_wgt") else 0)
+        faults.append(StuckAt(lane, bank, int(address), int(bit), int(value)))
+    expected = {int(select): int(address) for select, address in
+                (entry.split() for entry in case_values("bist", "expected_failure"))}
+    print(f"bist case: {len(faults)} faults, expected failures {expected}")
+    assert len(faults) == len(macros) == 3
+    assert sorted(expected) == sorted(fault.select for fault in faults)
+    results = run_mbist(faults)
+    for select, (fail, address) in enumerate(results):
+        assert fail == (select in expected)
+        if fail:
+            assert address == expected[select]
+
+    # Check that no block reads a faulty word
+    for fault in faults:
+        slot = 3
+        for number in range(2):
+            model = CmdModel()
+            model.run(read_beats(CASES / "bist" / f"in{number}.hex"))
+            owner = model.slots[stream_id(fault.lane, slot)]
+            data = bytes(owner.block.output)
+            _, counter_shift, mixer_shift = owner.opened[-1]
+            if fault.bank < gen_cases.COUNTER_BANKS:
+                assert (fault.address >> 6) & 3 == slot
+                read = gen_cases.counter_addresses(data, slot, counter_shift, mixer_shift, fault.bank)
+                assert fault.address & 0x3F not in read
+            else:
+                assert fault.address not in gen_cases.weight_addresses(data, slot)
 
 
 def test_bistcfg_case_report():
