@@ -79,7 +79,7 @@ top-bumps: $(TOP_BUILD)/final.odb
 # Whole sign-off of both levels
 # The lane is signed off first, since the top's levels check reads the lane's run. The memory
 # test's power and IR drop are judged in variants whose workload is the BIST run.
-signoff: lane-final lane-views top-final
+signoff: lane-final lane-views top-gds
 	$(MAKE) xcheck
 	signoff run signoff/cmd_lane.toml
 	signoff run signoff/cmd_lane_mbist.toml --only power,ir --out build/signoff/cmd_lane_mbist

@@ -6,6 +6,7 @@ LANE_VERILOG_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(wildcard rtl/com
 LANE_MODES = func mbist shift
 PYTHON_EXE ?= python3
 LANE_ROUTE_THREADS ?= 8
+LANE_ECO_REPAIR ?= 1
 
 LANE_STAMP = flow/common/stamp.sh
 LANE_OPENROAD = LANE_BUILD=$(LANE_BUILD) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit
@@ -18,7 +19,7 @@ LANE_COMMON = flow/lane/open.tcl flow/lane/settings.tcl \
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
 .PHONY: lane lane-synth lane-floorplan lane-taps lane-grid lane-scan lane-gplace lane-place \
-        lane-cts lane-groute lane-route lane-final lane-timing lane-check lane-ci lane-force
+        lane-cts lane-groute lane-route lane-eco lane-final lane-timing lane-check lane-ci lane-force
 
 lane: lane-timing lane-check
 lane-synth: $(LANE_BUILD)/synth.v
@@ -31,6 +32,7 @@ lane-place: $(LANE_BUILD)/placed.odb
 lane-cts: $(LANE_BUILD)/cts.odb
 lane-groute: $(LANE_BUILD)/groute.odb
 lane-route: $(LANE_BUILD)/route.odb
+lane-eco: $(LANE_BUILD)/eco.odb
 lane-final: $(LANE_BUILD)/final.gds
 lane-timing: $(foreach mode,$(LANE_MODES),$(LANE_BUILD)/reports/placed_$(mode).txt)
 
@@ -72,7 +74,8 @@ $(eval $(call lane_step,placed,flow/lane/placed.tcl,$(LANE_BUILD)/gplace.odb,$(L
 $(eval $(call lane_step,cts,flow/lane/cts.tcl,$(LANE_BUILD)/placed.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/cts.odb,))
 $(eval $(call lane_step,groute,flow/lane/groute.tcl,$(LANE_BUILD)/cts.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/groute.odb,))
 $(eval $(call lane_step,route,flow/lane/route.tcl,$(LANE_BUILD)/groute.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/route.odb,LANE_ROUTE_THREADS=$(LANE_ROUTE_THREADS)))
-$(eval $(call lane_step,final,flow/lane/final.tcl,$(LANE_BUILD)/route.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/final.odb,))
+$(eval $(call lane_step,eco,flow/lane/eco.tcl,$(LANE_BUILD)/route.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/eco.odb,LANE_ROUTE_THREADS=$(LANE_ROUTE_THREADS) LANE_ECO_REPAIR=$(LANE_ECO_REPAIR)))
+$(eval $(call lane_step,final,flow/lane/final.tcl,$(LANE_BUILD)/eco.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/final.odb,))
 
 # Layout stream
 # The kit's fakeram macros have no layout, so they stay black boxes in the GDS.

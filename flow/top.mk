@@ -4,11 +4,14 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= build/cmd_top
 TOP_LANE_LEF ?= build/cmd_lane/views/cmd_lane.lef
 TOP_LANE_LIB_SLOW ?= build/cmd_lane/views/cmd_lane_slow.lib
+TOP_LANE_LIB_FAST ?= build/cmd_lane/views/cmd_lane_fast.lib
+TOP_LANE_GDS ?= build/cmd_lane/final.gds
+PYTHON_EXE ?= python3
 TOP_VERILOG_FILES ?= rtl/cmd_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
 TOP_STAMP = flow/common/stamp.sh
 TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) \
-               FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit
+               TOP_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit
 TOP_COMMON = flow/top/settings.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) \
              constraints/cmd_top_common.sdc constraints/cmd_top_func.sdc \
              constraints/cmd_top_mbist.sdc constraints/cmd_top_shift.sdc
@@ -16,14 +19,19 @@ TOP_COMMON = flow/top/settings.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) \
 # The platform sets its own list, so extend it on the command line of the synthesis run.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-image top-check top-spacing top-force
+.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-cts top-groute top-route top-gds \
+        top-image top-check top-spacing top-force
 
-top: top-place
+top: top-gds
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-scan: $(TOP_BUILD)/scan.odb
 top-place: $(TOP_BUILD)/placed.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-groute: $(TOP_BUILD)/groute.odb
+top-route: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
 
 top-force:
 
@@ -58,6 +66,30 @@ $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,))
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb,))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb,flow/common/scan.tcl))
 $(eval $(call top_stage,placed,$(TOP_BUILD)/scan.odb,flow/common/scan.tcl))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,$(TOP_LANE_LIB_FAST)))
+$(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb,$(TOP_LANE_LIB_FAST)))
+
+# Detailed routing and fill
+$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/groute.odb top-force
+	@$(TOP_STAMP) $@ flow/top/route.tcl $(TOP_COMMON) $(TOP_LANE_LIB_FAST) $(TOP_BUILD)/groute.odb
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/route
+	@echo "top: route"
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/top/route.tcl
+
+# Layout stream
+# The lanes' fakeram macros have no layout, so they stay black boxes in the GDS.
+TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+           asap7sc7p5t_28_R_1x_220121a.lef) $(TOP_LANE_LEF)
+TOP_CELL_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds) \
+               $(TOP_LANE_GDS)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/common/stream.py $(TOP_LANE_GDS)
+	@echo "top: gds"
+	$(PYTHON_EXE) flow/common/stream.py --def $(TOP_BUILD)/final.def --top cmd_top --out $@.part \
+	  --lef $(TOP_LEFS) --gds $(TOP_CELL_GDS) --allow-empty 'fakeram.*'
+	mv $@.part $@
 
 # Placed layout picture
 top-image: $(TOP_BUILD)/placed.png

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] finish_settings.tcl]
-open_lane_stage route
+open_lane_stage eco
 set block [ord::get_db_block]
 
 # Check the routed database

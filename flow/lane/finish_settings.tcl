@@ -25,7 +25,3 @@ set lane_route_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.2}
 
 # Detailed routing
 set lane_route_iterations 64
-
-# Fill
-# Fill goes in after detailed routing, so only cells without first-metal shapes are used.
-set lane_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

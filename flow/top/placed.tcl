@@ -16,6 +16,41 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 file mkdir $top_build/reports
 
+# Keep the columns between lanes free of cells
+# A column between two lanes of one arm, or between a lane and the die's edge, carries no bus.
+# The top has no horizontal layer across a lane, so a cell placed there at mid-height reaches the
+# channels only by a long detour, and the first global route overflowed across every lane. Only the
+# column beside the hub, which joins the two arms, takes cells.
+set lane_boxes {}
+foreach entry [lane_instances] {
+  lappend lane_boxes [[lindex $entry 1] getBBox]
+}
+set die_right [ord::microns_to_dbu $die_width]
+set column_limit [ord::microns_to_dbu $channel_limit]
+set column_blockages {}
+foreach box $lane_boxes {
+  set left 0
+  set right $die_right
+  foreach other $lane_boxes {
+    if {[$other yMin] != [$box yMin]} {
+      continue
+    }
+    if {[$other xMax] <= [$box xMin]} {
+      set left [expr {max($left, [$other xMax])}]
+    }
+    if {[$other xMin] >= [$box xMax]} {
+      set right [expr {min($right, [$other xMin])}]
+    }
+  }
+  if {$left == 0 && [$box xMin] > 0} {
+    lappend column_blockages [odb::dbBlockage_create $block 0 [$box yMin] [$box xMin] [$box yMax]]
+  }
+  if {[$box xMax] < $right && $right - [$box xMax] <= $column_limit} {
+    lappend column_blockages [odb::dbBlockage_create $block [$box xMax] [$box yMin] $right [$box yMax]]
+  }
+}
+puts "place: [llength $column_blockages] columns beside lanes kept free of cells"
+
 # Limit the routing layers
 # The top routes signals up to M7, the only layer it may use over a lane. M8 and M9 carry power.
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock M4-[lindex $signal_layers end]
@@ -265,7 +300,7 @@ global_connect
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 5
-detailed_placement
+detailed_placement -max_displacement $top_place_displacement
 
 # Repair again after legalization
 # The upper lanes' scan outputs cross a lower lane to their pins on M7, with no room for a buffer
@@ -273,7 +308,14 @@ detailed_placement
 # more passes gained 17 ps on them.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_passes 20
-detailed_placement
+detailed_placement -max_displacement $top_place_displacement
+
+# Lift the column blockages
+# The columns' own taps stand inside the blockages, and check_placement counts them as outside
+# their rows while the blockages remain.
+foreach blockage $column_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement
 
 # Report
