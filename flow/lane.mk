@@ -19,7 +19,7 @@ LANE_COMMON = flow/lane/open.tcl flow/lane/settings.tcl \
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
 .PHONY: lane lane-synth lane-floorplan lane-taps lane-grid lane-scan lane-gplace lane-place \
-        lane-cts lane-groute lane-route lane-eco lane-final lane-timing lane-check lane-ci lane-force
+        lane-cts lane-groute lane-route lane-eco lane-final lane-image lane-timing lane-check lane-ci lane-force
 
 lane: lane-timing lane-check
 lane-synth: $(LANE_BUILD)/synth.v
@@ -118,5 +118,12 @@ $(LANE_BUILD)/views/cmd_lane_typical.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb f
 	LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW_CORNER=tt $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_tt.log flow/lane/views.tcl
 
 $(LANE_BUILD)/views/cmd_lane.lef: $(LANE_BUILD)/views/cmd_lane_slow.lib
+
+# Routed layout picture
+lane-image: $(LANE_BUILD)/final.png
+
+$(LANE_BUILD)/final.png: $(LANE_BUILD)/final.odb flow/lane/image.py
+	klayout -zz -r flow/lane/image.py -rd design=$(LANE_BUILD)/final.def -rd image=$@ \
+	  -rd lefs="$(LANE_LEFS)" -rd layers="OUTLINE M2 M3 M4 M5 M6"
 
 lane-views: $(LANE_BUILD)/views/cmd_lane_slow.lib $(LANE_BUILD)/views/cmd_lane_typical.lib $(LANE_BUILD)/views/cmd_lane_fast.lib

@@ -75,5 +75,8 @@ if errors:
     say(f"{errors} faults, no GDS written")
     sys.exit(1)
 
-result.write(args.out)
+# Write GDS whatever the file's name ends in, so that make can write to a temporary name first
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+result.write(args.out, save)
 say(f"wrote {args.out} with {sum(1 for _ in result.each_cell())} cells")

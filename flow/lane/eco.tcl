@@ -62,7 +62,9 @@ if {($setup < 0 || $hold < 0) && $::env(LANE_ECO_REPAIR)} {
     }
   }
   progress "$touched nets to route again"
-  global_route -end_incremental
+  # The incremental router reports overflow around the new buffers that its few passes leave,
+  # which the detailed router clears.
+  global_route -end_incremental -allow_congestion
 
   # Route the changed nets
   detailed_route -output_drc $lane_build/reports/eco_drc.rpt -droute_end_iter $lane_route_iterations -verbose 1

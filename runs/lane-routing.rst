@@ -1,0 +1,86 @@
+Lane routing
+============
+
+The lane was routed from the clock tree database of ``runs/lane-clock-tree.rst``
+on M2 to M6, with OpenROAD's global router and detailed router at eight
+threads. Timing at global route uses the router's estimate; timing after
+detailed routing uses OpenRCX extraction with the kit's rules, at SS for setup
+and at FF and SS for hold.
+
+Global route
+------------
+
+The first global route had no overflow, at 22% of the routing resources, and
+setup at SS read -57.4 ps. After repair the incremental router stopped with
+overflow around the new buffers::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The stage now repairs on the first route, legalizes, and routes again in full,
+whose extra iterations clear the overflow. That second run had no overflow, with
+M2 at 37% and M3 at 45%, and left setup at -48.6 ps (total -2,313 ps) and hold
+at +5.4 ps at FF. Repair added 1,037 hold buffers.
+
+Detailed route
+--------------
+
+Detailed routing took 46 minutes and ended with 2 violations after 64
+iterations, 424,459 um of wire and 770,415 vias::
+
+    violation type: Metal Spacing
+      srcs: inst:u_datapath.g_weight_bank\[2\].u_wgt.u_macro net:u_datapath.g_weight_bank\[1\].u_wgt.rdata\[0\]
+      bbox = (117.9360, 131.8080) - (117.9720, 131.8560) on Layer M4
+
+Both are M4 spacing between the lowest read-data pin of a weight bank and the
+top edge of the weight bank below it. The three weight banks are stacked on the
+lane's right edge with no gap between them, and the kit's 64x256 macro has
+its first pin 0.2 um above its bottom edge. The fix is a gap of one pin pitch
+between stacked banks in the floorplan, which needs the lane to be placed
+again. It is not made yet.
+
+The first detailed route stopped after routing, at fill, because the filler
+list held only LVT fillers and OpenROAD needs one for each implant::
+
+    [ERROR DPL-0050] No fillers found for RVTN.
+
+Its wires were not saved. The stage now writes its database right after
+detailed routing, and the ECO stage fills with all three flavours.
+
+============================== ============ ============ ============
+Figure                         Global route Routed       
+============================== ============ ============ ============
+Setup at SS (ps)               -48.6        +78.6
+Hold at FF (ps)                +5.4         -28.3
+Hold at SS (ps)                +14.5        -37.0
+Router violations              none         2
+============================== ============ ============ ============
+
+Setup gained 127 ps from the router's estimate to extraction. Hold lost 34 ps
+at FF and 52 ps at SS, which the ECO stage repairs on the routed database.
+
+Hold ECO
+--------
+
+The ECO stage (``flow/lane/eco.tcl``) reads the routed lane, extracts it, and
+where slack is negative repairs on the extracted wires, takes the wires off
+every net whose pins changed or moved, and routes those nets again. Its first
+run stopped in the incremental global route on the same overflow as before
+(GRT-0116). With overflow allowed there, the second run got to detailed
+routing, where the router's connectivity check failed on the nets that
+legalization had moved::
+
+    [INFO RSZ-0046] Found 615 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 11 hold buffers.
+    lane 04:34:14 1329 nets to route again
+    Error: checkConnectivity break, net _000001_
+    [ERROR DRT-0206] checkConnectivity error.
+
+Hold repair also stopped after 11 buffers, having met its margin on its own
+estimate of the changed nets, while 615 endpoints failed on the extracted
+wires. The worst are scan inputs (``counter_hold[47]/SI``, -37.0 ps at SS).
+Neither fault was mended in this session. The final lane is the routed lane
+with fill and no timing ECO (``make lane-final LANE_ECO_REPAIR=0``), so its
+hold misses stand in ``signoff/pending``. The next attempt should repair hold
+on the global route's estimate with the extracted misses as margin, and route
+the changed nets with the incremental router of one session, as the routing
+stage does.
