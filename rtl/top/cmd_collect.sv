@@ -321,9 +321,19 @@ module cmd_collect #(
     end
   end
 
+  // Arm the checks once a reset has been seen
+  // Gate-level and random-start runs hold arbitrary state until the reset arrives.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check no byte enters a full slot
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert ((slot_take & slot_full) == '0);
       assert (!grant_valid || grant[REPORT] || (grant[SLOTS-1:0] & slot_full) != '0);
       assert ((grant & (grant - 1'b1)) == '0);

@@ -481,10 +481,20 @@ module cmd_dispatch #(
   // Report the dispatcher idle between packets
   assign quiet = state == HEADER && !beat_valid && !in_packet && feed_valid == '0 && (&station_empty);
 
+  // Arm the checks once a reset has been seen
+  // Gate-level and random-start runs hold arbitrary state until the reset arrives.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check station counts never wrap
   for (genvar k = 0; k < LANES; k++) begin : g_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checking) begin
         assert (!(feed_taken[k] && !feed_fire[k] && station_empty[k]));
         assert (!(feed_fire[k] && !feed_taken[k] && (&inflight[k])));
       end
