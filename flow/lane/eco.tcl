@@ -19,7 +19,14 @@ proc report_routed {label} {
     $setup [sta::total_negative_slack -corner ss -max] $hold [sta::worst_slack -corner ss -min]]
   return [list $setup $hold]
 }
-lassign [report_routed "routed"] setup hold
+# Extraction drops the router's patches (minimum area, via enclosure), so the lane is extracted
+# here only when it is to be repaired, which routes it again.
+if {$::env(LANE_ECO_REPAIR)} {
+  lassign [report_routed "routed"] setup hold
+} else {
+  set setup 0
+  set hold 0
+}
 
 # Record each net's pins and each cell's place
 proc net_pins {block} {
@@ -84,3 +91,4 @@ global_connect
 check_lane_supplies $block full
 
 save_lane_stage eco
+report_routed "saved"
