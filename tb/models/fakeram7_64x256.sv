@@ -15,7 +15,7 @@ module fakeram7_64x256 (
   string        instance_name;
 
   initial begin
-    instance_name = $sformatf("%m");
+    instance_name = plain_name($sformatf("%m"));
   end
 
   // Apply the planted faults
