@@ -348,8 +348,14 @@ after its flop. The collar's compare branches off the read data beside the
 functional logic and is registered in groups of bits. Each collar keeps a fail
 flag and the address of its first failing read.
 
-The macro clock pins are tapped about 70 ps ahead of the wrapper flops, so the
-macros' 50 ps hold (55 ps derated) is met by skew and not by buffers. Both
+The macro clock pins are tapped ahead of the wrapper flops, so the macros'
+50 ps hold (55 ps derated) is met by skew and not by buffers. Hold binds at FF,
+where a lead shrinks to about half its SS value, so the lead is set at FF. The
+macros sit on the lane's top edge, about 140 um of wire from the clock tree's
+root near the bottom edge, and a branch of two buffers from the root reaches
+them 55 ps ahead of the wrapper flops at FF (49 to 65 ps measured), which is
+106 to 124 ps at SS. The macros' 196 ps early clock-to-output covers that lead
+for hold at the registers that take their read data. Both
 macros have only a typical timing view, so sign-off derates them by 10%. The
 kit's model of the 64x256 macro is an empty stub and the 256x128 model ORs
 writes, so the project has its own models in ``tb/models/``. They read the old
@@ -471,6 +477,14 @@ Clocks, resets and modes
 ------------------------
 
 There is one clock port, ``clk``, and no asynchronous domain.
+
+The top's clock trunk runs from ``clk`` on the bottom edge along the channels,
+with a buffer at least every 100 um and a tap in front of each lane's clock
+pin. The top's registers hang on leaf trees below taps at their nearest trunk
+node, and each group is delayed so that the top's registers arrive with the
+lanes' registers, whose insertion (about 400 ps at SS and 260 ps at FF) the
+lane's timing views give. In each lane, the tree builder balances the
+registers and clock gates below the lane's clock pin.
 
 ===== ============ ========= =================================
 Mode  SDC clock    Period    Held by case analysis
