@@ -24,7 +24,7 @@ module fakeram7_64x256 (
     result = word;
     for (int i = 0; i < MAX_FAULTS; i++) begin
       if (fault_address[i] == int'(address) && fault_bit[i] >= 0 && fault_bit[i] < 256
-          && fault_instance[i] == instance_name) begin
+          && plain_name(fault_instance[i]) == instance_name) begin
         result[fault_bit[i]] = fault_value[i];
       end
     end
