@@ -2,22 +2,36 @@ Runs
 ====
 
 One row for each run that decided something, with its record in this folder.
-Timing is setup at SS with placement parasitics, in ``func``, unless the stage
-says otherwise. Hold, overflow and DRC need a routed or globally routed
-database and were not run yet. Areas are standard cells without taps and
-macros.
+Timing is setup at SS, in ``func`` or all modes at once, with the parasitics of
+the stage: placement estimates up to the clock tree, the global router's
+estimate at global route, and extraction after detailed routing. Hold is at
+FF. Overflow is the global router's, DRC the detailed router's markers. Areas
+are standard cells without taps and macros.
 
-================ ===== ====================== ========= ========== ======= ======== ======= ========== ========================
-Run              Level Stage reached          WNS (ps)  TNS (ps)   Hold    Overflow DRC     Area (um2) Record
-================ ===== ====================== ========= ========== ======= ======== ======= ========== ========================
-lane synthesis 1 lane  synthesis, no wires    -259      -55,950    not run not run  not run 10,617     lane-first-synthesis.rst
-lane synthesis 2 lane  synthesis, ABC area    not timed not timed  not run not run  not run 13,454     lane-first-synthesis.rst
-lane synthesis 3 lane  synthesis, adder cells -1,343    -2,243,822 not run not run  not run 9,086      lane-first-synthesis.rst
-lane placement 1 lane  placement              -354      -885,188   not run not run  not run not read   lane-placement.rst
-lane placement 2 lane  placement              +1.3      0          not run not run  not run 9,479      lane-placement.rst
-top placement 1  top   placement              -5,545    -2,508,966 not run not run  not run 2,993      top-placement.rst
-top placement 1b top   placement              -224      -15,201    not run not run  not run 2,910      top-placement.rst
-top placement 2  top   placement with scan    -445      -20,627    not run not run  not run 3,338      top-placement.rst
-top placement 3  top   placement with scan    -78.2     -206       not run not run  not run 3,653      top-placement.rst
-top placement 4  top   placement with scan    -41.8     -66.1      not run not run  not run 3,654      top-placement.rst
-================ ===== ====================== ========= ========== ======= ======== ======= ========== ========================
+================= ===== ====================== ========= ========== ======== ======== ======= ========== ===============================
+Run               Level Stage reached          WNS (ps)  TNS (ps)   Hold     Overflow DRC     Area (um2) Record
+================= ===== ====================== ========= ========== ======== ======== ======= ========== ===============================
+lane synthesis 1  lane  synthesis, no wires    -259      -55,950    not run  not run  not run 10,617     lane-first-synthesis.rst
+lane synthesis 2  lane  synthesis, ABC area    not timed not timed  not run  not run  not run 13,454     lane-first-synthesis.rst
+lane synthesis 3  lane  synthesis, adder cells -1,343    -2,243,822 not run  not run  not run 9,086      lane-first-synthesis.rst
+lane placement 1  lane  placement              -354      -885,188   not run  not run  not run not read   lane-placement.rst
+lane placement 2  lane  placement              +1.3      0          not run  not run  not run 9,479      lane-placement.rst
+top placement 1   top   placement              -5,545    -2,508,966 not run  not run  not run 2,993      top-placement.rst
+top placement 1b  top   placement              -224      -15,201    not run  not run  not run 2,910      top-placement.rst
+top placement 2   top   placement with scan    -445      -20,627    not run  not run  not run 3,338      top-placement.rst
+top placement 3   top   placement with scan    -78.2     -206       not run  not run  not run 3,653      top-placement.rst
+top placement 4   top   placement with scan    -41.8     -66.1      not run  not run  not run 3,654      top-placement.rst
+lane clock tree 1 lane  clock tree, lead at SS -7.6      -46.3      +9.6     not run  not run not read   lane-clock-tree.rst
+lane clock tree 2 lane  stopped at macro taps  not run   not run    not run  not run  not run not read   lane-clock-tree.rst
+lane clock tree 3 lane  clock tree, lead at FF -7.6      -45.8      +10.1    not run  not run not read   lane-clock-tree.rst
+lane groute 1     lane  stopped at reroute     -37.8     -1,752     +12.0    stopped  not run not read   lane-routing.rst
+lane groute 2     lane  global route           -48.6     -2,313     +5.4     0        not run not read   lane-routing.rst
+lane route 1      lane  stopped at fill        not read  not read   not read 0        2       not read   lane-routing.rst
+lane route 2      lane  detailed route, GDS    +78.6     0          -28.3    0        2       not read   lane-routing.rst
+lane ECO 1        lane  stopped in route       not read  not read   not read stopped  not run not read   lane-routing.rst
+top clock tree 1  top   clock tree             -48.5     -275       +11.9    not run  not run not read   top-clock-tree-global-route.rst
+top groute 1      top   stopped at overflow    not run   not run    not run  78,688   not run not read   top-clock-tree-global-route.rst
+top groute 2      top   stopped at overflow    not run   not run    not run  31,884   not run not read   top-clock-tree-global-route.rst
+lane sign-off 1   lane  whole sign-off run     -11.1     -140.2     +4.6     0        28,002  9,917      lane-signoff.rst
+lane sign-off 2   lane  whole sign-off run     -11.1     -140.2     +4.6     0        2       9,917      lane-signoff.rst
+================= ===== ====================== ========= ========== ======== ======== ======= ========== ===============================

@@ -1,0 +1,62 @@
+Lane sign-off runs
+==================
+
+Two whole runs of ``signoff run signoff/cmd_lane.toml`` judged the routed lane
+of ``runs/lane-routing.rst`` in ``func``, ``mbist`` and ``shift``.
+
+First run
+---------
+
+The first run failed routing, DRC and LVS by the thousands, against the
+router's own 2 markers::
+
+    fail rules/Min_Area/M2: 21182 in .../routing/violations.txt
+    fail rule/V1.M2.EN.2: 22519 of 'enclosure of V1 by M2 on one side : 5nm'
+    fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS
+
+The ECO stage had extracted the routed lane before it wrote the database, and
+extraction drops the router's patches (minimum area and via enclosure). The
+stage now extracts only after it has saved, or before a repair that routes
+again. Gate simulation also failed from every random start, on an assertion of
+the top's collector that was armed on ``rst_n`` alone and fired before the
+bench's reset. The collector's and dispatcher's checks now wait for a reset,
+as the datapath's already did.
+
+Second run
+----------
+
+The second run, on the lane written before extraction, passed 23 checks,
+among them DRC, equivalence, the RTL comparison, crossings, power and IR drop::
+
+    PASS  drc          3 of 3 items passed, 712 s
+    FAIL  routing      5 of 6 items passed, 991 s
+    FAIL  slack        52 of 54 items passed, 441 s
+            fail setup/func/SS: -0.011074 ns, u_datapath.u_decoder.last_bit$_DFF_P_/QN
+            to u_datapath.u_decoder.visit_node[8]$_DFFE_PP_/D; 28 of 15168 endpoints miss
+    FAIL  clocks       12 of 15 items passed, 650 s
+            fail slew/func/TT: 110.84 ps (at most 60), 31 of 6975 pins over
+    FAIL  lvs          6 of 7 items passed, 290 s
+            fail wells: 153 n-wells reach no tap (fill every row)
+    SIGNOFF FAIL cmd_lane (not signed off): 23 passed; failed: gatesim, routing, lvs,
+    slack, clocks, record
+
+Gate simulation then failed only the two ``mbist_pin`` runs, because the SRAM
+models did not recognise their own names in the flat netlist and planted no
+fault. The models now compare the lane's instance and the path from the bank's
+generate scope on.
+
+====================== =========== ===========
+Figure                 First run   Second run
+====================== =========== ===========
+Setup at SS (ns)       -0.011      -0.011
+Hold at FF (ns)        +0.005      +0.005
+Routing markers        28,002      2
+DRC items failed       5           0
+LVS items failed       2           1
+Power, func (mW)       not read    57.3
+IR drop, func (%)      not read    0.26
+====================== =========== ===========
+
+The SRAMs' timing views are typical only, so every path through them is an
+estimate. The record check fails in both runs, since ``runs/signoff.csv`` has
+not been written yet.
