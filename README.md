@@ -11,16 +11,22 @@ output collector, the pipeline stations to the lanes and the MBIST controller
 that tests all 48 SRAM macros at speed. The L-shaped die leaves its upper-right
 quarter to a neighbouring DMA and CRC block.
 
-![Placed top level](doc/img/cmd_top_placed.png)
+![Routed lane](doc/img/cmd_lane_routed.png)
 
-The placed top level: eight lanes in the L, the hub logic right of the inner
-corner, stations in the channels and the notch blocked on every layer. The
-placed lane is in `doc/img/cmd_lane_placed.png`.
+The routed lane (`cmd_lane`, 152 x 227 um): the three counter banks along the
+top edge, the weight banks stacked on the right edge and the logic below, with
+signal wires on M2 to M6. The placed top level, with the eight lanes in the L,
+is in `doc/img/cmd_top_placed.png`.
 
-The design is **not signed off**: no level has been through its clock tree,
-routing or a whole `signoff run` yet. The placement figures below come from
-the flow and RTL of commit `733242e`; the bench and mutant figures from
-commit `9940579`.
+The design is **not signed off**. The lane has been routed to GDS and through a
+whole `signoff run` in all three modes, which ended `SIGNOFF FAIL` with 23
+checks passed. Setup misses by 11.1 ps, and clock slew, 2 routing markers,
+153 untapped n-wells, the run record and gate simulation (since mended) fail.
+The top level has its clock trunk but fails global routing, so it has no routed
+database, GDS or whole sign-off run. The RTL is frozen at commit `989c6db` (see
+RTL freeze below). The lane figures come from the sign-off runs of the lane
+built by the flow of commit `6969e1d`, the top's from commit `161d7c8`, and the
+bench and mutant figures from commit `a4d6eef`.
 
 ## Targets and results
 
@@ -30,21 +36,42 @@ commit `9940579`.
 | MBIST, start to done | at most 8,000 cycles | 5,243 | bench `test=mbist_pin` |
 | Lane synthesized cells, buffers aside | 52,000 planned, 78,000 allowed | 66,813 (72,176 with buffers) | `runs/lane-placement.rst` |
 | Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,719 (19,872 with buffers, lanes as 8 cells) | `runs/top-placement.rst` |
-| Lane placed setup slack at SS, func and mbist | no worse than -59 ps | +1.3 ps | `runs/lane-placement.rst` |
-| Lane placed setup slack at SS, shift | no worse than -59 ps | +5,607 ps | `runs/lane-placement.rst` |
-| Top placed setup slack at SS, func and mbist | no worse than -59 ps | -41.8 ps | `runs/top-placement.rst` |
-| Top placed setup slack at SS, shift | no worse than -59 ps | +5,312 ps | `runs/top-placement.rst` |
-| Lane utilization | 54% planned | 55% after repair | `runs/lane-placement.rst` |
-| SLVT share | at most 28% per level | lane 8.1%, top 0% | `runs/*-placement.rst` |
+| Lane setup at SS, func and mbist, routed | at least 0 | -11.1 ps, 28 endpoints | lane sign-off run |
+| Lane setup at SS, shift, routed | at least 0 | +5,503 ps | lane sign-off run |
+| Lane hold, every mode, routed | at least 0 | +4.6 ps (FF), +13.2 ps (SS) | lane sign-off run |
+| Lane clock latency and skew | | 355 ps at SS, 72 ps of skew | lane sign-off run |
+| Lane clock slew at TT | at most 60 ps | 110.8 ps, 31 of 6,975 clock pins over | lane sign-off run |
+| Lane routing | no marker, open or short | 2 M4 spacing markers | lane sign-off run |
+| Lane DRC | no marker beyond a stock block's | pass | lane sign-off run |
+| Lane LVS | every pin on its net, every n-well tapped | 153 n-wells reach no tap | lane sign-off run |
+| Lane power, func workload | | 57.3 mW (36.0 mW in the SRAMs) | lane sign-off run |
+| Top setup at SS after the clock tree | at least 0 | -48.5 ps (placement estimate) | `runs/top-clock-tree-global-route.rst` |
+| Top global route | no overflow | 31,884 | `runs/top-clock-tree-global-route.rst` |
+| Lane utilization | 54% planned | 56.1% routed, 81,086 cells | lane sign-off run |
+| SLVT share | at most 28% per level | lane 9.5% routed, top 0% placed | `build/cmd_lane/final.v`, `runs/top-placement.rst` |
 | Scan chains | 36, each within 10% of its level's mean | lane 4 of 1,743 to 1,744; top 4 of 1,298 to 1,299 | placement runs |
-| Coverage (lines, branches) | 90% each | 99.0%, 99.2% | `signoff --only coverage` (lane) |
+| Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass; top placed netlist: 36 chains pass | `make scan-flush-lane`, placed netlists |
+| Coverage (lines, branches) | 90% each | lane 99.0%, 99.2%; top 99.0%, 99.0% | `signoff --only coverage` |
 | Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (open), 14 of 20 | `signoff --only mutants` |
-| Hold, clock trees, routing, DRC, LVS, IR drop, sign-off timing | SIGNOFF PASS at both levels | not run | |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff --only mutants` |
+| Static IR drop, lane, func | at most 1% | 0.26% (1.8 mV) | lane sign-off run |
+| Static IR drop, lane, mbist | at most 1% | 0.29% (2.0 mV), 51.9 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir` |
+| Static IR drop, top | at most 2% | not run, no routed top | |
+| Flat timing across both levels | no negative slack | not run, no routed top | `make flat-timing` |
 
-Timing at placement is OpenSTA at SS with placement parasitics, 5% derate,
-35 ps uncertainty and an ideal clock. The SRAM macros have a typical view only,
-so every figure that rests on them is an estimate.
+The lane's timing is the sign-off run's: OpenSTA on the extracted layout at SS
+and FF, 5% derate and the specification's uncertainty. The SRAM macros have a
+typical view only, so every figure that rests on them is an estimate. The
+top's figures are placement estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit `989c6db`. Its last change armed the top's
+collector and dispatcher assertions only after a reset has been seen, because
+gate-level runs from random starts failed on them before the bench's reset
+(lane sign-off run, gatesim). No synthesized logic changed. From here on an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Status
 
@@ -57,37 +84,54 @@ Closed:
 - The reference model (`model/`) and eight generated test cases
   (`tests/cases/`), decoded back from their files by the model's tests.
 - The RTL of both levels at full size, `N_MODELS` = 3 (48 macros). The
-  self-checking bench passes all twelve runs at both levels, coverage passes,
-  and the lane's mutants pass.
-- Both levels synthesized and placed on the designed floorplan with scan flops
-  and clock gates: the lane at +1.3 ps and the top at -41.8 ps at SS, within
-  the -59 ps allowed at this stage.
+  self-checking bench passes all twelve runs at both levels, coverage and
+  mutants pass at both levels, and CI checks coverage at both levels.
+- The lane through every stage to GDS: a designed clock tree whose macro
+  branches lead the wrapper flops by 49 to 65 ps at FF (`runs/lane-clock-tree.rst`),
+  global routing without overflow, detailed routing, fill, stream, and the
+  abstract views (LEF and one Liberty file per corner, each in a session of
+  its own, from an SDC without a driving cell on the clock port).
+- A whole `signoff run` of the lane in all three modes. Every miss stands in
+  `signoff/pending`.
+- The top's designed clock trunk with a tap at every lane pin, balanced to the
+  lanes' insertion from their views (`runs/top-clock-tree-global-route.rst`).
 - The own checks: four-state reset check at both levels, elaboration at
-  `N_MODELS` = 2, 3 and 4, the floorplan and scan checks of both levels.
+  `N_MODELS` = 2, 3 and 4, the floorplan and scan checks of both levels, the
+  scan flush (passes on the lane's final netlist and fails on a chain with one
+  scan input moved), flat timing and the clock report across both levels
+  (`scripts/flat_timing.py`, run so far on placed netlists only), the top's bump
+  feed points, and the MBIST power variants (`signoff/cmd_*_mbist.toml`).
 
 Open (the sign-off items stand in `signoff/pending`):
 
-- Clock trees, routing, GDS, abstracts from the routed lane and a whole
-  `signoff run` at both levels in every mode. No hold, IR-drop, DRC or LVS
-  figure exists yet. Flat timing across the levels and the IR-drop check in
-  `mbist` are not written yet. The scan flush script exists but has not run on
-  the final netlists.
-- The top's mutant draw catches 25 of 30 over all modules, one short of the
-  bar (`signoff/pending`). Its survivors include the scan-mode chip-enable gate
-  of a counter bank, which the bench cannot reach with `scan_en` held at 0, a
-  weight-bank collar address bit that only a weight-bank fault above address 31
-  would show, and a carry term of one mixer adder.
-- Three lane mutants survive although the lane passes the bar: an inverted bit
-  of the model-0 hash, which only relabels each slot's words; an early abort
-  entry of slot 0 during the MBIST stop, which changes only the order between
-  streams except in one cycle of the schedule; and the lane output slice loading
-  data while its valid is low, which the top's station hides from every port.
-- At the top, the upper-arm lanes' scan outputs reach the bottom-edge pins at
-  -41.8 ps against the 0.53 ns budget in `func` and `mbist`.
-- The lane is 2.6 times the 26,000-cell estimate, buffers aside. The
-  specification corrects the planned size. The locked limits plan 52,000 cells
-  for a lane and 28,000 for the top, twice the requirements' estimates, so the
-  size check is looser than the estimate.
+- The top fails global routing (`runs/top-clock-tree-global-route.rst`), so it
+  has no routed database, GDS, whole sign-off run, flat timing or IR-drop figure.
+- Lane setup misses by 11.1 ps at SS in func and mbist on 28 endpoints of the
+  decoder, and 31 clock pins exceed the 60 ps clock slew at TT.
+- Lane routing: 2 M4 spacing markers where the stacked weight banks abut. The
+  first whole run also found thousands of minimum-area and via-enclosure
+  markers, because the final database was written after extraction, which
+  drops the router's patches. That is fixed, and DRC now passes.
+- Lane LVS: 153 n-wells without a tap.
+- Lane gate simulation failed in the whole run only on the two `mbist_pin`
+  runs, whose SRAM models planted no fault in the flat netlist. With the
+  models' names fixed, `signoff run --only gatesim` passes all 24 items on the
+  same netlists (models of commit `95b497c`); the whole run has not been
+  repeated.
+- The lane's timing ECO stops in detailed routing (`runs/lane-routing.rst`).
+- No run record (`runs/signoff.csv`) yet, so the record check fails.
+
+The mutant survivors that stay listed: at the lane, an inverted bit of the
+model-0 hash (which only relabels each slot's words), an early abort entry of
+slot 0 during the MBIST stop, and the lane output slice loading data while its
+valid is low; at the top, the scan-mode chip-enable gate of a counter bank,
+which the bench cannot reach with `scan_en` held at 0, and a collector report
+order that needs a full output slice when a packet-started MBIST ends.
+
+The lane is 2.6 times the 26,000-cell estimate, buffers aside. The
+specification corrects the planned size. The locked limits plan 52,000 cells
+for a lane and 28,000 for the top, twice the requirements' estimates, so the
+size check is looser than the estimate.
 
 ## Tools
 
@@ -105,10 +149,12 @@ what it needs. Other targets:
 |---|---|
 | `make model-test` | tests of the reference model and the case files |
 | `make function-lane`, `make function-top` | `signoff --only lock,design,bench` |
-| `make lane-place` | lane synthesis and the own stages through placement |
-| `make top-place` | top synthesis and the own stages through placement |
+| `make lane-final` | lane synthesis and the own stages to the routed, filled database and GDS |
+| `make lane-views` | the lane's LEF and one Liberty file per corner from the final database |
+| `make top-gds` | top synthesis and the own stages to GDS (stops at global routing now) |
+| `make scan-flush`, `make flat-timing` | the own scan flush and flat timing on the sign-off runs' netlists |
 | `make xcheck` | four-state reset check in Icarus |
 | `make elaborate-models` | lane elaboration at N_MODELS = 2, 3 and 4 |
-| `make signoff` | every level to its last built stage, then `signoff run` |
+| `make signoff` | both levels to GDS, then `signoff run` on each and the own scripts |
 
 `build/` is a link to a folder under `/var/cache`, made by hand.
