@@ -84,3 +84,44 @@ hold misses stand in ``signoff/pending``. The next attempt should repair hold
 on the global route's estimate with the extracted misses as margin, and route
 the changed nets with the incremental router of one session, as the routing
 stage does.
+
+Third build
+-----------
+
+The lane was built again from synthesis with four changes that the second
+sign-off run called for: a gap of 1.1 um between the stacked weight banks, the
+hold buffer strips in front of the banks opened at the clock tree stage (their
+blockages had stayed to the end, so the strips were never filled), clock
+buffers over 70 ps at SS upsized after the tree (20 of them), and setup
+repaired 15 ps past zero after the tree and at global route.
+
+============================== ========== ============ ============
+Figure                         Tree       Global route Routed
+============================== ========== ============ ============
+Setup at SS (ps)               -0.4       -49.7        -9.5
+Total negative setup (ps)      -0.4       -5,256.9     -118.0
+Hold at FF (ps)                +3.1       -1.1         +6.0
+Router violations                                      0
+============================== ========== ============ ============
+
+The routed figures are the flow's own extraction after fill, which this time
+agree with sign-off's (-9.5 ps). Repair at global route reached -25.4 ps on
+the first route's estimate, and the full route after legalization read
+-49.7 ps again. Detailed routing took 33 minutes at eight threads and left no
+violation, so the M4 markers at the weight banks are gone.
+
+Timing ECO
+----------
+
+The ECO stage now takes its parasitics from a SPEF written in a session of its
+own (``flow/lane/extract.tcl``), because extraction drops the router's patches
+from the database it reads. On that SPEF the repair works: it resized 8 cells
+(the decoder's ``last_bit`` flop to SDFHx4 in SLVT among them), cloned one and
+added 109 hold buffers, for +15.8 ps of setup and +12.0 ps of hold on the
+estimate of the 234 changed nets. Detailed routing of the change did not
+finish. Its first pass covers the whole lane (14 minutes at four threads, 27 GB),
+104 violations stayed from the third to the seventh pass (40 M1 and 53 M2
+spacing, shorts and end-of-line), and one run stopped on ``DRT-1231`` at a net
+that the repair had not touched. The stage therefore runs with
+``LANE_ECO_REPAIR=0`` (fill only) by default, and the lane's setup miss stays
+open.

@@ -60,3 +60,40 @@ IR drop, func (%)      not read    0.26
 The SRAMs' timing views are typical only, so every path through them is an
 estimate. The record check fails in both runs, since ``runs/signoff.csv`` has
 not been written yet.
+
+Third run
+---------
+
+The third run judged the lane of the third build (``runs/lane-routing.rst``)
+and passed 23 checks, DRC among them::
+
+    FAIL  lvs          7 of 8 items passed
+            fail pending/wells: nothing fails under the pending row cmd_lane:lvs:wells: remove the row
+    FAIL  electrical   13 of 19 items passed
+            fail slew/func/FF: 37 pins over; worst _091360_/A2 0.3489 ns (at most 0.32)
+    OPEN  slack        52 of 54 items passed
+            fail setup/func/SS: -0.009525 ns, u_datapath.u_decoder.last_bit$_DFF_P_/QN to
+            u_datapath.u_decoder.code_work[4]$_DFF_P_/D; 19 of 15168 endpoints miss
+    OPEN  clocks       12 of 15 items passed
+            fail slew/func/TT: 88.636 ps (at most 60), u_datapath.u_node_update.counter_wdata[30]$_DFF_P_/CLK
+    FAIL  routing      6 of 7 items passed
+            fail pending/rules/Metal_Spacing/M4: nothing fails under the pending row
+
+The two fixed items (n-well taps, the M4 markers) failed only because their
+pending rows were still listed, and the rows are now removed. A new miss is
+signal slew: all 23 pins over at TT are loads of one BUFx10 with 79 loads,
+whose routed wire is longer than the global route estimate.
+
+====================== =========== =========== ===========
+Figure                 First run   Second run  Third run
+====================== =========== =========== ===========
+Setup at SS (ns)       -0.011      -0.011      -0.0095
+Hold at FF (ns)        +0.005      +0.005      +0.006
+Clock slew at TT (ps)  not read    110.8       88.6
+Routing markers        28,002      2           0
+Untapped n-wells       not read    153         0
+Power, func (mW)       not read    57.3        57.5
+IR drop, func (%)      not read    0.26        0.29
+====================== =========== =========== ===========
+
+Gate simulation passed all 24 items in the whole run this time.

@@ -221,9 +221,53 @@ estimate_parasitics -placement
 progress [format "after the tree: setup at ss %.1f ps, hold at ff %.1f ps" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
 
+# Upsize the clock buffers whose sinks see a slow edge
+# The tree builder sizes its leaf buffers for the estimated wire, and a few leaf nets came out
+# over the 60 ps clock slew limit at TT after routing, so the leaves are held to a lower slew at
+# SS here.
+set clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match lane_macro_clock_* [$driver getName]]} {
+      continue
+    }
+    set size [lsearch -exact $clock_buffer_sizes [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_buffer_sizes] - 1} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst > $lane_clock_leaf_slew} {
+      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */[lindex $clock_buffer_sizes [expr {$size + 1}]]] 0]
+      incr upsized
+    }
+  }
+  estimate_parasitics -placement
+  progress "upsized $upsized clock buffers over $lane_clock_leaf_slew ps at ss"
+  if {!$upsized} {
+    break
+  }
+}
+detailed_placement
+
+# Open the hold buffer strips in front of the banks
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Repair setup, then hold at both corners
 progress "repairing setup"
-repair_timing -setup -repair_tns 100 -skip_pin_swap
+repair_timing -setup -setup_margin $lane_setup_margin -repair_tns 100 -skip_pin_swap
 progress "repairing hold"
 repair_timing -hold -hold_margin $lane_hold_margin -repair_tns 100
 detailed_placement

@@ -16,7 +16,13 @@ set lane_macro_clock_tolerance 12
 set lane_macro_clock_buffer BUFx4_ASAP7_75t_L
 set lane_macro_branch_buffer BUFx8_ASAP7_75t_L
 
+# Clock leaves are held to 70 ps at SS, which leaves room below the 60 ps limit at TT.
+set lane_clock_leaf_slew 70
+
 # Repair after the tree
+# Setup is repaired 15 ps past zero to cover the difference between the estimates and sign-off's
+# extraction, which failed decoder paths by 11 ps.
+set lane_setup_margin 15
 set lane_hold_margin 12
 
 # Global routing

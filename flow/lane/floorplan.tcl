@@ -128,18 +128,20 @@ place_bank [lindex $counters 0] $core_left $counter_y MY
 place_bank [lindex $counters 1] $back_to_back $counter_y R0
 place_bank [lindex $counters 2] [expr {$back_to_back + $counter_width}] $counter_y MY
 
+# A gap between stacked weight banks keeps each bank's lowest pin clear of the bank below, whose
+# top edge is otherwise within the M4 spacing of that pin.
 set weight_x [snap_down [expr {$core_right - $weight_width}] $site_width]
 set weight_top $core_top
 foreach bank $weights {
   set weight_y [snap_down [expr {$weight_top - $weight_height}] $track]
   place_bank $bank $weight_x $weight_y R0
-  set weight_top $weight_y
+  set weight_top [snap_down [expr {$weight_y - $lane_weight_bank_gap}] $track]
 }
 check_lane_macros $block
 
 # Reserve room for hold buffers
 # A strip in front of each bank's pins, beyond the halo and the end caps, is kept free of cells
-# until the clock tree stage releases it for the hold buffers.
+# until the clock tree stage removes the blockage for the hold buffers.
 set buffer_area [master_area [[ord::get_db] findMaster $lane_hold_buffer_cell]]
 set end_cap [microns [[[ord::get_db] findMaster $lane_tap_cell] getWidth]]
 foreach inst [concat $counters $weights] {

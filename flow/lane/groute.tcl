@@ -23,7 +23,7 @@ progress [format "global route: setup at ss %.1f ps (total %.1f ps), hold at ff 
 # Repair on the routed estimate
 progress "repairing the design, setup and hold"
 repair_design
-repair_timing -setup -repair_tns 100 -skip_pin_swap
+repair_timing -setup -setup_margin $lane_setup_margin -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $lane_hold_margin -repair_tns 100
 
 # Legalise and route again in full

@@ -23,6 +23,7 @@ set lane_hold_buffers 5
 set lane_hold_buffer_cell BUFx2_ASAP7_75t_R
 set lane_hold_strip_fill 0.7
 set lane_counter_channel_share 0.4
+set lane_weight_bank_gap 1.08
 
 # Pins
 set lane_pin_layer M5
