@@ -8,30 +8,39 @@ estimate at global route, and extraction after detailed routing. Hold is at
 FF. Overflow is the global router's, DRC the detailed router's markers. Areas
 are standard cells without taps and macros.
 
-================= ===== ====================== ========= ========== ======== ======== ======= ========== ===============================
-Run               Level Stage reached          WNS (ps)  TNS (ps)   Hold     Overflow DRC     Area (um2) Record
-================= ===== ====================== ========= ========== ======== ======== ======= ========== ===============================
-lane synthesis 1  lane  synthesis, no wires    -259      -55,950    not run  not run  not run 10,617     lane-first-synthesis.rst
-lane synthesis 2  lane  synthesis, ABC area    not timed not timed  not run  not run  not run 13,454     lane-first-synthesis.rst
-lane synthesis 3  lane  synthesis, adder cells -1,343    -2,243,822 not run  not run  not run 9,086      lane-first-synthesis.rst
-lane placement 1  lane  placement              -354      -885,188   not run  not run  not run not read   lane-placement.rst
-lane placement 2  lane  placement              +1.3      0          not run  not run  not run 9,479      lane-placement.rst
-top placement 1   top   placement              -5,545    -2,508,966 not run  not run  not run 2,993      top-placement.rst
-top placement 1b  top   placement              -224      -15,201    not run  not run  not run 2,910      top-placement.rst
-top placement 2   top   placement with scan    -445      -20,627    not run  not run  not run 3,338      top-placement.rst
-top placement 3   top   placement with scan    -78.2     -206       not run  not run  not run 3,653      top-placement.rst
-top placement 4   top   placement with scan    -41.8     -66.1      not run  not run  not run 3,654      top-placement.rst
-lane clock tree 1 lane  clock tree, lead at SS -7.6      -46.3      +9.6     not run  not run not read   lane-clock-tree.rst
-lane clock tree 2 lane  stopped at macro taps  not run   not run    not run  not run  not run not read   lane-clock-tree.rst
-lane clock tree 3 lane  clock tree, lead at FF -7.6      -45.8      +10.1    not run  not run not read   lane-clock-tree.rst
-lane groute 1     lane  stopped at reroute     -37.8     -1,752     +12.0    stopped  not run not read   lane-routing.rst
-lane groute 2     lane  global route           -48.6     -2,313     +5.4     0        not run not read   lane-routing.rst
-lane route 1      lane  stopped at fill        not read  not read   not read 0        2       not read   lane-routing.rst
-lane route 2      lane  detailed route, GDS    +78.6     0          -28.3    0        2       not read   lane-routing.rst
-lane ECO 1        lane  stopped in route       not read  not read   not read stopped  not run not read   lane-routing.rst
-top clock tree 1  top   clock tree             -48.5     -275       +11.9    not run  not run not read   top-clock-tree-global-route.rst
-top groute 1      top   stopped at overflow    not run   not run    not run  78,688   not run not read   top-clock-tree-global-route.rst
-top groute 2      top   stopped at overflow    not run   not run    not run  31,884   not run not read   top-clock-tree-global-route.rst
-lane sign-off 1   lane  whole sign-off run     -11.1     -140.2     +4.6     0        28,002  9,917      lane-signoff.rst
-lane sign-off 2   lane  whole sign-off run     -11.1     -140.2     +4.6     0        2       9,917      lane-signoff.rst
-================= ===== ====================== ========= ========== ======== ======== ======= ========== ===============================
+================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================
+Run               Level Stage reached            WNS (ps)   TNS (ps)   Hold       Overflow DRC     Area (um2) Record
+================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================
+lane synthesis 1  lane  synthesis, no wires      -259       -55,950    not run    not run  not run 10,617     lane-first-synthesis.rst
+lane synthesis 2  lane  synthesis, ABC area      not timed  not timed  not run    not run  not run 13,454     lane-first-synthesis.rst
+lane synthesis 3  lane  synthesis, adder cells   -1,343     -2,243,822 not run    not run  not run 9,086      lane-first-synthesis.rst
+lane placement 1  lane  placement                -354       -885,188   not run    not run  not run not read   lane-placement.rst
+lane placement 2  lane  placement                +1.3       0          not run    not run  not run 9,479      lane-placement.rst
+top placement 1   top   placement                -5,545     -2,508,966 not run    not run  not run 2,993      top-placement.rst
+top placement 1b  top   placement                -224       -15,201    not run    not run  not run 2,910      top-placement.rst
+top placement 2   top   placement with scan      -445       -20,627    not run    not run  not run 3,338      top-placement.rst
+top placement 3   top   placement with scan      -78.2      -206       not run    not run  not run 3,653      top-placement.rst
+top placement 4   top   placement with scan      -41.8      -66.1      not run    not run  not run 3,654      top-placement.rst
+lane clock tree 1 lane  clock tree, lead at SS   -7.6       -46.3      +9.6       not run  not run not read   lane-clock-tree.rst
+lane clock tree 2 lane  stopped at macro taps    not run    not run    not run    not run  not run not read   lane-clock-tree.rst
+lane clock tree 3 lane  clock tree, lead at FF   -7.6       -45.8      +10.1      not run  not run not read   lane-clock-tree.rst
+lane groute 1     lane  stopped at reroute       -37.8      -1,752     +12.0      stopped  not run not read   lane-routing.rst
+lane groute 2     lane  global route             -48.6      -2,313     +5.4       0        not run not read   lane-routing.rst
+lane route 1      lane  stopped at fill          not read   not read   not read   0        2       not read   lane-routing.rst
+lane route 2      lane  detailed route, GDS      +78.6      0          -28.3      0        2       not read   lane-routing.rst
+lane ECO 1        lane  stopped in route         not read   not read   not read   stopped  not run not read   lane-routing.rst
+top clock tree 1  top   clock tree               -48.5      -275       +11.9      not run  not run not read   top-clock-tree-global-route.rst
+top groute 1      top   stopped at overflow      not run    not run    not run    78,688   not run not read   top-clock-tree-global-route.rst
+top groute 2      top   stopped at overflow      not run    not run    not run    31,884   not run not read   top-clock-tree-global-route.rst
+lane sign-off 1   lane  whole sign-off run       -11.1      -140.2     +4.6       0        28,002  9,917      lane-signoff.rst
+lane sign-off 2   lane  whole sign-off run       -11.1      -140.2     +4.6       0        2       9,917      lane-signoff.rst
+lane clock tree 4 lane  clock tree, leaves sized -0.4       -0.4       +3.1       not run  not run not read   lane-routing.rst
+lane groute 3     lane  global route             -49.7      -5,257     -1.1       0        not run not read   lane-routing.rst
+lane route 3      lane  detailed route, GDS      -9.5       -118.0     +6.0       0        0       not read   lane-routing.rst
+lane ECO 2        lane  stopped in route         +15.8 est. 0 est.     +12.0 est. 0        104     not read   lane-routing.rst
+lane sign-off 3   lane  whole sign-off run       -9.5       -112.6     +6.1       0        0       10,085     lane-signoff.rst
+top groute 3      top   global route, placed     not run    not run    not run    5,998    not run not read   top-channel-routing.rst
+top groute 4      top   global route, placed     not run    not run    not run    2,945    not run not read   top-channel-routing.rst
+top groute 5      top   global route, placed     not run    not run    not run    1,680    not run not read   top-channel-routing.rst
+top groute 6      top   global route, tree       not run    not run    not run    1,359    not run not read   top-channel-routing.rst
+================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

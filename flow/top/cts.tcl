@@ -475,7 +475,7 @@ progress [format "after the tree: setup at ss %.1f ps, hold at ff %.1f ps, hold 
 # scan_en is constant in every mode, so the paths from it to the scan flops' enables are never
 # timed, and repairing them at the core clock only spends buffers.
 progress "repairing setup"
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 
 # Repair hold at both corners with scan_en free, so that shift paths are repaired too
 progress "repairing hold"

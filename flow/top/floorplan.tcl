@@ -168,9 +168,15 @@ foreach entry $lanes {
   for {set bit [expr {4 * $index}]} {$bit < 4 * $index + 4} {incr bit} {
     lappend lane_ports scan_in\[$bit\] scan_out\[$bit\]
   }
-  # Upper arm lanes share their slot column with a lower arm lane, so they take its right half.
-  set offset [expr {$arm eq "upper" ? 0.6 : 0.2}]
-  place_pin_row $lane_ports M5 bottom [expr {$first_x + $slot * $slot_pitch + $offset * $lane_width}] 1.92
+  # An upper arm lane's chains run down the column to the right of its slot, so its pins sit at
+  # the foot of that column. A lower arm lane's pins sit below its left part.
+  if {$arm eq "upper"} {
+    set column [expr {$first_x + ($slot + 1) * $slot_pitch - ($slot_pitch - $lane_width) / 2}]
+    set start [expr {$column - 1.92 * ([llength $lane_ports] - 1) / 2.0}]
+  } else {
+    set start [expr {$first_x + $slot * $slot_pitch + 0.2 * $lane_width}]
+  }
+  place_pin_row $lane_ports M5 bottom $start 1.92
 }
 
 # Check that every port is placed

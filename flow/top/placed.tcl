@@ -51,6 +51,11 @@ foreach box $lane_boxes {
 }
 puts "place: [llength $column_blockages] columns beside lanes kept free of cells"
 
+# Take out the synthesis buffers
+# A synthesis buffer that placement leaves in the wrong channel splits a hub-to-lane net into
+# pieces that the corner buffers below can't follow. repair_design buffers the nets again.
+remove_buffers
+
 # Limit the routing layers
 # The top routes signals up to M7, the only layer it may use over a lane. M8 and M9 carry power.
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock M4-[lindex $signal_layers end]
@@ -221,6 +226,20 @@ puts "place: [llength $hub_cells] hub cells in tiles down to y = [format %.1f $r
 
 # Place globally
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Take out the buffers of timing-driven placement
+# They stand on the straight line between a hub station and a lane, often in the channel on the
+# far side of a lane, and would split the nets that get corner buffers below.
+set placer_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^place\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend placer_buffers [$inst getName]
+  }
+}
+if {[llength $placer_buffers]} {
+  remove_buffers {*}$placer_buffers
+}
+puts "place: removed [llength $placer_buffers] buffers of timing-driven placement"
 dict for {inst index} $station_cells {
   $inst setPlacementStatus PLACED
 }
@@ -296,10 +315,266 @@ for {set bit $top_scan_first_bit} {$bit < $top_scan_first_bit + $top_scan_chains
 }
 global_connect
 
+# Keep the mouth of the middle channel free of cells
+# Every net between the hub and the upper lanes, and the s_axis bus, passes the corner where the
+# middle channel meets the hub column. Cells there would take the tracks that these nets need.
+set mouth_box [list [expr {$hub_x - 30.0}] [expr {$lower_y + $lane_height - 12.0}] $hub_x $upper_y]
+set mouth_blockage [odb::dbBlockage_create $block {*}[lmap value $mouth_box {ord::microns_to_dbu $value}]]
+
+# Legalize before the nets are sorted by region
+# Global placement leaves some cells over the lanes, which only legalization moves into a channel.
+detailed_placement -max_displacement $top_place_displacement
+
+# Route the long hops through the channels
+# The top has no horizontal layer across a lane, and the lanes leave only their columns and the
+# hub for vertical runs. A net between the hub and a lane station, or between the bottom and the
+# middle channel, would be buffered along the straight line between its pins, across a lane, and
+# legalization then pulls the buffers into channels on either side of that lane. Such a net gets a
+# buffer at each corner of its way through the channels before repair: the bottom channel below
+# the hub's left or right edge, the foot or the head of a column, and the middle channel's mouth.
+# The mouth and the column below it are too narrow for the traffic of all three upper lanes and
+# the s_axis bus, so the first upper lane is reached through the bottom channel and the first
+# column instead.
+# Nets of more than 64 loads are left to repair_design.
+set column_gap [expr {$slot_pitch - $lane_width}]
+set channel_bottom_y [expr {$lower_y / 2}]
+set channel_middle_y [expr {($lower_y + $lane_height + $upper_y) / 2}]
+set hub_left [expr {$hub_x - $column_gap}]
+set hub_right [expr {$hub_x + $lane_width}]
+set columns {}
+for {set slot 0} {$slot < 3} {incr slot} {
+  lappend columns [expr {$first_x + ($slot + 1) * $slot_pitch - $column_gap / 2}]
+}
+set hub_column [lindex $columns end]
+
+# A lane's pins reach 0.54 um into the lane from its bottom edge, so they count with the channel below.
+proc pin_region {x y} {
+  global lower_y lane_height upper_y hub_left hub_right
+  if {$y < $lower_y + 1.0} {
+    if {$x < $hub_left} {
+      return bottom_left
+    } elseif {$x > $hub_right} {
+      return bottom_right
+    }
+    return bottom_hub
+  }
+  if {$y < $lower_y + $lane_height} {
+    if {$x >= $hub_left && $x <= $hub_right} {
+      return hub
+    }
+    return other
+  }
+  if {$y < $upper_y + 1.0 && $x < $hub_left} {
+    return middle
+  }
+  return other
+}
+
+proc nearest_column {x} {
+  global columns
+  set best [lindex $columns 0]
+  foreach column $columns {
+    if {abs($column - $x) < abs($best - $x)} {
+      set best $column
+    }
+  }
+  return $best
+}
+
+# List the corners from a driver's region to a load's, nearest the driver first
+proc waypoints {from to load_x driver_x first_upper} {
+  global channel_bottom_y channel_middle_y hub_left hub_right column_gap hub_column columns hub_x
+  set hub_foot_left [list [expr {$hub_left + $column_gap / 2}] $channel_bottom_y]
+  set hub_foot_right [list [expr {$hub_right + $column_gap / 2}] $channel_bottom_y]
+  set mouth [list [expr {$hub_x - 34.0}] $channel_middle_y]
+  switch -- "$from $to" {
+    "hub bottom_left" - "bottom_left hub" {
+      return [list $hub_foot_left]
+    }
+    "hub bottom_right" - "bottom_right hub" {
+      return [list $hub_foot_right]
+    }
+    "hub middle" {
+      if {$first_upper || $load_x < [lindex $columns 0]} {
+        return [list $hub_foot_left [list [lindex $columns 0] $channel_bottom_y] [list [lindex $columns 0] $channel_middle_y]]
+      }
+      return [list $mouth]
+    }
+    "middle hub" {
+      if {$first_upper || $driver_x < [lindex $columns 0]} {
+        return [list [list [lindex $columns 0] $channel_middle_y] [list [lindex $columns 0] $channel_bottom_y] $hub_foot_left]
+      }
+      return [list $mouth]
+    }
+    "bottom_left middle" {
+      set column [nearest_column $driver_x]
+      return [list [list $column $channel_bottom_y] [list $column $channel_middle_y]]
+    }
+    "middle bottom_left" {
+      set column [nearest_column $load_x]
+      return [list [list $column $channel_middle_y] [list $column $channel_bottom_y]]
+    }
+    "bottom_right middle" - "bottom_hub middle" {
+      return [list [list $hub_column $channel_bottom_y] $mouth]
+    }
+    "middle bottom_right" - "middle bottom_hub" {
+      return [list $mouth [list $hub_column $channel_bottom_y]]
+    }
+  }
+  return {}
+}
+
+proc pin_position {object} {
+  if {[string match *dbBTerm* $object]} {
+    set box [[lindex [$object getBPins] 0] getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  lassign [$object getAvgXY] found x y
+  if {!$found} {
+    lassign [[$object getInst] getLocation] x y
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Move stray cells to their neighbours' channel
+# Legalization takes a cell that global placement left over a lane to the nearest channel, which
+# can be the one on the far side of the lane from the cells it connects to. A cell with at least
+# twice as many neighbours elsewhere as in its own channel moves to the mean place of the
+# neighbours in the channel or hub that holds most of them. Pre-placed cells stay.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$master getType] ne "CORE" ||
+        [dict exists $station_cells $inst] || $inst in $hub_cells} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set region [pin_region [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {$region ni {middle bottom_left bottom_right}} {
+      continue
+    }
+    set neighbours [dict create]
+    set shared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        lassign [pin_position $other] other_x other_y
+        set other_region [pin_region $other_x $other_y]
+        if {$other_region eq $region} {
+          incr shared
+        } elseif {$other_region ne "other"} {
+          dict lappend neighbours $other_region [list $other_x $other_y]
+        }
+      }
+    }
+    set elsewhere [tcl::mathop::+ 0 {*}[lmap {key points} $neighbours {llength $points}]]
+    if {!$elsewhere || $shared * 2 >= $elsewhere} {
+      continue
+    }
+    set best ""
+    dict for {other_region points} $neighbours {
+      if {$best eq "" || [llength $points] > [llength [dict get $neighbours $best]]} {
+        set best $other_region
+      }
+    }
+    set points [dict get $neighbours $best]
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    $inst setLocation [ord::microns_to_dbu $mean_x] [ord::microns_to_dbu $mean_y]
+    incr moved
+  }
+  puts "place: moved $moved stray cells to their neighbours' channel"
+  detailed_placement -max_displacement $top_place_displacement
+}
+
+# The first upper lane's link registers are known by name, since its lane-side cells may lie
+# anywhere along the middle channel.
+set first_upper_link {g_link\\\[3\\\].*}
+set routed_nets {}
+set region_pairs [dict create]
+set mouth_choice [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver $bterm
+    } else {
+      lappend loads $bterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [llength $loads] > 64} {
+    continue
+  }
+  lassign [pin_position $driver] driver_x driver_y
+  set driver_region [pin_region $driver_x $driver_y]
+  set driver_name [expr {[string match *dbBTerm* $driver] ? "" : [[$driver getInst] getName]}]
+  set groups [dict create]
+  foreach load $loads {
+    if {[string match *dbBTerm* $load]} {
+      continue
+    }
+    lassign [pin_position $load] load_x load_y
+    set load_region [pin_region $load_x $load_y]
+    dict incr region_pairs "$driver_region>$load_region"
+    set first_upper [expr {[string match $first_upper_link $driver_name] || \
+                             [string match $first_upper_link [[$load getInst] getName]]}]
+    set corners [waypoints $driver_region $load_region $load_x $driver_x $first_upper]
+    if {"$driver_region $load_region" in {{hub middle} {middle hub}}} {
+      dict incr mouth_choice [expr {[llength $corners] > 1 ? "bottom" : "mouth"}]
+    }
+    if {[llength $corners]} {
+      dict lappend groups $corners "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+  }
+  if {[dict size $groups]} {
+    lappend routed_nets [list [$net getName] $groups]
+  }
+}
+
+set waypoint_count 0
+foreach entry $routed_nets {
+  lassign $entry net_name groups
+  dict for {corners pins} $groups {
+    foreach corner [lreverse $corners] {
+      set first [lindex $pins 0]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $corner \
+        -buffer_name top_waypoint_[incr waypoint_count]
+      # The new buffer's name may carry a suffix, so it is found as the driver of its first load.
+      set iterm [$block findITerm $first]
+      set buffer [net_driver [$iterm getNet]]
+      set pins [list [$buffer getName]/A]
+    }
+  }
+}
+puts "place: loads by driver and load region: $region_pairs"
+puts "place: loads between the hub and the middle channel by way: $mouth_choice"
+puts "place: $waypoint_count corner buffers on [llength $routed_nets] nets between the channels"
+
+
 # Repair and legalize
+# Repair keeps every buffer, since removing one would also take out a corner buffer.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0 -max_passes 5
+repair_timing -setup -setup_margin 0 -max_passes 5 -skip_buffer_removal
 detailed_placement -max_displacement $top_place_displacement
 
 # Repair again after legalization
@@ -307,13 +582,13 @@ detailed_placement -max_displacement $top_place_displacement
 # on the way. The first round left them 76 ps short of the port budget, and a second round with
 # more passes gained 17 ps on them.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -max_passes 20
+repair_timing -setup -setup_margin 0 -max_passes 20 -skip_buffer_removal
 detailed_placement -max_displacement $top_place_displacement
 
 # Lift the column blockages
 # The columns' own taps stand inside the blockages, and check_placement counts them as outside
 # their rows while the blockages remain.
-foreach blockage $column_blockages {
+foreach blockage [concat $column_blockages [list $mouth_blockage]] {
   odb::dbBlockage_destroy $blockage
 }
 check_placement

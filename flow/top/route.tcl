@@ -21,8 +21,7 @@ progress "[llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getM
 
 # Route in detail on the global route's guides
 progress "detailed routing with [expr {$top_route_threads}] threads"
-detailed_route -output_drc $top_build/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] -droute_end_iter $top_route_iterations -verbose 1
+detailed_route -output_drc $top_build/reports/route_drc.rpt -droute_end_iter $top_route_iterations -verbose 1
 set violations [detailed_route_num_drvs]
 progress "detailed routing left $violations violations"
 
@@ -86,6 +85,9 @@ puts $report [format "hold_ss_ps %.1f" $hold_ss]
 close $report
 progress [format "extracted: setup at ss %.1f ps (total %.1f ps), hold at ff %.1f ps, hold at ss %.1f ps" \
   $setup $total $hold_ff $hold_ss]
+# Report what the router left
+# The stage ends normally so that the stream and sign-off judge the routed top, which fails the
+# routing check while markers remain.
 if {$violations > 0} {
-  error "detailed routing left $violations violations, listed in $top_build/reports/route_drc.rpt"
+  progress "detailed routing left $violations violations, listed in $top_build/reports/route_drc.rpt"
 }
