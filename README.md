@@ -19,14 +19,17 @@ signal wires on M2 to M6. The placed top level, with the eight lanes in the L,
 is in `doc/img/cmd_top_placed.png`.
 
 The design is **not signed off**. The lane has been routed to GDS and through a
-whole `signoff run` in all three modes, which ended `SIGNOFF FAIL` with 23
-checks passed. Setup misses by 11.1 ps, and clock slew, 2 routing markers,
-153 untapped n-wells, the run record and gate simulation (since mended) fail.
-The top level has its clock trunk but fails global routing, so it has no routed
-database, GDS or whole sign-off run. The RTL is frozen at commit `989c6db` (see
-RTL freeze below). The lane figures come from the sign-off runs of the lane
-built by the flow of commit `6969e1d`, the top's from commit `161d7c8`, and the
-bench and mutant figures from commit `a4d6eef`.
+whole `signoff run` in all three modes three times. The third run ended
+`SIGNOFF FAIL` with 23 checks passed, DRC and LVS among them. Setup misses by
+9.5 ps, clock slew by 28.6 ps at TT and signal slew on one net's loads, and the
+run record is missing. The top level has its clock trunk and a placement that
+keeps every net in the channels, but its global route still overflows at the
+mouth of the middle channel, so it has no routed database, GDS or whole
+sign-off run. The RTL is frozen at commit `989c6db` (see RTL freeze below).
+The lane figures come from the third sign-off run, on the lane built by the
+flow of the commit that added this paragraph; the top's placement and routing
+figures from `runs/top-channel-routing.rst`, and the bench and mutant figures
+from commit `a4d6eef`.
 
 ## Targets and results
 
@@ -36,26 +39,27 @@ bench and mutant figures from commit `a4d6eef`.
 | MBIST, start to done | at most 8,000 cycles | 5,243 | bench `test=mbist_pin` |
 | Lane synthesized cells, buffers aside | 52,000 planned, 78,000 allowed | 66,813 (72,176 with buffers) | `runs/lane-placement.rst` |
 | Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,719 (19,872 with buffers, lanes as 8 cells) | `runs/top-placement.rst` |
-| Lane setup at SS, func and mbist, routed | at least 0 | -11.1 ps, 28 endpoints | lane sign-off run |
-| Lane setup at SS, shift, routed | at least 0 | +5,503 ps | lane sign-off run |
-| Lane hold, every mode, routed | at least 0 | +4.6 ps (FF), +13.2 ps (SS) | lane sign-off run |
-| Lane clock latency and skew | | 355 ps at SS, 72 ps of skew | lane sign-off run |
-| Lane clock slew at TT | at most 60 ps | 110.8 ps, 31 of 6,975 clock pins over | lane sign-off run |
-| Lane routing | no marker, open or short | 2 M4 spacing markers | lane sign-off run |
-| Lane DRC | no marker beyond a stock block's | pass | lane sign-off run |
-| Lane LVS | every pin on its net, every n-well tapped | 153 n-wells reach no tap | lane sign-off run |
-| Lane power, func workload | | 57.3 mW (36.0 mW in the SRAMs) | lane sign-off run |
+| Lane setup at SS, func and mbist, routed | at least 0 | -9.5 ps, 19 endpoints | lane sign-off run 3 |
+| Lane setup at SS, shift, routed | at least 0 | +5,523 ps | lane sign-off run 3 |
+| Lane hold, every mode, routed | at least 0 | +6.1 ps (FF), +23.0 ps (SS) | lane sign-off run 3 |
+| Lane clock latency and skew | | 352 ps, 45 ps of skew | lane sign-off run 3 |
+| Lane clock slew at TT | at most 60 ps | 88.6 ps, 25 of 6,975 clock pins over | lane sign-off run 3 |
+| Lane signal slew | at most 0.32 ns | 0.349 ns at FF, 37 loads of one buffer over | lane sign-off run 3 |
+| Lane routing | no marker, open or short | pass, 0 markers | lane sign-off run 3 |
+| Lane DRC | no marker beyond a stock block's | pass | lane sign-off run 3 |
+| Lane LVS | every pin on its net, every n-well tapped | pass | lane sign-off run 3 |
+| Lane power, func workload | | 57.5 mW (36.0 mW in the SRAMs) | lane sign-off run 3 |
 | Top setup at SS after the clock tree | at least 0 | -48.5 ps (placement estimate) | `runs/top-clock-tree-global-route.rst` |
-| Top global route | no overflow | 31,884 | `runs/top-clock-tree-global-route.rst` |
-| Lane utilization | 54% planned | 56.1% routed, 81,086 cells | lane sign-off run |
-| SLVT share | at most 28% per level | lane 9.5% routed, top 0% placed | `build/cmd_lane/final.v`, `runs/top-placement.rst` |
+| Top global route | no overflow | 1,359 after ten iterations | `runs/top-channel-routing.rst` |
+| Lane utilization | 54% planned | 56.6% routed, 82,216 cells | lane sign-off run 3 |
+| SLVT share | at most 28% per level | lane 14.4% routed, top 0% placed | `build/cmd_lane/final.v`, `runs/top-placement.rst` |
 | Scan chains | 36, each within 10% of its level's mean | lane 4 of 1,743 to 1,744; top 4 of 1,298 to 1,299 | placement runs |
 | Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass; top placed netlist: 36 chains pass | `make scan-flush-lane`, placed netlists |
 | Coverage (lines, branches) | 90% each | lane 99.0%, 99.2%; top 99.0%, 99.0% | `signoff --only coverage` |
 | Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff --only mutants` |
-| Static IR drop, lane, func | at most 1% | 0.26% (1.8 mV) | lane sign-off run |
-| Static IR drop, lane, mbist | at most 1% | 0.29% (2.0 mV), 51.9 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir` |
+| Static IR drop, lane, func | at most 1% | 0.29% | lane sign-off run 3 |
+| Static IR drop, lane, mbist | at most 1% | 0.29% (2.0 mV), 51.9 mW over the march (lane of the second build) | `signoff/cmd_lane_mbist.toml --only power,ir` |
 | Static IR drop, top | at most 2% | not run, no routed top | |
 | Flat timing across both levels | no negative slack | not run, no routed top | `make flat-timing` |
 
@@ -91,6 +95,8 @@ Closed:
   global routing without overflow, detailed routing, fill, stream, and the
   abstract views (LEF and one Liberty file per corner, each in a session of
   its own, from an SDC without a driving cell on the clock port).
+- Lane routing without markers (a gap between the stacked weight banks) and
+  every n-well tapped (the hold buffer strips are opened and filled).
 - A whole `signoff run` of the lane in all three modes. Every miss stands in
   `signoff/pending`.
 - The top's designed clock trunk with a tap at every lane pin, balanced to the
@@ -104,21 +110,16 @@ Closed:
 
 Open (the sign-off items stand in `signoff/pending`):
 
-- The top fails global routing (`runs/top-clock-tree-global-route.rst`), so it
-  has no routed database, GDS, whole sign-off run, flat timing or IR-drop figure.
-- Lane setup misses by 11.1 ps at SS in func and mbist on 28 endpoints of the
-  decoder, and 31 clock pins exceed the 60 ps clock slew at TT.
-- Lane routing: 2 M4 spacing markers where the stacked weight banks abut. The
-  first whole run also found thousands of minimum-area and via-enclosure
-  markers, because the final database was written after extraction, which
-  drops the router's patches. That is fixed, and DRC now passes.
-- Lane LVS: 153 n-wells without a tap.
-- Lane gate simulation failed in the whole run only on the two `mbist_pin`
-  runs, whose SRAM models planted no fault in the flat netlist. With the
-  models' names fixed, `signoff run --only gatesim` passes all 24 items on the
-  same netlists (models of commit `95b497c`); the whole run has not been
-  repeated.
-- The lane's timing ECO stops in detailed routing (`runs/lane-routing.rst`).
+- The top's global route overflows (1,359 after ten iterations) at the corner
+  where the middle channel meets the hub column
+  (`runs/top-channel-routing.rst`), so it has no routed database, GDS, whole
+  sign-off run, flat timing on final netlists or IR-drop figure.
+- Lane setup misses by 9.5 ps at SS in func and mbist on 19 decoder endpoints.
+  The timing ECO on the routed lane repairs them on the extracted wires, but its
+  detailed routing does not converge yet, so the ECO stage runs fill only
+  (`LANE_ECO_REPAIR=0`, `runs/lane-routing.rst`).
+- 25 lane clock pins exceed the 60 ps clock slew at TT (88.6 ps), and the 37
+  loads of one buffer exceed the 0.32 ns signal slew at FF.
 - No run record (`runs/signoff.csv`) yet, so the record check fails.
 
 The mutant survivors that stay listed: at the lane, an inverted bit of the
@@ -151,7 +152,7 @@ what it needs. Other targets:
 | `make function-lane`, `make function-top` | `signoff --only lock,design,bench` |
 | `make lane-final` | lane synthesis and the own stages to the routed, filled database and GDS |
 | `make lane-views` | the lane's LEF and one Liberty file per corner from the final database |
-| `make top-gds` | top synthesis and the own stages to GDS (stops at global routing now) |
+| `make top-gds` | top synthesis and the own stages to GDS (global routing still overflows, and the top's detailed routing has not run) |
 | `make scan-flush`, `make flat-timing` | the own scan flush and flat timing on the sign-off runs' netlists |
 | `make xcheck` | four-state reset check in Icarus |
 | `make elaborate-models` | lane elaboration at N_MODELS = 2, 3 and 4 |
