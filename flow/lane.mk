@@ -106,19 +106,22 @@ lane-ci: $(foreach mode,$(LANE_MODES),$(LANE_BUILD)/reports/gplace_$(mode).txt)
 # A stage's database gives the LEF and one Liberty file per corner, each from a session of its own.
 LANE_VIEW_STAGE ?= final
 
-$(LANE_BUILD)/views/cmd_lane_slow.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb flow/lane/views.tcl
+$(LANE_BUILD)/views/cmd_lane_slow.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb flow/lane/views.tcl flow/common/cuts.tcl
 	@mkdir -p $(LANE_BUILD)/logs
 	LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW_CORNER=ss $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_ss.log flow/lane/views.tcl
 
-$(LANE_BUILD)/views/cmd_lane_fast.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb flow/lane/views.tcl
+$(LANE_BUILD)/views/cmd_lane_fast.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb flow/lane/views.tcl flow/common/cuts.tcl
 	@mkdir -p $(LANE_BUILD)/logs
 	LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW_CORNER=ff $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_ff.log flow/lane/views.tcl
 
-$(LANE_BUILD)/views/cmd_lane_typical.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb flow/lane/views.tcl
+$(LANE_BUILD)/views/cmd_lane_typical.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb flow/lane/views.tcl flow/common/cuts.tcl
 	@mkdir -p $(LANE_BUILD)/logs
 	LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW_CORNER=tt $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_tt.log flow/lane/views.tcl
 
 $(LANE_BUILD)/views/cmd_lane.lef: $(LANE_BUILD)/views/cmd_lane_slow.lib
+$(LANE_BUILD)/views/cmd_lane_slow_clock.txt: $(LANE_BUILD)/views/cmd_lane_slow.lib
+$(LANE_BUILD)/views/cmd_lane_fast_clock.txt: $(LANE_BUILD)/views/cmd_lane_fast.lib
+$(LANE_BUILD)/views/cmd_lane_typical_clock.txt: $(LANE_BUILD)/views/cmd_lane_typical.lib
 
 # Routed layout picture
 lane-image: $(LANE_BUILD)/final.png
