@@ -482,9 +482,11 @@ The top's clock trunk runs from ``clk`` on the bottom edge along the channels,
 with a buffer at least every 100 um and a tap in front of each lane's clock
 pin. The top's registers hang on leaf trees below taps at their nearest trunk
 node, and each group is delayed so that the top's registers arrive with the
-lanes' registers, whose insertion (about 400 ps at SS and 260 ps at FF) the
-lane's timing views give. In each lane, the tree builder balances the
-registers and clock gates below the lane's clock pin.
+lanes' registers. The lane's views give that insertion as the mean clock
+arrival of the lane's registers from its clock pin, written beside each
+Liberty file in the same session (282.5 ps at SS and 181.4 ps at FF for the
+routed lane). In each lane, the tree builder balances the registers and clock
+gates below the lane's clock pin.
 
 ===== ============ ========= =================================
 Mode  SDC clock    Period    Held by case analysis
@@ -615,3 +617,12 @@ Power
 The static IR-drop limit of 3% per rail is shared as 2.0% for the top grid and
 1.0% inside a lane, in both ``func`` and ``mbist``, because the drops of the two
 levels add. Macro power is 4 mW per 256x128 and 3 mW per 64x256 macro.
+
+The top's rows have M1 and M2 rails. M7 straps (0.544 um, one pair every
+10.8 um) run over the whole L and join each lane's M6 straps through via
+arrays at every crossing. M8 and M9 form a mesh of 1.8 um straps, one pair
+every 12 um on each layer. Both layers have 0.4 ohm a square, so the mesh is
+made dense: with one pair every 50 um, the drop between a bump and the lanes
+was 10%. The supply enters through bumps on a 50 um pitch for each rail, the
+two rails staggered by half a pitch. Each bump is modelled as a 16 um pad that
+feeds every strap of its rail under it, at points 2 um apart along the strap.

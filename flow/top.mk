@@ -5,14 +5,17 @@ TOP_BUILD ?= build/cmd_top
 TOP_LANE_LEF ?= build/cmd_lane/views/cmd_lane.lef
 TOP_LANE_LIB_SLOW ?= build/cmd_lane/views/cmd_lane_slow.lib
 TOP_LANE_LIB_FAST ?= build/cmd_lane/views/cmd_lane_fast.lib
+TOP_LANE_CLOCK_SLOW ?= build/cmd_lane/views/cmd_lane_slow_clock.txt
+TOP_LANE_CLOCK_FAST ?= build/cmd_lane/views/cmd_lane_fast_clock.txt
 TOP_LANE_GDS ?= build/cmd_lane/final.gds
 PYTHON_EXE ?= python3
 TOP_VERILOG_FILES ?= rtl/cmd_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
 TOP_STAMP = flow/common/stamp.sh
 TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) \
-               TOP_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit
-TOP_COMMON = flow/top/settings.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) \
+               TOP_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST) TOP_LANE_CLOCK_SLOW=$(TOP_LANE_CLOCK_SLOW) \
+               TOP_LANE_CLOCK_FAST=$(TOP_LANE_CLOCK_FAST) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit
+TOP_COMMON = flow/top/settings.tcl flow/common/cuts.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) \
              constraints/cmd_top_common.sdc constraints/cmd_top_func.sdc \
              constraints/cmd_top_mbist.sdc constraints/cmd_top_shift.sdc
 
@@ -67,7 +70,7 @@ $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,))
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb,))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb,flow/common/scan.tcl))
 $(eval $(call top_stage,placed,$(TOP_BUILD)/scan.odb,flow/common/scan.tcl))
-$(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,$(TOP_LANE_LIB_FAST)))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,$(TOP_LANE_LIB_FAST) $(TOP_LANE_CLOCK_SLOW) $(TOP_LANE_CLOCK_FAST)))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb,$(TOP_LANE_LIB_FAST)))
 
 # Detailed routing and fill

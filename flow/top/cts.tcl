@@ -22,63 +22,22 @@ proc microns {value} {
 }
 
 # Read the lane's clock insertion
-# The lane view gives the delay from its clock pin to its registers as min and max clock tree
-# path arcs. The lane's registers are taken to sit midway between the two. A view written before
-# the lane's tree has no such arcs, and the top then times the lane as ideally clocked.
-proc group_end {text start} {
-  set depth 0
-  for {set i [string first "\{" $text $start]} {$i < [string length $text]} {incr i} {
-    switch -- [string index $text $i] {
-      "\{" {
-        incr depth
-      }
-      "\}" {
-        incr depth -1
-        if {$depth == 0} {
-          return $i
-        }
-      }
-    }
-  }
-  error "unbalanced braces in a Liberty group"
-}
-
+# The lane's views give the mean clock arrival of its registers from its clock pin, one file for
+# each corner. The view's own clock tree path arcs give only the earliest and the latest sink,
+# macros included, and their midpoint lay 26 ps before the registers' mean at SS.
 proc lane_insertion {path} {
   set stream [open $path]
   set text [read $stream]
   close $stream
-  if {![regexp -indices {pin\s*\(\s*"?clk"?\s*\)} $text found]} {
-    error "no clk pin in $path"
+  if {![regexp -line {^mean_arrival_ps\s+([-0-9.]+)\s*$} $text -> delay]} {
+    error "no mean_arrival_ps in $path"
   }
-  set pin_start [lindex $found 0]
-  set pin_text [string range $text $pin_start [group_end $text $pin_start]]
-  set values {min {} max {}}
-  foreach found [regexp -all -indices -inline {timing\s*\(\s*\)} $pin_text] {
-    set start [lindex $found 0]
-    set group [string range $pin_text $start [group_end $pin_text $start]]
-    if {![regexp {timing_type\s*:\s*"?(min|max)_clock_tree_path} $group -> side]} {
-      continue
-    }
-    foreach {all numbers} [regexp -all -inline {values\s*\(([^)]*)\)} $group] {
-      dict lappend values $side {*}[regexp -all -inline {[-0-9.eE+]+} $numbers]
-    }
-  }
-  if {![llength [dict get $values min]] || ![llength [dict get $values max]]} {
-    return ""
-  }
-  set low [tcl::mathfunc::min {*}[dict get $values min]]
-  set high [tcl::mathfunc::max {*}[dict get $values max]]
-  return [expr {($low + $high) / 2.0}]
+  return $delay
 }
 
 set insertion {}
-foreach {corner variable} {ss TOP_LANE_LIB_SLOW ff TOP_LANE_LIB_FAST} {
-  set delay [lane_insertion $::env($variable)]
-  if {$delay eq ""} {
-    progress "the $corner lane view has no clock tree path arcs, so the lane counts as ideally clocked"
-    set delay 0.0
-  }
-  dict set insertion $corner $delay
+foreach {corner variable} {ss TOP_LANE_CLOCK_SLOW ff TOP_LANE_CLOCK_FAST} {
+  dict set insertion $corner [lane_insertion $::env($variable)]
 }
 progress [format "lane clock insertion %.1f ps at ss, %.1f ps at ff" [dict get $insertion ss] [dict get $insertion ff]]
 
@@ -466,6 +425,7 @@ progress "$delay_count delay buffers balance the groups"
 # Reading the constraints again with the tree built moves the port delays to the mean arrival at
 # the registers.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_top_sdc
 estimate_parasitics -placement
 progress [format "after the tree: setup at ss %.1f ps, hold at ff %.1f ps, hold at ss %.1f ps" \

@@ -50,8 +50,13 @@ proc unroute {net} {
 
 # Time the routed top on its extracted wires
 # The SPEF comes from the route stage, written after its database, since extraction drops the
-# router's patches.
+# router's patches. The constraints are read on the extracted wires, since the port delays take
+# their reference register from the clock arrivals then, and the parasitics are read again after
+# them, since a load set after them is timed wrongly until then.
 set ::clock_tree_built 1
+foreach corner $top_corners {
+  read_spef -corner $corner $top_build/route.spef
+}
 read_top_sdc
 foreach corner $top_corners {
   read_spef -corner $corner $top_build/route.spef
@@ -74,7 +79,7 @@ foreach inst [$block getInsts] {
 # by sizing only, since buffering rebuilds a net's tree from the incremental router's routes.
 # Hold is repaired with scan_en free, so that shift paths get their buffers too.
 global_route -start_incremental
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -setup_margin 0 -hold_margin $top_hold_margin -repair_tns 100

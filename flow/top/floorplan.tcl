@@ -57,13 +57,15 @@ puts [format "floorplan: die %.3f x %.3f um, slot pitch %.3f um, column channels
 
 # Draw the L
 # The core is the L itself, so no row enters the notch. The notch corner is snapped to the site
-# and row grids, inward. The rows start two rows above the die edge, because the grid's stacked
-# vias onto a rail at the edge would stand half outside the die.
+# and row grids, inward. The grid's stacked vias on the outer rails carry M5 pads, which came
+# within 40 nm of the M5 pins on the bottom edge and overlapped the m_axis pins on the notch's
+# bottom edge. So the rows start three rows above the die edge and end at least 0.7 um below
+# the notch, clear of the 0.5 um pins.
 set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$die_height / 2}]
 set core_notch_x [snap_down $notch_x 0.054]
-set core_notch_y [snap_down $notch_y $row_height]
-set core_bottom [expr {2 * $row_height}]
+set core_notch_y [snap_down [expr {$notch_y - 0.7}] $row_height]
+set core_bottom [expr {3 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width 0 $die_width $die_height 0 $die_height] \
   -core_area [list 0 $core_bottom $die_width $core_bottom $die_width $core_notch_y \
@@ -71,13 +73,18 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Block the notch
-# Nothing of this level may use the notch: no cell, no wire, no strap, on any layer.
+# Nothing of this level may use the notch: no cell, no wire, no strap, on any layer. The pins end
+# on the notch's edges, so a wire that the router ran onto a pin's end touched an obstruction that
+# started there. The obstructions of M1 to M6 therefore start 0.1 um inside the notch, which
+# leaves no room for a wire but keeps the spacing to a pin's end.
 set notch [list $notch_x $notch_y $die_width $die_height]
 create_blockage -region $notch
+set pin_layer_clearance 0.1
 foreach layer_name $all_layers {
   set layer [[ord::get_db_tech] findLayer $layer_name]
+  set clearance [expr {$layer_name in {M1 M2 M3 M4 M5 M6} ? $pin_layer_clearance : 0.0}]
   odb::dbObstruction_create $block $layer \
-    [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] \
+    [ord::microns_to_dbu [expr {$notch_x + $clearance}]] [ord::microns_to_dbu [expr {$notch_y + $clearance}]] \
     [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]
 }
 
@@ -113,7 +120,10 @@ foreach entry $lanes {
 set hub_x [expr {$first_x + $hub_slot * $slot_pitch}]
 
 # Cut the rows under the lanes
-cut_rows -halo_width_x 0 -halo_width_y 0
+# A lane's edges lie on row boundaries, and the rail on the boundary at a lane's bottom edge
+# reached 9 nm into the lane's obstruction. So the rows that touch a lane's top or bottom edge
+# are cut too.
+cut_rows -halo_width_x 0 -halo_width_y 0.1
 
 # Place the pins
 # The streams sit on the notch's inner edges: s_axis on its left edge beside the middle channel,

@@ -6,6 +6,12 @@ read_db $top_build/cts.odb
 source $platform_dir/setRC.tcl
 set_dont_use $top_dont_use
 set ::clock_tree_built 1
+
+# Read the constraints on estimated wires
+# The port delays take the register nearest the mean clock arrival as their reference, chosen
+# when the constraints are read. Without parasitics the choice was a register whose arrival lay
+# 50 ps from the mean on the routed wires, so port paths missed hold at sign-off only.
+estimate_parasitics -placement
 read_top_sdc
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock M4-[lindex $signal_layers end]
 set block [ord::get_db_block]
@@ -59,7 +65,7 @@ report_slack "after global route"
 # Setup is repaired with scan_en held at 0 and hold with it free, as after the tree.
 progress "repairing after global route"
 global_route -start_incremental
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $top_hold_margin -repair_tns 100

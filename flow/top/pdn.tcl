@@ -48,61 +48,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the top grid
 # Rails on M1 and M2 feed the channel and hub cells. M7 straps run across the whole L, over the
-# lanes too, where they join the lanes' M6 straps. M8 and M9 straps carry the supply from the
-# bumps, one rail every 50 um on each layer, the other rail 25 um beside it.
+# lanes too, where they join the lanes' M6 straps. M8 and M9 carry the supply from the bumps in a
+# mesh of straps at the layers' widest width, one rail every 12 um on each layer and the other
+# 6 um beside it. Both layers have 0.4 ohm a square, so a sparse mesh drops most of the supply
+# between a bump and the lanes' straps: straps every 50 um dropped 10%.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 4.2 -pitch 12.0 -offset 2.1
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 4.2 -pitch 12.0 -offset 2.1
 
 # Connect the layers
+# pdngen puts V6 cuts 34 nm apart, below the kit's 45 nm spacing, unless the cut pitch is set.
 # Via arrays between M7 and M8 keep the V7 cut spacing only at a cut pitch of 0.078 um, and
 # between M8 and M9 the V8 spacing only at 0.114 um.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the lanes
-# pdngen puts V6 cuts 34 nm apart, below the kit's 45 nm spacing, unless the cut pitch is set.
 set lane_master_name [[[lindex [lane_instances] 0 1] getMaster] getName]
 define_pdn_grid -name lanes -macro -cells $lane_master_name -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
-
-# Write the bump feed points
-# Bumps stand on a 50 um pitch for each rail, over the M9 straps. Each becomes a feed point on the
-# strap under it, outside the notch.
-set sources [open $top_build/power_sources.txt w]
-puts $sources "# Supply bumps as M9 feed points (net, x, y in um), written by flow/top/pdn.tcl"
-set bump_count 0
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
-        continue
-      }
-      set x [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
-      set y_low [ord::dbu_to_microns [$wire yMin]]
-      set y_high [ord::dbu_to_microns [$wire yMax]]
-      set offset [expr {$net_name eq "VDD" ? 12.5 : 37.5}]
-      set first [expr {ceil(($y_low - $offset) / 50.0) * 50.0 + $offset}]
-      for {set y $first} {$y <= $y_high} {set y [expr {$y + 50.0}]} {
-        if {$x >= $notch_x && $y >= $notch_y} {
-          continue
-        }
-        puts $sources [format "%s %.3f %.3f" $net_name $x $y]
-        incr bump_count
-      }
-    }
-  }
-}
-close $sources
-puts "pdn: wrote $bump_count bump feed points to $top_build/power_sources.txt"
 
 write_db $top_build/pdn.odb
 puts "pdn: wrote $top_build/pdn.odb"

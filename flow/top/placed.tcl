@@ -606,7 +606,7 @@ puts "place: $waypoint_count corner buffers on [llength $routed_nets] nets betwe
 # Repair and legalize
 # Repair keeps every buffer, since removing one would also take out a corner buffer.
 estimate_parasitics -placement
-repair_design
+repair_design_all_modes free
 repair_timing -setup -setup_margin 0 -max_passes 5 -skip_buffer_removal
 detailed_placement -max_displacement $top_place_displacement
 

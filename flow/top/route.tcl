@@ -54,12 +54,18 @@ file rename -force $top_build/route.odb.part $top_build/route.odb
 progress "wrote $top_build/route.odb"
 
 # Time the routed layout
-# Extraction drops the router's patches, so it runs only after the database is written.
+# Extraction drops the router's patches, so it runs only after the database is written. The
+# constraints are read on the extracted wires, since the port delays take their reference register
+# from the clock arrivals then, and the parasitics are read again after them, since a load set
+# after them is timed wrongly until then.
 set ::clock_tree_built 1
-read_top_sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $top_build/route.spef
+foreach corner $top_corners {
+  read_spef -corner $corner $top_build/route.spef
+}
+read_top_sdc
 foreach corner $top_corners {
   read_spef -corner $corner $top_build/route.spef
 }

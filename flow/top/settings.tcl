@@ -64,6 +64,25 @@ proc read_top_sdc {} {
   source constraints/cmd_top_func.sdc
 }
 
+# Repair slew and load on every net
+# The functional constraints hold scan_en and the BIST controller's bist_en register by case
+# analysis, and repair_design passes over a net with a constant value. bist_en's net across the
+# hub then kept 0.86 ns of slew, which sign-off counts in the modes where it switches. So both are
+# freed for the repair and held again after it, scan_en only if the caller held it.
+proc repair_design_all_modes {{scan_en_after 0}} {
+  set collar [get_pins -of_objects [get_cells -hierarchical u_mbist_ctrl*bist_en*] -filter "direction == output"]
+  if {[llength $collar] != 1} {
+    error "expected one bist_en register output in u_mbist_ctrl, found [llength $collar]"
+  }
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis $collar
+  repair_design
+  if {$scan_en_after ne "free"} {
+    set_case_analysis $scan_en_after [get_ports scan_en]
+  }
+  set_case_analysis [expr {[string match *QN [get_full_name $collar]] ? 1 : 0}] $collar
+}
+
 # Clock tree
 # The trunk runs along the channels from the clock port, with a buffer at least every trunk step
 # and one in front of each lane's clock pin. The leaf trees below its taps are estimated on M5.

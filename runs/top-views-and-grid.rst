@@ -1,0 +1,84 @@
+Lane views, top grid and the top's third build
+==============================================
+
+Top sign-off run 2 and flat timing left the failures listed at the end of
+``runs/top-channel-routing.rst``. This record gives the causes found, the
+changes, and the third build of the top from synthesis with them.
+
+Causes
+------
+
+Flat timing put the lanes' registers 150 to 170 ps after the top's. The lane's
+views had been written from a session in which ``extract_parasitics`` had run
+but the timer still had no wire parasitics: every wire delay in the views was
+zero. Read back as SPEF, the same extraction gives sign-off's figures. The
+mean clock arrival of the lane's registers from its pin then rose from
+173.7 ps to 282.5 ps at SS, and the clock tree path arcs from 97 to 237 ps to
+174 to 339 ps. The top had balanced its trunk to the midpoint of those arcs
+(184 ps), not to the registers' mean. The views also still carried the
+constraints' driving cell on the clock port: ``set_drive 0`` after
+``set_driving_cell`` does not take it off.
+
+The port hold misses at sign-off came from the reference register of the port
+delays. ``at_mean_arrival`` picks it when the constraints are read, and the
+groute, route and ECO stages read them before any parasitics, so the flow
+counted the port budgets from a register whose arrival lay about 50 ps from
+the mean on the routed wires.
+
+The IR drop was in the M8 and M9 straps. Both layers have 0.4 ohm a square,
+and with one 1.6 um strap of each rail every 50 um, the current of each bump
+crossed up to 25 um of strap (about 6 ohm). Each bump was also a single
+1.6 um feed point.
+
+The 80,657 V6 spacing markers were nearly all (80,546) in the hub and the
+channels, in the stacks from the M2 rails to the M7 straps, and 111 were over
+the lanes. pdngen puts V6 cuts 34 nm apart there too.
+
+The LVS short and the M5 bends were the stacks' M5 pads on the top row's rail
+at the notch, which overlapped the m_axis pins, and the M5 spacing markers were
+the same pads on the bottom row's rail, 40 nm above the bottom pins. The rail
+shorts were the rails on the row boundary at each lane's bottom edge, which
+reached 9 nm into the lane's obstruction.
+
+Changes
+-------
+
+* ``flow/lane/views.tcl`` writes the extraction as SPEF and reads it back,
+  reads the constraints with the clock port left out of ``set_driving_cell``,
+  and writes the registers' mean clock arrival beside each view
+  (``cmd_lane_*_clock.txt``). ``flow/top/cts.tcl`` balances to that mean.
+* The groute, route and ECO stages read the constraints after the parasitics,
+  and the route and ECO stages read the SPEF again after them.
+* ``repair_design`` runs with scan_en and the bist_en register free of case
+  analysis (``repair_design_all_modes``).
+* The top grid: M8 and M9 straps of 1.8 um, one pair every 12 um on each
+  layer; ``-cut_pitch {0.34 0.08}`` on the M2 to M7 stacks and the lanes' M6 to
+  M7 arrays. The bumps (``scripts/power_sources.py``) stand on a 50 um pitch
+  for each rail, the rails staggered by 25 um, each a 16 um pad feeding its
+  rail's straps under it at points 2 um apart.
+* The floorplan starts the rows three rows above the bottom edge and ends them
+  at least 0.7 um below the notch, cuts the rows that touch a lane's top or
+  bottom edge, and starts the notch's M1 to M6 obstructions 0.1 um inside the
+  notch.
+
+On the new pdn database the V6 cuts stand at least 48 nm apart.
+
+Top build 3
+-----------
+
+The top was built again from synthesis against the new views. The tree put the
+lane pins at 578 to 597 ps at SS, so the lanes' registers (plus 282.5 ps) land
+within about 15 ps of the top's mean of 862.9 ps. Placement timing before the
+tree is not comparable with earlier runs, since the views now carry the lanes'
+real insertion against an ideal top clock.
+
+================ ============ ========== =========== ======== ==========
+Stage            Setup at SS  TNS        Hold at FF  Overflow Area (um2)
+================ ============ ========== =========== ======== ==========
+clock tree       -33.6 ps     -294 ps    +11.8 ps    not run  not read
+global route     +1.7 ps      0          +11.9 ps    0        not read
+================ ============ ========== =========== ======== ==========
+
+The worst path after the tree was ``m_axis_tready`` into the output slice's
+data registers, through a hold buffer at the port and a NOR2x1 driving the
+slice's 70 enables; repair at global route closed it.
