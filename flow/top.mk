@@ -83,13 +83,17 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/stamps/route
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/top/route.tcl
 
 # Timing ECO on the routed database
+# none keeps the routed database and only renames and writes it, timing repairs and reroutes.
+TOP_ECO_REPAIR ?= none
+
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/route.odb top-force
-	@$(TOP_STAMP) $@ flow/top/eco.tcl $(TOP_COMMON) $(TOP_LANE_LIB_FAST) $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef
+	@$(TOP_STAMP) $@ flow/top/eco.tcl $(TOP_COMMON) $(TOP_LANE_LIB_FAST) $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef \
+	  --text "TOP_ECO_REPAIR $(TOP_ECO_REPAIR)"
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/eco
 	@echo "top: eco"
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/top/eco.tcl
+	TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/top/eco.tcl
 
 # Layout stream
 # The lanes' fakeram macros have no layout, so they stay black boxes in the GDS.

@@ -63,108 +63,121 @@ foreach corner $top_corners {
 }
 lassign [report_slack "routed, from route.spef"] setup total hold_ff hold_ss
 
-# Take out the fill
-# Decap and filler cells fill every row, so the hold buffers need them out of the way. Both are
-# placed again once the change is routed.
-remove_fillers
-set before [net_pins $block]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# Choose the repair
+# TOP_ECO_REPAIR = timing repairs slew, setup and hold on the routed top and routes the changed
+# nets again. In the third build that rerouting did not converge (2,643 markers after 20 passes,
+# from a routed database with none), so the default, none, keeps the routed database as it is and
+# only renames and writes it.
+set eco_repair [expr {[info exists ::env(TOP_ECO_REPAIR)] ? $::env(TOP_ECO_REPAIR) : "none"}]
+if {$eco_repair ni {none timing}} {
+  error "TOP_ECO_REPAIR is $eco_repair, not none or timing"
 }
-
-# Repair on the extracted wires
-# The routed wires of a few hub nets came out longer than their estimate, such as bist_en's
-# across the hub (0.86 ns of slew at SS), so slew and load are repaired first. Setup is repaired
-# by sizing only, since buffering rebuilds a net's tree from the incremental router's routes.
-# Hold is repaired with scan_en free, so that shift paths get their buffers too.
-global_route -start_incremental
-repair_design_all_modes
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -setup_margin 0 -hold_margin $top_hold_margin -repair_tns 100
-set_case_analysis 0 [get_ports scan_en]
-report_slack "repaired, changed nets estimated"
-
-# Legalize only the new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
-      [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set violations 0
+progress "repair: $eco_repair"
+if {$eco_repair eq "timing"} {
+  # Take out the fill
+  # Decap and filler cells fill every row, so the hold buffers need them out of the way. Both are
+  # placed again once the change is routed.
+  remove_fillers
+  set before [net_pins $block]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
-}
-progress "legalizing with [llength $locked] unchanged cells locked"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# Take the wires off every net whose pins changed or moved
-set changed 0
-set after [net_pins $block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $after $name] && (![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name])} {
-    unroute $net
-    incr changed
-  }
-}
-progress "$changed nets to route again"
-global_route -end_incremental -allow_congestion
+  # Repair on the extracted wires
+  # The routed wires of a few hub nets came out longer than their estimate, such as bist_en's
+  # across the hub (0.86 ns of slew at SS), so slew and load are repaired first. Setup is repaired
+  # by sizing only, since buffering rebuilds a net's tree from the incremental router's routes.
+  # Hold is repaired with scan_en free, so that shift paths get their buffers too.
+  global_route -start_incremental
+  repair_design_all_modes
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -setup_margin 0 -hold_margin $top_hold_margin -repair_tns 100
+  set_case_analysis 0 [get_ports scan_en]
+  report_slack "repaired, changed nets estimated"
 
-# Route the changed nets
-# The router can stop on a pin without an access point (DRT-1231) on a net that repair did not
-# touch. That net's wires are then taken off too, and the routing starts again. The three
-# markers that the route stage leaves beside the notch stay, so the passes are limited.
-set eco_route_iterations 20
-for {set attempt 1} {1} {incr attempt} {
-  progress "detailed routing of the changed nets, attempt $attempt"
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $top_build/reports/eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [lmap {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]
-  if {$attempt == 3 || ![llength $pins]} {
-    error "ECO detailed routing: $message"
-  }
-  foreach pin [lsort -unique $pins] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "ECO detailed routing: no net found for $pin"
+  # Legalize only the new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
+        [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    progress "taking the wires off [[$iterm getNet] getName], whose pin $pin has no access point"
-    unroute [$iterm getNet]
   }
-}
-set violations [detailed_route_num_drvs]
-progress "the ECO's detailed routing left $violations violations, listed in $top_build/reports/eco_drc.rpt"
+  progress "legalizing with [llength $locked] unchanged cells locked"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-# Fill the rows again
-filler_placement [concat $top_decap_cells $top_fill_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
-check_placement -verbose
-global_connect
-set row_sites 0
-foreach row [$block getRows] {
-  incr row_sites [$row getSiteCount]
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set covered 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    incr covered [expr {[$master getWidth] / $site_width}]
+  # Take the wires off every net whose pins changed or moved
+  set changed 0
+  set after [net_pins $block]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $after $name] && (![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name])} {
+      unroute $net
+      incr changed
+    }
   }
-}
-progress "rows hold $row_sites sites, cells and fill cover $covered"
-if {$covered != $row_sites} {
-  error "[expr {$row_sites - $covered}] row sites are left empty"
+  progress "$changed nets to route again"
+  global_route -end_incremental -allow_congestion
+
+  # Route the changed nets
+  # The router can stop on a pin without an access point (DRT-1231) on a net that repair did not
+  # touch. That net's wires are then taken off too, and the routing starts again. The three
+  # markers that the route stage leaves beside the notch stay, so the passes are limited.
+  set eco_route_iterations 20
+  for {set attempt 1} {1} {incr attempt} {
+    progress "detailed routing of the changed nets, attempt $attempt"
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $top_build/reports/eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [lmap {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]
+    if {$attempt == 3 || ![llength $pins]} {
+      error "ECO detailed routing: $message"
+    }
+    foreach pin [lsort -unique $pins] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO detailed routing: no net found for $pin"
+      }
+      progress "taking the wires off [[$iterm getNet] getName], whose pin $pin has no access point"
+      unroute [$iterm getNet]
+    }
+  }
+  set violations [detailed_route_num_drvs]
+  progress "the ECO's detailed routing left $violations violations, listed in $top_build/reports/eco_drc.rpt"
+
+  # Fill the rows again
+  filler_placement [concat $top_decap_cells $top_fill_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
+  check_placement -verbose
+  global_connect
+  set row_sites 0
+  foreach row [$block getRows] {
+    incr row_sites [$row getSiteCount]
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set covered 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      incr covered [expr {[$master getWidth] / $site_width}]
+    }
+  }
+  progress "rows hold $row_sites sites, cells and fill cover $covered"
+  if {$covered != $row_sites} {
+    error "[expr {$row_sites - $covered}] row sites are left empty"
+  }
 }
 
 # Rename nets that share a cell's name
