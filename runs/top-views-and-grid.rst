@@ -82,3 +82,24 @@ global route     +1.7 ps      0          +11.9 ps    0        not read
 The worst path after the tree was ``m_axis_tready`` into the output slice's
 data registers, through a hold buffer at the port and a NOR2x1 driving the
 slice's 70 enables; repair at global route closed it.
+
+Detailed route and ECO
+----------------------
+
+Detailed routing took 73 minutes on 8 threads (peak 26 GB) and left no marker
+(12,443 after the first pass, 2,855, 2,100, 164, 30, then 0). On its
+extraction the routed top had setup -32.7 ps at SS (TNS -804 ps) and hold
+-26.6 ps at FF and -34.8 ps at SS, the worst hold a scan shift path between
+two stages of lane 5's BIST pipe.
+
+The timing ECO (``TOP_ECO_REPAIR=timing``) repaired on those wires to setup
++3.5 ps and hold +12.0 ps (estimated), and 495 nets were to be routed again.
+The router stopped twice on a scan enable pin of a collector register without
+an access point (DRT-1231), each after 14 minutes, and the third attempt
+started from the wires that the stopped ones had left. It ended after its 20
+passes with 2,643 markers (1,375 shorts, 251 of them on VDD), spread over the
+hub, and stood at 2,643 for its last 17 passes. Its extraction gave setup
++2.3 ps and hold -3.5 ps at FF. That database was not signed off. The ECO
+stage's default is now ``none``, which keeps the routed database and only
+renames the nets that share a cell's name and writes it; its extraction gave
+setup -34.2 ps at SS and hold -31.0 ps at FF and -47.2 ps at SS.

@@ -22,17 +22,17 @@ The design is **not signed off**. Both levels are routed to GDS and have had a
 whole `signoff run` in all three modes. The lane's fourth run ended
 `SIGNOFF OPEN` with 26 checks passed, setup, hold, DRC, LVS and routing among
 them; clock slew, signal slew at FF on one buffer's loads and the run record
-stay open. The top's second run, after its timing ECO, ended `SIGNOFF FAIL`
-with 21 checks passed, setup in every mode, gate simulation, equivalence and
-the constraint checks among them. It fails hold at ports, slew on the loads of
-one net, port skew on one register, IR drop, one LVS short, rail shorts and two
-spacing markers in routing, and DRC on the vias between the lanes' M6 and the
-top's M7 straps. The RTL is frozen at commit `989c6db` (see RTL freeze below).
-The lane figures come from lane sign-off run 4 and the top's from top sign-off
-run 2, on layouts built by the flow of commit `f1991e5`; the top was
-synthesized, placed and routed globally against the lane's views from before
-the lane's threshold voltage ECO. The bench and mutant figures come from commit
-`a4d6eef`.
+stay open. The top's third build was made from synthesis against corrected
+lane views, with a new power grid and floorplan edges, and its routed database
+was signed off without a timing ECO, since the ECO's rerouting did not
+converge. Top sign-off run 3 ended `SIGNOFF FAIL`: routing, LVS, equivalence,
+gate simulation and the constraint checks pass, and setup, hold, slew, clock
+slew and port skew miss on the unrepaired routed database, IR drop misses by
+0.3 points, and DRC passes on the judged rules (922 of 4,608 windows). The RTL is frozen at commit `989c6db` (see RTL freeze
+below). The lane figures come from lane sign-off run 4, on the lane built by
+the flow of commit `f1991e5`, and the top's from top sign-off run 3, on the top
+built by the flow of commit `77020f7` (`runs/top-views-and-grid.rst`). The
+bench and mutant figures come from commit `a4d6eef`.
 
 ## Targets and results
 
@@ -51,15 +51,16 @@ the lane's threshold voltage ECO. The bench and mutant figures come from commit
 | Lane routing, DRC, LVS | no marker, open or short | pass | lane sign-off run 4 |
 | Lane power, func workload | | 57.5 mW (36.0 mW in the SRAMs) | lane sign-off run 4 |
 | Lane utilization | 54% planned | 56.6% routed, 82,216 cells | lane sign-off run 4 |
-| Top global route | no overflow | 0 | top groute 10, `runs/top-channel-routing.rst` |
-| Top setup at SS, routed | at least 0 | +2.6 ps in func and mbist, +5,406 ps in shift | top sign-off run 2 |
-| Top hold, routed | at least 0 | -29.8 ps at SS (rst_n), -26.8 ps at FF (scan_in[2] into lane 0), 10 endpoints at FF | top sign-off run 2 |
-| Top signal slew and load | at most 0.32 ns, Liberty's load | 0.856 ns at SS on 120 pins, 56 fF on one flop output (bist_en) | top sign-off run 2 |
-| Top port skew | at most 58.8 ps | 61.8 ps on 1 of 243 port registers | top sign-off run 2 |
-| Top routing | no marker, open or short | 2 spacing markers at the notch, 13 rail shorts at lane edges | top sign-off run 2 |
-| Top LVS | no short | 1 short, VSS to three m_axis_tdata bits | top sign-off run 2 |
-| Top DRC | no marker beyond a stock block's | 80,657 V6 spacing markers in the M6 to M7 via arrays over the lanes, 12 M5 bends at the m_axis pins, 6 M5 spacing markers at the bottom pins | top sign-off run 2 |
-| SLVT share | at most 28% per level | lane 14.4% (11,845 of 82,216), top 0% (the top loads no SLVT library) | `runs/lane-routing.rst`, top sign-off run 2 |
+| Top global route | no overflow | 0 (setup +1.7 ps, hold +11.9 ps at FF) | top groute 11, `runs/top-views-and-grid.rst` |
+| Top setup at SS, routed | at least 0 | -34.2 ps in func and mbist (53 endpoints), without the timing ECO | top sign-off run 3 |
+| Top hold, routed | at least 0 | -47.2 ps at SS, -31.0 ps at FF (25 endpoints), inside the reset pipe, without the timing ECO; port paths pass | top sign-off run 3 |
+| Top signal slew and load | at most 0.32 ns, Liberty's load | 0.391 ns at SS on 205 pins, without the timing ECO; load passes | top sign-off run 3 |
+| Top port skew | at most 58.8 ps | 59.9 ps on 1 of 242 port registers | top sign-off run 3 |
+| Top clock slew at TT | at most 60 ps | 163.7 ps on 3 of 5,193 clock pins | top sign-off run 3 |
+| Top routing | no marker, open or short | pass | top sign-off run 3 |
+| Top LVS | no short or open | pass | top sign-off run 3 |
+| Top DRC | no marker beyond a stock block's | pass on 922 of 4,608 windows, no V6 marker | top sign-off run 3 |
+| SLVT share | at most 28% per level | lane 14.4% (11,845 of 82,216), top 0% (the top loads no SLVT library) | `runs/lane-routing.rst`, top sign-off run 3 |
 | Scan chains | 36, each within 10% of its level's mean | lane 4 of 1,743 to 1,744; top 4 of 1,298 to 1,299 | floorplan checks |
 | Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass; top final netlist: 36 chains pass | `make scan-flush` |
 | Coverage (lines, branches) | 90% each | lane 99.0%, 99.2%; top 99.0%, 99.0% | `signoff --only coverage` |
@@ -67,9 +68,9 @@ the lane's threshold voltage ECO. The bench and mutant figures come from commit
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff --only mutants` |
 | Static IR drop, lane, func | at most 1% | 0.29% | lane sign-off run 4 |
 | Static IR drop, lane, mbist | at most 1% | 0.30% (2.11 mV), 52.4 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir` |
-| Static IR drop, top, func | at most 2% | 9.9% on VDD, 10.3% on VSS | top sign-off run 2 |
-| Static IR drop, top, mbist | at most 2% | 9.9% on VDD, 10.3% on VSS, 468 mW | `signoff/cmd_top_mbist.toml --only power,ir` |
-| Flat timing across both levels | no negative slack | setup -86.1 ps at SS (m_axis output slice), hold -63.5 ps at FF (682 endpoints, the lanes' BIST command registers) | `make flat-timing` |
+| Static IR drop, top, func | at most 2% | 2.17% on VDD, 2.30% on VSS (9.9% and 10.3% in run 2) | top sign-off run 3 |
+| Static IR drop, top, mbist | at most 2% | 2.17% on VDD, 2.30% on VSS, 468 mW | `signoff/cmd_top_mbist.toml --only power,ir`, top build 3 |
+| Flat timing across both levels | no negative slack | setup -78.1 ps at SS, hold -47.2 ps at SS and -31.0 ps at FF (95 endpoints), lane offset 110 ps (170 in build 2) | `make flat-timing`, top build 3 |
 
 The timing figures are the sign-off runs': OpenSTA on the extracted layout at
 SS, TT and FF, 5% derate and the specification's uncertainty. The SRAM macros
