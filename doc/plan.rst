@@ -621,8 +621,10 @@ levels add. Macro power is 4 mW per 256x128 and 3 mW per 64x256 macro.
 The top's rows have M1 and M2 rails. M7 straps (0.544 um, one pair every
 10.8 um) run over the whole L and join each lane's M6 straps through via
 arrays at every crossing. M8 and M9 form a mesh of 1.8 um straps, one pair
-every 12 um on each layer. Both layers have 0.4 ohm a square, so the mesh is
+every 8 um on each layer. Both layers have 0.4 ohm a square, so the mesh is
 made dense: with one pair every 50 um, the drop between a bump and the lanes
-was 10%. The supply enters through bumps on a 50 um pitch for each rail, the
+was 10%, and with a pair every 12 um it was still 2.2 to 2.3%. M7 stays at
+10.8 um: at 5.4 um its via stacks down to the M2 rails took a third of M3's
+tracks in the hub and channels, and global route overflowed. The supply enters through bumps on a 50 um pitch for each rail, the
 two rails staggered by half a pitch. Each bump is modelled as a 16 um pad that
 feeds every strap of its rail under it, at points 2 um apart along the strap.

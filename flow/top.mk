@@ -83,7 +83,8 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/stamps/route
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/top/route.tcl
 
 # Timing ECO on the routed database
-# none keeps the routed database and only renames and writes it, timing repairs and reroutes.
+# none keeps the routed database and only renames and writes it; timing repairs and reroutes the
+# changed nets; reroute repairs and routes the whole top again (flow/top/eco.tcl says why).
 TOP_ECO_REPAIR ?= none
 
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/route.odb top-force

@@ -54,4 +54,12 @@ top route 2       top   detailed route, fill     -12.0      -44.8      -11.2    
 top sign-off 1    top   whole sign-off run       -12.0      -44.8      -33.2      0        3       not read   top-channel-routing.rst
 top ECO 1         top   timing ECO, routed       +2.6       0          -7.9       0        2       not read   top-channel-routing.rst
 top sign-off 2    top   whole sign-off run       +2.6       0          -26.8      0        2       4,154      top-channel-routing.rst
+top clock tree 2  top   clock tree, mean arrival -33.6      -294       +11.8      not run  not run not read   top-views-and-grid.rst
+top groute 11     top   global route stage       +1.7       0          +11.9      0        not run not read   top-views-and-grid.rst
+top route 3       top   detailed route, fill     -32.7      -804       -26.6      0        0       not read   top-views-and-grid.rst
+top ECO 2         top   stopped, not converged   +2.3       not read   -3.5       0        2,643   not read   top-views-and-grid.rst
+top sign-off 3    top   whole sign-off run       -34.2      not read   -31.0      0        0       4,085      top-views-and-grid.rst
+top groute 12     top   stopped at overflow      -131.8     -7,292     -8.3       20       not run not read   top-views-and-grid.rst
+top groute 13     top   stopped in hold repair   -120.6     -4,459     -11.0      0        not run not read   top-views-and-grid.rst
+top groute 14     top   global route stage       +8.4       0          +12.0      0        not run not read   top-views-and-grid.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

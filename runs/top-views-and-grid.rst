@@ -103,3 +103,77 @@ hub, and stood at 2,643 for its last 17 passes. Its extraction gave setup
 stage's default is now ``none``, which keeps the routed database and only
 renames the nets that share a cell's name and writes it; its extraction gave
 setup -34.2 ps at SS and hold -31.0 ps at FF and -47.2 ps at SS.
+
+Top sign-off run 3
+------------------
+
+``signoff run signoff/cmd_top.toml`` judged the routed database of build 3,
+written by the ECO stage with ``TOP_ECO_REPAIR=none``. It ended
+``SIGNOFF FAIL`` with 21 items passed, among them routing, LVS, DRC (922 of
+4,608 windows judged, no V6 marker), equivalence, gate simulation, the
+constraint and exception checks, placement, the grid, power (469.1 mW),
+mutants, coverage and the bench. The misses, each in ``signoff/pending``:
+
+============================ ==============================================================
+Item                         Figure
+============================ ==============================================================
+setup                        -34.2 ps at SS in func and mbist, 53 endpoints, lane 0's output
+                             station into its second slice
+hold                         -47.2 ps at SS, -39.2 ps at TT, -31.0 ps at FF (25 endpoints),
+                             the worst from hub_rst_n into lane 0's second reset stage
+signal slew                  0.391 ns at SS on 205 pins, 0.351 ns at FF on 45
+clock slew at TT             163.7 ps on 3 of 5,193 clock pins, at
+                             g_link[2].u_return_pipe.out_control[0]
+port skew                    59.9 ps against 58.8 ps on one of 242 port registers
+IR drop, func and mbist      2.17% on VDD, 2.30% on VSS against 2%; hub cells 1.26%
+============================ ==============================================================
+
+Flat timing (``make flat-timing``) on the same netlists and the sign-off
+parasitics gave setup -78.1 ps at SS (82 endpoints) and hold -47.2 ps at SS
+and -31.0 ps at FF (95 endpoints); the lanes' registers sat 110 ps from the
+top's mean clock arrival (170 ps in build 2). The scan flush of the final
+netlist passed on all 36 chains.
+
+What the next build changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The route and ECO stages extract with the kit's via resistances
+  (``flow/common/cuts.tcl``): the platform's stand in the database in
+  kilohms, so the flow's extraction of build 3 left the vias out. That may
+  be part of the gap between the flow's hold on the routed top (-34.8 ps at
+  SS) and sign-off's (-47.2 ps); it was not measured apart.
+* Global route repairs setup with a margin of 30 ps, the size of the change
+  from global route to the routed wires in build 3.
+* A new ECO choice, ``TOP_ECO_REPAIR=reroute``, repairs on the extracted
+  wires, with margins of 10 ps for setup and 20 ps for hold, and then routes
+  the whole top again, globally and in detail, with the route stages'
+  settings, instead of routing only the changed nets, which did not converge.
+  It has not been run on the top yet; the default stays ``none``.
+* The grid has an M8 and M9 pair every 8 um (12 um before).
+
+Top build 4
+-----------
+
+The lane was built again from synthesis on this machine and its views
+written again (mean register arrival 282.6 ps at SS, 181.4 ps at FF). The
+first attempt at the top's fourth build also had an M7 pair every 5.4 um,
+which would double the V6 arrays over the lanes. Its tree met setup
+(+0.7 ps at SS) and hold (+12.0 ps at FF), but global route (top groute 12)
+left 20 overflows after ten iterations, at the corner of the notch where the
+s_axis pins enter, and the repair's incremental routing then stopped
+(GRT-0232). The M7 straps went back to 10.8 um and the top was built again
+from the grid.
+
+With the grid back at 10.8 um, the tree came out as in the first attempt
+(setup +0.7 ps at SS, hold +12.0 ps at FF, top registers 854 to 906 ps at SS
+against the lanes' 282.6 ps plus their pin arrivals), and global route (top
+groute 13) left no overflow, with setup -120.6 ps at SS and hold -11.0 ps at
+FF before repair. Repair met the setup margin (+30.1 ps), but hold repair at
+a 35 ps margin found 4,280 endpoints and had not finished after
+35 minutes, routing each change incrementally, so it was stopped. The
+hold margin at global route is now 20 ps.
+A second attempt at a 20 ps margin found 1,787 endpoints and had not ended
+after 55 minutes either. The same database repaired under the tree's 12 ps
+(top groute 14) found 189 endpoints, ended in 28 minutes in all, and left no
+overflow, setup +8.4 ps at SS and hold +12.0 ps at FF (+27.2 ps at SS). The
+hold margin at global route is back at 12 ps.

@@ -66,15 +66,17 @@ lassign [report_slack "routed, from route.spef"] setup total hold_ff hold_ss
 # Choose the repair
 # TOP_ECO_REPAIR = timing repairs slew, setup and hold on the routed top and routes the changed
 # nets again. In the third build that rerouting did not converge (2,643 markers after 20 passes,
-# from a routed database with none), so the default, none, keeps the routed database as it is and
-# only renames and writes it.
+# from a routed database with none). TOP_ECO_REPAIR = reroute makes the same repair, then takes
+# the wires off every net and routes the whole top again, globally and in detail, with the route
+# stages' settings, which converged on the unrepaired top; it has not been run on the top yet.
+# none, the default, keeps the routed database as it is and only renames and writes it.
 set eco_repair [expr {[info exists ::env(TOP_ECO_REPAIR)] ? $::env(TOP_ECO_REPAIR) : "none"}]
-if {$eco_repair ni {none timing}} {
-  error "TOP_ECO_REPAIR is $eco_repair, not none or timing"
+if {$eco_repair ni {none timing reroute}} {
+  error "TOP_ECO_REPAIR is $eco_repair, not none, timing or reroute"
 }
 set violations 0
 progress "repair: $eco_repair"
-if {$eco_repair eq "timing"} {
+if {$eco_repair in {timing reroute}} {
   # Take out the fill
   # Decap and filler cells fill every row, so the hold buffers need them out of the way. Both are
   # placed again once the change is routed.
@@ -92,9 +94,9 @@ if {$eco_repair eq "timing"} {
   # Hold is repaired with scan_en free, so that shift paths get their buffers too.
   global_route -start_incremental
   repair_design_all_modes
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal
+  repair_timing -setup -setup_margin $top_eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -setup_margin 0 -hold_margin $top_hold_margin -repair_tns 100
+  repair_timing -hold -setup_margin 0 -hold_margin $top_eco_hold_margin -repair_tns 100
   set_case_analysis 0 [get_ports scan_en]
   report_slack "repaired, changed nets estimated"
 
@@ -113,55 +115,76 @@ if {$eco_repair eq "timing"} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-
-  # Take the wires off every net whose pins changed or moved
-  set changed 0
-  set after [net_pins $block]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $after $name] && (![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name])} {
-      unroute $net
-      incr changed
-    }
-  }
-  progress "$changed nets to route again"
   global_route -end_incremental -allow_congestion
 
-  # Route the changed nets
-  # The router can stop on a pin without an access point (DRT-1231) on a net that repair did not
-  # touch. That net's wires are then taken off too, and the routing starts again. The three
-  # markers that the route stage leaves beside the notch stay, so the passes are limited.
-  set eco_route_iterations 20
-  for {set attempt 1} {1} {incr attempt} {
-    progress "detailed routing of the changed nets, attempt $attempt"
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $top_build/reports/eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [lmap {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]
-    if {$attempt == 3 || ![llength $pins]} {
-      error "ECO detailed routing: $message"
-    }
-    foreach pin [lsort -unique $pins] {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "ECO detailed routing: no net found for $pin"
+  if {$eco_repair eq "reroute"} {
+    # Route the whole top again
+    # The rows are filled first, as in the route stage, since the decap cells carry M1 shapes.
+    filler_placement [concat $top_decap_cells $top_fill_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        unroute $net
+        incr unrouted
       }
-      progress "taking the wires off [[$iterm getNet] getName], whose pin $pin has no access point"
-      unroute [$iterm getNet]
     }
-  }
-  set violations [detailed_route_num_drvs]
-  progress "the ECO's detailed routing left $violations violations, listed in $top_build/reports/eco_drc.rpt"
+    progress "took the wires off $unrouted nets; routing globally"
+    top_global_route $top_build/reports/eco_congestion.rpt
+    progress "detailed routing of the whole top with $top_route_threads threads"
+    detailed_route -output_drc $top_build/reports/eco_drc.rpt -droute_end_iter $top_route_iterations -verbose 1
+    set violations [detailed_route_num_drvs]
+    progress "the ECO's detailed routing left $violations violations, listed in $top_build/reports/eco_drc.rpt"
+    check_placement -verbose
+    global_connect
+  } else {
+    # Take the wires off every net whose pins changed or moved
+    set changed 0
+    set after [net_pins $block]
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {[dict exists $after $name] && (![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name])} {
+        unroute $net
+        incr changed
+      }
+    }
+    progress "$changed nets to route again"
 
-  # Fill the rows again
-  filler_placement [concat $top_decap_cells $top_fill_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
-  check_placement -verbose
-  global_connect
+    # Route the changed nets
+    # The router can stop on a pin without an access point (DRT-1231) on a net that repair did not
+    # touch. That net's wires are then taken off too, and the routing starts again. The three
+    # markers that the route stage leaves beside the notch stay, so the passes are limited.
+    set eco_route_iterations 20
+    for {set attempt 1} {1} {incr attempt} {
+      progress "detailed routing of the changed nets, attempt $attempt"
+      utl::teeStringBegin
+      set failed [catch {
+        detailed_route -output_drc $top_build/reports/eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+      } message]
+      set output [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      set pins [lmap {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]
+      if {$attempt == 3 || ![llength $pins]} {
+        error "ECO detailed routing: $message"
+      }
+      foreach pin [lsort -unique $pins] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "ECO detailed routing: no net found for $pin"
+        }
+        progress "taking the wires off [[$iterm getNet] getName], whose pin $pin has no access point"
+        unroute [$iterm getNet]
+      }
+    }
+    set violations [detailed_route_num_drvs]
+    progress "the ECO's detailed routing left $violations violations, listed in $top_build/reports/eco_drc.rpt"
+
+    # Fill the rows again
+    filler_placement [concat $top_decap_cells $top_fill_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
+    check_placement -verbose
+    global_connect
+  }
   set row_sites 0
   foreach row [$block getRows] {
     incr row_sites [$row getSiteCount]
@@ -205,6 +228,9 @@ file rename -force $top_build/final.odb.part $top_build/final.odb
 progress "wrote $top_build/final.odb and final.def"
 
 # Time the saved top on its extracted wires
+# The platform's via resistances stand in the database in kilohms, so the kit's are set first,
+# as sign-off's extraction has them.
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $top_build/final.spef

@@ -33,42 +33,21 @@ proc report_slack {step} {
   return [list $setup $total $hold_ff $hold_ss]
 }
 
-# Adjust the layer capacities
-# The lanes block M1 to M6, so M7 is the only layer across them and keeps most of its tracks.
-# The channels and the hub hold few cells: 11% of the hub's area is cells. M2 and M3 keep 30% of
-# their tracks for the pin access of the stations and the hub logic, and M4 to M6 keep 10%. With
-# 50% on M2 and 20% on M4 to M6, the bottom channel below lane 2, which carries the buses of
-# lanes 0 and 1 past lane 2's stations, and the mouth of the middle channel overflowed (92 after
-# ten iterations). With these settings the same placement routed without overflow.
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M6 0.1
-set_global_routing_layer_adjustment M7 0.1
-
-# Keep the top's wires off the lanes
-# Placement leaves no net that must cross a lane. A run across a lane that the router chose anyway
-# went on M3 or M5, which the lane blocks, instead of M7, and that overflow never cleared.
-foreach entry [lane_instances] {
-  set box [[lindex $entry 1] getBBox]
-  set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer M7 -adjustment 1.0
-}
-
 # Route
 progress "routing globally"
-pin_access
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $top_build/reports/groute_congestion.rpt -verbose
+top_global_route $top_build/reports/groute_congestion.rpt
 estimate_parasitics -global_routing
 report_slack "after global route"
 
 # Repair with global route parasitics
-# Setup is repaired with scan_en held at 0 and hold with it free, as after the tree.
+# Setup is repaired with scan_en held at 0 and hold with it free, as after the tree, both with the
+# margins that settings.tcl explains.
 progress "repairing after global route"
 global_route -start_incremental
 repair_design_all_modes
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+repair_timing -setup -setup_margin $top_groute_setup_margin -repair_tns 100 -max_passes 10 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $top_hold_margin -repair_tns 100
+repair_timing -hold -setup_margin 0 -hold_margin $top_groute_hold_margin -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement $top_place_displacement
 check_placement

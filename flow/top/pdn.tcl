@@ -49,15 +49,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build the top grid
 # Rails on M1 and M2 feed the channel and hub cells. M7 straps run across the whole L, over the
 # lanes too, where they join the lanes' M6 straps. M8 and M9 carry the supply from the bumps in a
-# mesh of straps at the layers' widest width, one rail every 12 um on each layer and the other
-# 6 um beside it. Both layers have 0.4 ohm a square, so a sparse mesh drops most of the supply
-# between a bump and the lanes' straps: straps every 50 um dropped 10%.
+# mesh of straps at the layers' widest width. Both layers have 0.4 ohm a square, so a sparse mesh
+# drops most of the supply between a bump and the lanes' straps: straps every 50 um dropped 10%.
+# With one rail every 12 um on M8 and M9 and every 10.8 um on M7, the third build dropped 2.17%
+# on VDD and 2.30% on VSS at the lanes against 1.26% in the hub, the rest of the drop spread over
+# the M7 straps, the V6 arrays that join them to the lanes' M6 straps and the M8 and M9 mesh.
+# M8 and M9, which carry no signal, now have a rail every 8 um, 45% of each layer. An M7 strap
+# every 5.4 um, which would double the V6 arrays over the lanes, also doubled the M2 to M7 via
+# stacks in the hub and channels, which block M3 to M6: global route then overflowed (20 after
+# ten iterations, none with M7 at 10.8 um) and the repair's incremental routing stopped (GRT-0232).
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 4.2 -pitch 12.0 -offset 2.1
-add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 4.2 -pitch 12.0 -offset 2.1
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 2.1
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 2.1
 
 # Connect the layers
 # pdngen puts V6 cuts 34 nm apart, below the kit's 45 nm spacing, unless the cut pitch is set.

@@ -59,6 +59,9 @@ progress "wrote $top_build/route.odb"
 # from the clock arrivals then, and the parasitics are read again after them, since a load set
 # after them is timed wrongly until then.
 set ::clock_tree_built 1
+# The platform's via resistances stand in the database in kilohms, so the kit's are set first,
+# as sign-off's extraction has them.
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $top_build/route.spef

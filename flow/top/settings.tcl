@@ -4,6 +4,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set top_build $::env(TOP_BUILD)
 set_thread_count 4
 source $platform_dir/liberty_suppressions.tcl
+source flow/common/cuts.tcl
 
 # Floorplan targets
 set edge_margin 2.0
@@ -59,6 +60,34 @@ proc lane_instances {} {
   return [lsort -integer -index 0 $lanes]
 }
 
+# Route globally
+# Global route and the ECO's rerouting share the layer capacities and the lane regions.
+proc top_global_route {congestion_report} {
+  # Adjust the layer capacities
+  # The lanes block M1 to M6, so M7 is the only layer across them and keeps most of its tracks.
+  # The channels and the hub hold few cells: 11% of the hub's area is cells. M2 and M3 keep 30% of
+  # their tracks for the pin access of the stations and the hub logic, and M4 to M6 keep 10%. With
+  # 50% on M2 and 20% on M4 to M6, the bottom channel below lane 2, which carries the buses of
+  # lanes 0 and 1 past lane 2's stations, and the mouth of the middle channel overflowed (92 after
+  # ten iterations). With these settings the same placement routed without overflow.
+  set_global_routing_layer_adjustment M2 0.3
+  set_global_routing_layer_adjustment M3 0.3
+  set_global_routing_layer_adjustment M4-M6 0.1
+  set_global_routing_layer_adjustment M7 0.1
+
+  # Keep the top's wires off the lanes
+  # Placement leaves no net that must cross a lane. A run across a lane that the router chose anyway
+  # went on M3 or M5, which the lane blocks, instead of M7, and that overflow never cleared.
+  foreach entry [lane_instances] {
+    set box [[lindex $entry 1] getBBox]
+    set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer M7 -adjustment 1.0
+  }
+
+  pin_access
+  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $congestion_report -verbose
+}
+
 # Read the functional constraints
 proc read_top_sdc {} {
   source constraints/cmd_top_func.sdc
@@ -101,8 +130,30 @@ set top_clock_tolerance 10.0
 # Repair after the tree
 set top_hold_margin 12
 
+# Repair at global route
+# In the third build, setup at SS fell from +1.7 ps at global route to -32.7 ps on the routed
+# wires, and hold from +11.9 ps to -26.6 ps at FF and from +23.4 ps to -34.8 ps at SS, the worst
+# between distant registers of the reset and BIST pipes, whose clock arrivals the extraction moves
+# apart. Global route therefore repairs setup with a margin of that size (14 minutes in build 4).
+# Hold repair, which routes each change incrementally, found 4,280 endpoints under a 35 ps margin
+# and 1,787 under 20 ps, and neither had ended after 35 and 55 minutes; under the tree's 12 ps it
+# found 189 and ended within five minutes. So hold keeps 12 ps here (TOP_GROUTE_HOLD_MARGIN sets another
+# for a trial); the rest is left to a repair on the extracted wires, which the ECO stage can make
+# (TOP_ECO_REPAIR=reroute, not yet run on the top).
+set top_groute_setup_margin 30
+set top_groute_hold_margin [expr {[info exists ::env(TOP_GROUTE_HOLD_MARGIN)] ? $::env(TOP_GROUTE_HOLD_MARGIN) : 12}]
+
+# Repair in the ECO, on extracted wires
+# After the third build's ECO, hold at FF read -3.5 ps on the rerouted wires against +12.0 ps
+# estimated before the rerouting, so the ECO keeps a wider margin than the tree's.
+set top_eco_setup_margin 10
+set top_eco_hold_margin 20
+
 # Detailed routing and fill
-set top_route_threads 8
+# Detailed routing of the third build took 73 minutes at 8 threads (26 GB at its peak); the
+# top's detailed routing and the ECO's now run at 12, which leave the machine's other cores
+# to one small job.
+set top_route_threads 12
 set top_route_iterations 64
 set top_decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 set top_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
