@@ -62,4 +62,9 @@ top sign-off 3    top   whole sign-off run       -34.2      not read   -31.0    
 top groute 12     top   stopped at overflow      -131.8     -7,292     -8.3       20       not run not read   top-views-and-grid.rst
 top groute 13     top   stopped in hold repair   -120.6     -4,459     -11.0      0        not run not read   top-views-and-grid.rst
 top groute 14     top   global route stage       +8.4       0          +12.0      0        not run not read   top-views-and-grid.rst
+lane ECO 4        lane  threshold voltage swap   +3.8       0          +4.5       0        0       10,085     lane-signoff.rst
+lane sign-off 5   lane  whole sign-off run       +3.8       0          +5.5       0        0       10,085     lane-signoff.rst
+lane sign-off 6   lane  whole sign-off run       +3.8       0          +5.5       0        0       10,085     lane-signoff.rst
+top route 4       top   detailed route, fill     -22.7      -214       -17.3      0        0       not read   top-views-and-grid.rst
+top sign-off 4    top   whole sign-off run       -24.7      -265       -15.6      0        0       4,056      top-views-and-grid.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

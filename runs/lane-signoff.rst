@@ -134,3 +134,43 @@ split and that buffer's 79 loads shared, before routing.
 
 The MBIST variant (``signoff/cmd_lane_mbist.toml --only power,ir``) on the same
 lane gave 52.4 mW and 0.30% (2.11 mV) of static IR drop.
+
+Fifth and sixth runs
+--------------------
+
+The lane was built again from synthesis on a new machine with the flow of
+commit ``8564dc0``, whose lane stages are those of the fourth run. Its
+threshold voltage ECO swapped 16 routed cells (seven before), among them
+clock leaves near the counter banks, and left setup +3.8 ps at SS and hold
++4.5 ps at FF on its own extraction; the SLVT share is 14.4% (11,854 of
+82,218 cells). The fifth run failed only on the pending row for signal slew,
+which now passes at every corner, so that row is removed::
+
+    SIGNOFF FAIL cmd_lane (not signed off): 26 passed; failed: electrical; open: clocks, record
+            fail pending/slew/*: nothing fails under the pending row cmd_lane:electrical:slew/*: remove the row
+
+A run with ``--record`` then wrote the lane's figures to ``runs/signoff.csv``,
+and the sixth run, with the record's pending row removed, ended::
+
+    SIGNOFF OPEN cmd_lane (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+    OPEN  clocks       12 of 15 items passed
+            fail slew/func/TT: 85.532 ps (at most 60), u_datapath.u_node_update.counter_wdata[30]$_DFF_P_/CLK; 28 of 6975 pins over
+
+====================== ===========
+Figure                 Sixth run
+====================== ===========
+Setup at SS (ns)       +0.0038
+Setup at SS, shift     +5.524
+Hold at FF (ns)        +0.0055
+Hold at SS (ns)        +0.0196
+Clock latency (ns)     0.352
+Clock skew (ns)        0.046
+Clock slew at TT (ps)  85.5
+Routing markers        0
+Power, func (mW)       57.5
+IR drop, func (%)      0.29
+Utilization (%)        56.6
+====================== ===========
+
+The MBIST variant (``signoff/cmd_lane_mbist.toml --only power,ir``) on this
+lane gave 52.4 mW and 0.30% (2.11 mV) of static IR drop.

@@ -177,3 +177,66 @@ after 55 minutes either. The same database repaired under the tree's 12 ps
 (top groute 14) found 189 endpoints, ended in 28 minutes in all, and left no
 overflow, setup +8.4 ps at SS and hold +12.0 ps at FF (+27.2 ps at SS). The
 hold margin at global route is back at 12 ps.
+
+Detailed routing at 12 threads took 72 minutes, including the pin access and
+decap fill, and left no marker (12,108 after the first pass). The route
+stage's extraction, now with the kit's via resistances, gave setup -22.7 ps
+at SS (TNS -214 ps) and hold -17.3 ps at FF and +3.7 ps at SS (top route 4),
+against -32.7 ps and -26.6 ps in build 3. The ECO stage ran with its default,
+``none``, so the routed database was signed off as it is.
+
+Top sign-off run 4
+------------------
+
+``signoff run signoff/cmd_top.toml`` on build 4 ended ``SIGNOFF FAIL`` with 24 checks passed (3,644 s for DRC).
+Routing, LVS, equivalence, gate simulation, the constraint and exception
+checks, placement, the grid, power, mutants, coverage and the bench pass, and
+DRC passes on 922 of 4,608 windows. Synthesis gave 19,775 cells; cell area
+4,055.9 um2, wire 925,590 um, power 469.5 mW. The items that the run judged against ``signoff/pending``:
+
+============================ ==============================================================
+Item                         Figure
+============================ ==============================================================
+setup                        -24.7 ps at SS in func and mbist, 24 endpoints (-265 ps in
+                             all), lane 0's feed station in_ready into its first slice
+hold                         -15.6 ps at FF in every mode, 4 endpoints, the worst from the
+                             port scan_in[0] into u_lane0; TT and SS pass
+signal slew                  0.470 ns at SS on 296 pins, 0.448 ns at TT on 17, 0.438 ns at
+                             FF on 11, the worst at _30742_/B
+clock slew at TT             passes (163.7 ps on 3 pins in run 3)
+port skew                    passes (59.9 ps on one register in run 3)
+IR drop, func                1.85% on VDD, 1.72% on VSS, within 2% (2.17% and 2.30%)
+============================ ==============================================================
+
+The clock slew, port skew and IR items failed only on their pending rows,
+under which nothing failed any more; those rows are removed, so the run's
+verdict reflects stale rows as well as the open timing and slew.
+
+The MBIST variant (``signoff/cmd_top_mbist.toml --only power,ir``) gave
+468.7 mW and 1.85% on VDD and 1.72% on VSS, within the 2%, against 2.17% and
+2.30% in build 3. With the M8 and M9 pair every 8 um, each 16 um bump pad
+lies over two straps of its rail, so the feed points rose to 2,610 on VDD and
+2,178 on VSS (``signoff/cmd_top_bumps.toml``, written again by
+``scripts/power_sources.py`` from the new grid). That run failed only on its
+pending row, under which nothing failed any more, so the row is removed; the
+port skew and clock slew rows of the top went the same way.
+
+Flat timing (``make flat-timing``) on the sign-off netlists and parasitics of
+both levels:
+
+========= ========= ========= ======== ========= ========== ============
+Session   Setup WNS Setup TNS Failing  Hold WNS  Clock mean Lane offset
+========= ========= ========= ======== ========= ========== ============
+func SS   -70.0 ps  -697.7 ps 45       +15.4 ps  840.8 ps   75.1 ps
+func FF   +169.2 ps 0         0        +0.4 ps   536.4 ps   91.4 ps
+mbist SS  -70.0 ps  -697.7 ps 45       +15.4 ps  840.8 ps   75.1 ps
+mbist FF  +169.2 ps 0         0        +0.4 ps   536.4 ps   91.4 ps
+shift SS  +3,585 ps 0         0        +15.4 ps  840.8 ps   75.1 ps
+shift FF  +4,336 ps 0         0        +0.4 ps   536.4 ps   91.4 ps
+========= ========= ========= ======== ========= ========== ============
+
+The worst setup path starts at the port scan_in[17] and ends in lane 4's
+feed slice. Flat hold passes where the top's own run reads -15.6 ps at FF on
+four port paths; why the two differ on those ports was not examined.
+The scan flush of the final netlist (``make scan-flush-top``) passed on all
+36 chains.

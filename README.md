@@ -18,21 +18,18 @@ eight lanes in the L, the hub right of the inner corner, and the station buses
 in the bottom channel, the middle channel and the widened column beside the
 hub. The routed lane (152 x 227 um) is in `doc/img/cmd_lane_routed.png`.
 
-The design is **not signed off**. Both levels are routed to GDS and have had a
-whole `signoff run` in all three modes. The lane's fourth run ended
-`SIGNOFF OPEN` with 26 checks passed, setup, hold, DRC, LVS and routing among
-them; clock slew, signal slew at FF on one buffer's loads and the run record
-stay open. The top's third build was made from synthesis against corrected
-lane views, with a new power grid and floorplan edges, and its routed database
-was signed off without a timing ECO, since the ECO's rerouting did not
-converge. Top sign-off run 3 ended `SIGNOFF FAIL`: routing, LVS, equivalence,
-gate simulation and the constraint checks pass, and setup, hold, slew, clock
-slew and port skew miss on the unrepaired routed database, IR drop misses by
-0.3 points, and DRC passes on the judged rules (922 of 4,608 windows). The RTL is frozen at commit `989c6db` (see RTL freeze
-below). The lane figures come from lane sign-off run 4, on the lane built by
-the flow of commit `f1991e5`, and the top's from top sign-off run 3, on the top
-built by the flow of commit `77020f7` (`runs/top-views-and-grid.rst`). The
-bench and mutant figures come from commit `a4d6eef`.
+The design is **not signed off**. Both levels are routed to GDS and have had
+whole `signoff run`s in all three modes. The lane's sixth run ended
+`SIGNOFF OPEN` with 28 checks passed, setup, hold, slew, DRC, LVS, routing,
+IR drop and its run record among them; only its clock slew stays open. The
+top's fourth build has an M8 and M9 mesh every 8 um, repairs setup at global
+route with a 30 ps margin and was signed off as routed, without a timing ECO.
+Top sign-off run 4 ended `SIGNOFF FAIL`: 24 checks passed, among them routing, LVS, DRC (922 of 4,608 windows), IR drop (1.85% on VDD, 1.72% on VSS), clock slew and port skew, whose failures in the verdict are only their pending rows, now removed; setup (-24.7 ps at SS), hold (-15.6 ps at FF on four port paths) and signal slew stay open on the routed database without a timing ECO. The RTL is frozen at
+commit `989c6db` (see RTL freeze below). The lane figures come from lane
+sign-off run 6, on the lane built by the flow of commit `8564dc0`, and the
+top's from top sign-off run 4, on the top built by the flow of commit
+`8564dc0` with the global route hold margin of the commit after it
+(`runs/top-views-and-grid.rst`). The bench and mutant figures come from commit `a4d6eef`.
 
 ## Targets and results
 
@@ -40,37 +37,37 @@ bench and mutant figures come from commit `a4d6eef`.
 |---|---|---|---|
 | Decoded output | at least 7,980 bits per 1,000 cycles | 8,000 | bench `test=workload` |
 | MBIST, start to done | at most 8,000 cycles | 5,243 | bench `test=mbist_pin` |
-| Lane synthesized cells, buffers aside | 52,000 planned, 78,000 allowed | 66,813 (72,176 with buffers) | `runs/lane-placement.rst` |
-| Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,719 (19,872 with buffers, lanes as 8 cells) | `runs/top-placement.rst` |
-| Lane setup at SS, func and mbist, routed | at least 0 | +4.2 ps | lane sign-off run 4 |
-| Lane setup at SS, shift, routed | at least 0 | +5,524 ps | lane sign-off run 4 |
-| Lane hold, every mode, routed | at least 0 | +7.4 ps (FF), +17.9 ps (SS) | lane sign-off run 4 |
-| Lane clock latency and skew | | 352 ps, 45 ps of skew | lane sign-off run 4 |
-| Lane clock slew at TT | at most 60 ps | 87.5 ps, 25 of 6,975 clock pins over | lane sign-off run 4 |
-| Lane signal slew | at most 0.32 ns | 0.346 ns at FF on 36 loads of one buffer; TT and SS pass | lane sign-off run 4 |
-| Lane routing, DRC, LVS | no marker, open or short | pass | lane sign-off run 4 |
-| Lane power, func workload | | 57.5 mW (36.0 mW in the SRAMs) | lane sign-off run 4 |
-| Lane utilization | 54% planned | 56.6% routed, 82,216 cells | lane sign-off run 4 |
-| Top global route | no overflow | 0 (setup +1.7 ps, hold +11.9 ps at FF) | top groute 11, `runs/top-views-and-grid.rst` |
-| Top setup at SS, routed | at least 0 | -34.2 ps in func and mbist (53 endpoints), without the timing ECO | top sign-off run 3 |
-| Top hold, routed | at least 0 | -47.2 ps at SS, -31.0 ps at FF (25 endpoints), inside the reset pipe, without the timing ECO; port paths pass | top sign-off run 3 |
-| Top signal slew and load | at most 0.32 ns, Liberty's load | 0.391 ns at SS on 205 pins, without the timing ECO; load passes | top sign-off run 3 |
-| Top port skew | at most 58.8 ps | 59.9 ps on 1 of 242 port registers | top sign-off run 3 |
-| Top clock slew at TT | at most 60 ps | 163.7 ps on 3 of 5,193 clock pins | top sign-off run 3 |
-| Top routing | no marker, open or short | pass | top sign-off run 3 |
-| Top LVS | no short or open | pass | top sign-off run 3 |
-| Top DRC | no marker beyond a stock block's | pass on 922 of 4,608 windows, no V6 marker | top sign-off run 3 |
-| SLVT share | at most 28% per level | lane 14.4% (11,845 of 82,216), top 0% (the top loads no SLVT library) | `runs/lane-routing.rst`, top sign-off run 3 |
+| Lane synthesized cells, buffers aside | 52,000 planned, 78,000 allowed | 66,806 (72,170 with buffers) | lane sign-off run 6 |
+| Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,719 buffers aside (`runs/top-placement.rst`); 19,775 with buffers, lanes as 8 cells | top sign-off run 4 |
+| Lane setup at SS, func and mbist, routed | at least 0 | +3.8 ps | lane sign-off run 6 |
+| Lane setup at SS, shift, routed | at least 0 | +5,524 ps | lane sign-off run 6 |
+| Lane hold, every mode, routed | at least 0 | +5.5 ps (FF), +19.6 ps (SS) | lane sign-off run 6 |
+| Lane clock latency and skew | | 352 ps, 46 ps of skew | lane sign-off run 6 |
+| Lane clock slew at TT | at most 60 ps | 85.5 ps, 28 of 6,975 clock pins over | lane sign-off run 6 |
+| Lane signal slew and load | at most 0.32 ns, Liberty's load | pass at every corner | lane sign-off run 6 |
+| Lane routing, DRC, LVS | no marker, open or short | pass | lane sign-off run 6 |
+| Lane power, func workload | | 57.5 mW (36.0 mW in the SRAMs) | lane sign-off run 6 |
+| Lane utilization | 54% planned | 56.6% routed, 82,218 cells | lane sign-off run 6 |
+| Top global route | no overflow | 0 (setup +8.4 ps, hold +12.0 ps at FF) | top groute 14, `runs/top-views-and-grid.rst` |
+| Top setup at SS, routed | at least 0 | -24.7 ps in func and mbist (24 endpoints, -265 ps in all), without a timing ECO | top sign-off run 4 |
+| Top hold, routed | at least 0 | -15.6 ps at FF (4 endpoints, scan_in[0] into lane 0), without a timing ECO; TT and SS pass | top sign-off run 4 |
+| Top signal slew and load | at most 0.32 ns, Liberty's load | 0.470 ns at SS on 296 pins (17 at TT, 11 at FF), without a timing ECO; load passes | top sign-off run 4 |
+| Top port skew | at most 58.8 ps | pass | top sign-off run 4 |
+| Top clock slew at TT | at most 60 ps | pass | top sign-off run 4 |
+| Top routing | no marker, open or short | pass | top sign-off run 4 |
+| Top LVS | no short or open | pass | top sign-off run 4 |
+| Top DRC | no marker beyond a stock block's | pass on 922 of 4,608 windows | top sign-off run 4 |
+| SLVT share | at most 28% per level | lane 14.4% (11,854 of 82,218), top 0% (the top loads no SLVT library) | `runs/lane-signoff.rst` (fifth build), top build 4 |
 | Scan chains | 36, each within 10% of its level's mean | lane 4 of 1,743 to 1,744; top 4 of 1,298 to 1,299 | floorplan checks |
-| Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass; top final netlist: 36 chains pass | `make scan-flush` |
+| Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass; top final netlist: 36 chains pass (top build 4) | `make scan-flush` |
 | Coverage (lines, branches) | 90% each | lane 99.0%, 99.2%; top 99.0%, 99.0% | `signoff --only coverage` |
 | Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff --only mutants` |
-| Static IR drop, lane, func | at most 1% | 0.29% | lane sign-off run 4 |
-| Static IR drop, lane, mbist | at most 1% | 0.30% (2.11 mV), 52.4 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir` |
-| Static IR drop, top, func | at most 2% | 2.17% on VDD, 2.30% on VSS (9.9% and 10.3% in run 2) | top sign-off run 3 |
-| Static IR drop, top, mbist | at most 2% | 2.17% on VDD, 2.30% on VSS, 468 mW | `signoff/cmd_top_mbist.toml --only power,ir`, top build 3 |
-| Flat timing across both levels | no negative slack | setup -78.1 ps at SS, hold -47.2 ps at SS and -31.0 ps at FF (95 endpoints), lane offset 110 ps (170 in build 2) | `make flat-timing`, top build 3 |
+| Static IR drop, lane, func | at most 1% | 0.29% | lane sign-off run 6 |
+| Static IR drop, lane, mbist | at most 1% | 0.30% (2.11 mV), 52.4 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir`, lane of run 6 |
+| Static IR drop, top, func | at most 2% | 1.85% on VDD, 1.72% on VSS (2.17% and 2.30% in run 3) | top sign-off run 4 |
+| Static IR drop, top, mbist | at most 2% | 1.85% on VDD, 1.72% on VSS, 468.7 mW (2.17% and 2.30% in build 3) | `signoff/cmd_top_mbist.toml --only power,ir`, top build 4 |
+| Flat timing across both levels | no negative slack | setup -70.0 ps at SS in func and mbist (45 endpoints); hold +15.4 ps at SS, +0.4 ps at FF; lane offset 75 ps (110 in build 3) | `make flat-timing`, top build 4 |
 
 The timing figures are the sign-off runs': OpenSTA on the extracted layout at
 SS, TT and FF, 5% derate and the specification's uncertainty. The SRAM macros
@@ -99,23 +96,21 @@ Closed:
   self-checking bench passes all twelve runs at both levels, coverage and
   mutants pass at both levels, and CI checks coverage at both levels.
 - The lane through every stage to GDS: a designed clock tree whose macro
-  branches lead the wrapper flops by 49 to 65 ps at FF (`runs/lane-clock-tree.rst`),
-  global routing without overflow, detailed routing without markers, a timing
-  ECO that swaps the threshold voltage of routed cells only (seven cells, setup
-  from -9.5 to +4.2 ps), fill, stream, and the abstract views (LEF and one
-  Liberty file per corner, each in a session of its own, from an SDC without a
-  driving cell on the clock port).
-- Four whole `signoff run`s of the lane in all three modes; the fourth is
-  `SIGNOFF OPEN` with every miss in `signoff/pending`.
+  branches lead the wrapper flops (`runs/lane-clock-tree.rst`), global routing
+  without overflow, detailed routing without markers, a timing ECO that swaps
+  the threshold voltage of routed cells only (16 cells in the fifth build),
+  fill, stream, and the abstract views (LEF and one Liberty file per corner,
+  each in a session of its own, from an SDC without a driving cell on the
+  clock port, with the registers' mean clock arrival).
+- Lane sign-off run 6 (whole, all three modes) is `SIGNOFF OPEN`: 28 checks
+  pass, setup, hold, slew, DRC, LVS, routing, IR and the run record
+  (`runs/signoff.csv`) among them; only the clock slew stands open.
 - The top through every stage to GDS: the designed clock trunk with a tap at
-  every lane pin, balanced to the lanes' insertion from their views
-  (`runs/top-clock-tree-global-route.rst`); a placement that keeps every net in
-  the channels, with the column beside the hub widened to 11.9 um so that all
-  upper lanes reach the hub through the mouth of the middle channel; global
-  routing without overflow; detailed routing; a timing ECO on the routed top;
-  fill and stream (`runs/top-channel-routing.rst`).
-- A whole `signoff run` of the top in all three modes, and the MBIST IR variant
-  of both levels. Every miss stands in `signoff/pending`.
+  every lane pin, balanced to the lanes' mean register arrival from their
+  views; a placement that keeps every net in the channels; global routing
+  without overflow; detailed routing without markers; fill and stream.
+- A whole `signoff run` of the top in all three modes on every build, and the
+  MBIST IR variant of both levels. Every miss stands in `signoff/pending`.
 - The own checks: four-state reset check at both levels, elaboration at
   `N_MODELS` = 2, 3 and 4, the floorplan and scan checks of both levels, the
   scan flush on the final netlists (and its failure on a chain with one scan
@@ -123,40 +118,31 @@ Closed:
   sign-off runs' netlists and parasitics (`scripts/flat_timing.py`), the top's
   bump feed points, and the MBIST power variants (`signoff/cmd_*_mbist.toml`).
 
-Open (the sign-off items stand in `signoff/pending`):
+Open (each sign-off item stands in `signoff/pending` with its figure):
 
-- Top IR drop is 9.9% on VDD and 10.3% on VSS against 2%, in func and mbist.
-  The worst points are the lanes, each of whose 52 to 57 mW the analysis draws
-  at one point in the lane's middle, but the hub's own cells also see 4.9%, so
-  the top grid (M7 straps, M8 and M9 at a 50 um pitch) is too weak for the
-  468 mW of the whole die.
-- Top routing: the M2 rails of the rows beside each lane touch the lane's
-  obstruction at its edge (13 shorts), and two s_axis wires stand within
-  0.06 um of the notch's obstruction. Top LVS finds VSS shorted to
-  m_axis_tdata bits 2, 8 and 14; its cause is not found yet.
-- Top hold misses at ports: rst_n into the reset pipe (-29.8 ps at SS) and the
-  scan inputs into the lanes (-26.8 ps at FF, 10 endpoints). The flow, which
-  times both corners in one session, does not see them (+19.2 ps at SS).
-- Top slew: bist_en drives ten loads across 200 um of the hub at 0.86 ns. The
-  constraints hold bist_en by case analysis in func and mbist, so the flow's
-  repair passes the net over. One port register is 3 ps outside the port skew.
-- Top DRC: 80,657 V6 spacing markers in the via arrays that join the lanes' M6
-  straps to the top's M7 straps (the grid needs a wider cut pitch there), and
-  M5 bends and spacing at some edge pins.
-- Flat timing across both levels fails: setup -86.1 ps at SS into the m_axis
-  output slice and hold -63.5 ps at FF into the lanes' BIST command registers
-  (682 endpoints), while each level alone passes setup. The cause is not
-  analysed yet.
-- Lane clock slew (87.5 ps at TT on 25 pins near the counter banks) and signal
-  slew at FF (0.346 ns on the 36 loads of one buffer): both come from routed
-  wires, not drivers; a fix needs those clock leaves split and that buffer's
-  loads shared before routing.
-- No run record (`runs/signoff.csv`) yet, so the record check fails at both
-  levels.
-- The top was synthesized, placed and routed globally against the lane's views
-  from before the lane's threshold voltage ECO (same LEF, Liberty files that
-  differ in the swapped paths); its detailed route, ECO and sign-off used the
-  new views. `make` would rebuild the top from synthesis.
+- Top timing on the routed database of build 4, which has had no timing ECO:
+  setup -24.7 ps at SS in func and mbist (24 endpoints), hold -15.6 ps at FF
+  (4 endpoints, the worst from the port scan_in[0] into lane 0; TT and SS
+  pass) and signal slew 0.470 ns at SS on 296 pins. The incremental ECO of
+  build 3 did not converge; the whole-top reroute ECO is written and not run.
+- Flat timing across both levels on build 4 (`make flat-timing`) fails setup
+  at SS in func and mbist: -70.0 ps on 45 endpoints, the worst from the port
+  scan_in[17] into lane 4's feed slice. Hold passes at SS (+15.4 ps) and FF
+  (+0.4 ps), and shift passes. The lanes' registers sit up to 75 ps from the
+  top's mean clock arrival at SS (110 ps in build 3).
+- No run record for the top (`runs/signoff.csv` holds the lane's only), since
+  its figures still move with the items above.
+- The top's level check stays open while the lane's run is OPEN.
+- Lane clock slew: 85.5 ps at TT on 28 of 6,975 clock pins near the counter
+  banks, from the routed wires of gated leaves that are already BUFx16f in
+  SLVT; a fix needs those leaves split before routing.
+- The top's timing ECO: the incremental rerouting of build 3 did not
+  converge, and the whole-top reroute (`TOP_ECO_REPAIR=reroute`) is written
+  but has not been run on the top, so the signed-off top is the routed
+  database without an ECO.
+- The locked limits plan 52,000 lane cells and 28,000 top cells, twice the
+  requirements' estimates of 26,000 and 14,000, so the size check is looser
+  than the requirement (a pending row).
 
 The mutant survivors that stay listed: at the lane, an inverted bit of the
 model-0 hash (which only relabels each slot's words), an early abort entry of
