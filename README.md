@@ -28,8 +28,7 @@ Top sign-off run 4 ended `SIGNOFF FAIL`: 24 checks passed, among them routing, L
 commit `989c6db` (see RTL freeze below). The lane figures come from lane
 sign-off run 6, on the lane built by the flow of commit `8564dc0`, and the
 top's from top sign-off run 4, on the top built by the flow of commit
-`8564dc0` with the global route hold margin of the commit after it
-(`runs/top-views-and-grid.rst`). The bench and mutant figures come from commit `a4d6eef`.
+`8564dc0` (`runs/top-views-and-grid.rst`). The bench and mutant figures come from commit `a4d6eef`.
 
 ## Targets and results
 
