@@ -74,8 +74,8 @@ $(eval $(call lane_step,placed,flow/lane/placed.tcl,$(LANE_BUILD)/gplace.odb,$(L
 $(eval $(call lane_step,cts,flow/lane/cts.tcl,$(LANE_BUILD)/placed.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/cts.odb,))
 $(eval $(call lane_step,groute,flow/lane/groute.tcl,$(LANE_BUILD)/cts.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/groute.odb,))
 $(eval $(call lane_step,route,flow/lane/route.tcl,$(LANE_BUILD)/groute.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/route.odb,LANE_ROUTE_THREADS=$(LANE_ROUTE_THREADS)))
-$(eval $(call lane_step,extract,flow/lane/extract.tcl,$(LANE_BUILD)/route.odb,$(LANE_BUILD)/route.spef,))
-$(eval $(call lane_step,eco,flow/lane/eco.tcl,$(LANE_BUILD)/route.odb $(if $(filter 1 vt,$(LANE_ECO_REPAIR)),$(LANE_BUILD)/route.spef) flow/lane/finish_settings.tcl,$(LANE_BUILD)/eco.odb,LANE_ROUTE_THREADS=$(LANE_ROUTE_THREADS) LANE_ECO_REPAIR=$(LANE_ECO_REPAIR)))
+$(eval $(call lane_step,extract,flow/lane/extract.tcl,$(LANE_BUILD)/route.odb flow/common/cuts.tcl,$(LANE_BUILD)/route.spef,))
+$(eval $(call lane_step,eco,flow/lane/eco.tcl,$(LANE_BUILD)/route.odb $(if $(filter 1 vt,$(LANE_ECO_REPAIR)),$(LANE_BUILD)/route.spef) flow/lane/finish_settings.tcl flow/common/cuts.tcl,$(LANE_BUILD)/eco.odb,LANE_ROUTE_THREADS=$(LANE_ROUTE_THREADS) LANE_ECO_REPAIR=$(LANE_ECO_REPAIR)))
 $(eval $(call lane_step,final,flow/lane/final.tcl,$(LANE_BUILD)/eco.odb flow/lane/finish_settings.tcl,$(LANE_BUILD)/final.odb,))
 
 # Layout stream

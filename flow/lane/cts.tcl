@@ -221,6 +221,100 @@ estimate_parasitics -placement
 progress [format "after the tree: setup at ss %.1f ps, hold at ff %.1f ps" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
 
+# Split the clock leaves whose registers lie far apart
+# The tree builder clusters the registers behind each node_clock gate loosely. In lane build 5
+# the leaves that failed sign-off's 60 ps clock slew limit at TT (85.5 ps in sign-off run 6) were
+# such leaves, BUFx16f buffers with 8 to 11 registers spread over 76 to 105 um of half perimeter,
+# though the estimate held them under 70 ps at SS; their routed wires make the edge slow. A leaf
+# whose registers span more than lane_clock_leaf_span um gets a twin buffer on the same input net
+# for the half of its registers beyond the median along its longer side, placed at their centre,
+# and the halves are split again until each is within the span. The twin starts at the leaf's
+# size, and the upsizing below sizes it for its half.
+proc leaf_span {iterms} {
+  global dbu
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "no place for the clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [expr {double($dx + $dy) / $dbu}] [expr {$dx >= $dy ? 0 : 1}]]
+}
+
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match BUF* [$master getName]]} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+set split_index 0
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend split_nets $net
+  }
+}
+while {[llength $split_nets]} {
+  set net [lindex $split_nets 0]
+  set split_nets [lrange $split_nets 1 end]
+  set driver [driver_of $net]
+  if {$driver eq "" || [string match lane_macro_clock_* [$driver getName]] ||
+      ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set sinks [leaf_sinks $net]
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  lassign [leaf_span $sinks] span axis
+  if {$span <= $lane_clock_leaf_span} {
+    continue
+  }
+  set ordered [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [$iterm getAvgXY] [expr {$axis + 1}]]}]]
+  set far [lmap pair [lrange $ordered [expr {[llength $ordered] / 2}] end] {lindex $pair 0}]
+  set input_net [[$driver findITerm A] getNet]
+  set name lane_clock_split_$split_index
+  incr split_index
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
+  set twin_net [odb::dbNet_create $block ${name}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $input_net
+  [$twin findITerm Y] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  progress [format "split %s (%d registers over %.0f um) with %s for %d of them" \
+    [$net getName] [llength $sinks] $span $name [llength $far]]
+  lappend split_nets $net $twin_net
+}
+progress "split clock leaves with $split_index new buffers"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Upsize the clock buffers whose sinks see a slow edge
 # The tree builder sizes its leaf buffers for the estimated wire, and a few leaf nets came out
 # over the 60 ps clock slew limit at TT after routing, so the leaves are held to a lower slew at

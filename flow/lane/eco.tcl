@@ -513,7 +513,10 @@ check_lane_supplies $block full
 save_lane_stage eco
 
 # Time the saved lane on its extracted wires
-# Extraction drops the router's patches, so it runs only after the database is written.
+# Extraction drops the router's patches, so it runs only after the database is written. The
+# kit's via resistances are set first, as in extract.tcl.
+source [file join [file dirname [info script]] .. common cuts.tcl]
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $lane_build/eco.spef
