@@ -240,3 +240,34 @@ feed slice. Flat hold passes where the top's own run reads -15.6 ps at FF on
 four port paths; why the two differ on those ports was not examined.
 The scan flush of the final netlist (``make scan-flush-top``) passed on all
 36 chains.
+
+Top ECO 3: the whole-top reroute on build 4
+-------------------------------------------
+
+``make top-gds TOP_ECO_REPAIR=reroute`` on build 4's routed database, with the
+setup repair allowed to buffer and to remove buffers and a 20 ps margin (flow
+commit 0860fce). The repair on the route stage's extraction estimated setup
++27.9 ps at SS and hold +20.0 ps at FF. All 24,173 signal nets were then taken
+off and routed again, globally and in detail with 12 threads (92 minutes); the
+router left no marker and every row site was filled. The ECO's own extraction
+of the result:
+
+========================= ============ ============
+Figure                    Route 4      ECO 3
+========================= ============ ============
+setup at SS               -22.7 ps     -108.8 ps
+setup TNS at SS           -214 ps      -3,307 ps
+hold at FF                -17.3 ps     +0.6 ps
+hold at SS                +3.7 ps      +3.5 ps
+router markers            0            0
+========================= ============ ============
+
+Hold was repaired, but setup got worse on the same path as before, lane 0's
+feed station in_ready into its first slice's data registers. On that path a
+new BUFx2 drove 35 fF of wire (287 ps of slew at SS) and an AO21x2 drove 40
+pins (260 ps) where the route stage's path had wider buffers and load
+buffers; the repair's estimates for the nets it had changed did not show the
+wire. The result was not signed off and is not kept: the build's final
+database is build 4's routed database again (``TOP_ECO_REPAIR=none``). The
+reroute's setup repair is now by sizing only, as in the incremental repair;
+that version has not been run.
