@@ -244,13 +244,14 @@ The scan flush of the final netlist (``make scan-flush-top``) passed on all
 Top ECO 3: the whole-top reroute on build 4
 -------------------------------------------
 
-``make top-gds TOP_ECO_REPAIR=reroute`` on build 4's routed database, with the
-setup repair allowed to buffer and to remove buffers and a 20 ps margin (flow
-commit 0860fce). The repair on the route stage's extraction estimated setup
-+27.9 ps at SS and hold +20.0 ps at FF. All 24,173 signal nets were then taken
-off and routed again, globally and in detail with 12 threads (92 minutes); the
-router left no marker and every row site was filled. The ECO's own extraction
-of the result:
+``make top-gds TOP_ECO_REPAIR=reroute`` on build 4's routed database (flow
+commit 0860fce). On the route stage's extraction the slew repair inserted 120
+buffers in 93 nets, the setup repair (20 ps margin) resized five cells and
+the hold repair (20 ps margin) inserted 1,557 hold buffers; the ECO then
+estimated setup +27.9 ps at SS and hold +20.0 ps at FF. All 24,173 signal nets
+were taken off and routed again, globally and in detail with 12 threads (92
+minutes); the router left no marker and every row site was filled. The ECO's
+own extraction of the result:
 
 ========================= ============ ============
 Figure                    Route 4      ECO 3
@@ -263,11 +264,15 @@ router markers            0            0
 ========================= ============ ============
 
 Hold was repaired, but setup got worse on the same path as before, lane 0's
-feed station in_ready into its first slice's data registers. On that path a
-new BUFx2 drove 35 fF of wire (287 ps of slew at SS) and an AO21x2 drove 40
-pins (260 ps) where the route stage's path had wider buffers and load
-buffers; the repair's estimates for the nets it had changed did not show the
-wire. The result was not signed off and is not kept: the build's final
-database is build 4's routed database again (``TOP_ECO_REPAIR=none``). The
-reroute's setup repair is now by sizing only, as in the incremental repair;
-that version has not been run.
+feed station in_ready into its first slice's data registers. The log shows
+why the estimate was wrong: with the SPEF read and no estimate made in that
+session, the resizer timed every net it changed on wire load models
+(EST-0027), without its wire. On the worst path one of the slew repair's
+buffers, a BUFx2, drove 35 fF of routed wire with 287 ps of slew at SS, and
+an AO21x2 drove 40 pins with 260 ps. The result was not signed off and is not
+kept: the build's final database is build 4's routed database again
+(``TOP_ECO_REPAIR=none``). A second run was started with the setup repair by
+sizing only; its repair log matched the first line for line (the setup repair
+had not buffered in the first run either), so it was stopped during detailed
+routing. The reroute needs a wire estimate for the nets that the repair
+changes before it can be used.

@@ -92,17 +92,17 @@ if {$eco_repair in {timing reroute}} {
   # across the hub (0.86 ns of slew at SS), so slew and load are repaired first. Setup is repaired
   # by sizing only, since buffering rebuilds a net's tree from the incremental router's routes.
   # Hold is repaired with scan_en free, so that shift paths get their buffers too.
-  # In the reroute ECO's first run on build 4, setup was repaired with buffering and buffer
-  # removal allowed and a 20 ps margin. The repair estimated +27.9 ps, but the routed result was
-  # -108.8 ps (-3,307 ps in all): on the worst path a new BUFx2 drove 35 fF of wire and an AO21x2
-  # drove 40 pins without the load buffers that build 4's route had there, which the estimates
-  # for the changed nets did not show. Setup is therefore repaired by sizing only in both repairs. The 20 ps margin of
-  # the reroute covers the worst path's loss of at least 31 ps between global and detailed route
-  # in build 4 (the g_link[0] feed station's in_ready into slice 0); it has not been run yet.
+  # The reroute's one run, on build 4, ended at -108.8 ps of setup at SS (-3,307 ps in all), from
+  # -22.7 ps on the route stage's extraction, though the repair estimated +27.9 ps. With the SPEF
+  # read and no estimate made in this session, the resizer timed every net it changed on wire load
+  # models (EST-0027), that is without its wire. The slew repair inserted 120 buffers in 93 nets,
+  # the setup repair resized five cells and the hold repair inserted 1,557 buffers, all judged so.
+  # On the worst path, lane 0's feed station in_ready into slice 0, one of the slew repair's
+  # buffers, a BUFx2, then drove 35 fF of routed wire with 287 ps of slew at SS. The repair needs
+  # a wire estimate for the nets it changes before the reroute can be used.
   global_route -start_incremental
   repair_design_all_modes
-  set eco_setup_margin [expr {$eco_repair eq "reroute" ? 20 : $top_eco_setup_margin}]
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal
+  repair_timing -setup -setup_margin $top_eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -setup_margin 0 -hold_margin $top_eco_hold_margin -repair_tns 100
   set_case_analysis 0 [get_ports scan_en]
