@@ -68,4 +68,5 @@ lane sign-off 6   lane  whole sign-off run       +3.8       0          +5.5     
 top route 4       top   detailed route, fill     -22.7      -214       -17.3      0        0       not read   top-views-and-grid.rst
 top sign-off 4    top   whole sign-off run       -24.7      -265       -15.6      0        0       4,056      top-views-and-grid.rst
 top ECO 3         top   reroute, not kept        -108.8     -3,307     +0.6       0        0       not read   top-views-and-grid.rst
+lane sign-off 7   lane  whole run, build 6       +3.3       0          +5.4       0        0       10,093     lane-signoff.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

@@ -174,3 +174,46 @@ Utilization (%)        56.6
 
 The MBIST variant (``signoff/cmd_lane_mbist.toml --only power,ir``) on this
 lane gave 52.4 mW and 0.30% (2.11 mV) of static IR drop.
+
+Seventh run: clock leaves split (lane build 6)
+----------------------------------------------
+
+The sixth run's clock slew misses sat on leaves of the gated node_clock trees,
+BUFx16f buffers with 8 to 11 registers over 76 to 105 um of half perimeter.
+Lane build 6 (flow commit ``0860fce``) was built from build 5's placement, in
+its own build folder, with two changes: the clock tree stage splits every
+leaf whose registers span more than 60 um (34 new buffers), and the
+extraction that the threshold voltage ECO times on now has the kit's via
+resistances, as sign-off's has. The ECO swapped 7 cells; the SLVT share is
+14.8% (12,149 of 82,232 cells). Top build 4 was not built again on this
+lane, so the top's figures still rest on lane build 5.
+
+``signoff run`` on a copy of ``signoff/cmd_lane.toml`` that names build 6's
+files, with its own output folder, ended::
+
+    SIGNOFF OPEN cmd_lane (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+            fail slew/func/TT: 71.912 ps (at most 60), u_datapath.u_node_update.g_counter[2].depth_three[34]$_DFF_P_/CLK; 12 of 6975 pins over
+
+====================== =========== ===========
+Figure                 Sixth run   Seventh run
+====================== =========== ===========
+Setup at SS (ns)       +0.0038     +0.0033
+Setup at SS, shift     +5.524      +5.522
+Hold at FF (ns)        +0.0055     +0.0054
+Hold at SS (ns)        +0.0196     +0.0263
+Clock latency (ns)     0.352       0.353
+Clock skew (ns)        0.046       0.052
+Clock slew at TT (ps)  85.5        71.9
+Pins over 60 ps        28          12
+Routing markers        0           0
+Power, func (mW)       57.5        57.7
+IR drop, func (%)      0.29        0.29
+Utilization (%)        56.6        56.7
+====================== =========== ===========
+
+An own reading of build 6's final database with its extraction at TT showed
+why 12 pins stay over: the split moved half of each leaf's registers to the
+new buffer but left the first buffer where it was, up to 55 um from the half
+it kept, and two BUFx12 leaves of 8 registers over 27 by 45 um, within the
+60 um span, were not split. The clock tree stage now moves each buffer to the
+centre of its half and splits at the tree builder's 40 um cluster diameter.

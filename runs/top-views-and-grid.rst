@@ -272,7 +272,7 @@ buffers, a BUFx2, drove 35 fF of routed wire with 287 ps of slew at SS, and
 an AO21x2 drove 40 pins with 260 ps. The result was not signed off and is not
 kept: the build's final database is build 4's routed database again
 (``TOP_ECO_REPAIR=none``). A second run was started with the setup repair by
-sizing only; its repair log matched the first line for line (the setup repair
-had not buffered in the first run either), so it was stopped during detailed
+sizing only; its repair gave the same counts and estimates as the first (the
+setup repair had not buffered in the first run either), so it was stopped during detailed
 routing. The reroute needs a wire estimate for the nets that the repair
 changes before it can be used.

@@ -71,12 +71,12 @@ lassign [report_slack "routed, from route.spef"] setup total hold_ff hold_ss
 # stages' settings, which converged on the unrepaired top; it has not been run on the top yet.
 # none, the default, keeps the routed database as it is and only renames and writes it.
 set eco_repair [expr {[info exists ::env(TOP_ECO_REPAIR)] ? $::env(TOP_ECO_REPAIR) : "none"}]
-if {$eco_repair ni {none timing reroute}} {
-  error "TOP_ECO_REPAIR is $eco_repair, not none, timing or reroute"
+if {$eco_repair ni {none timing reroute sizing}} {
+  error "TOP_ECO_REPAIR is $eco_repair, not none, timing, reroute or sizing"
 }
 set violations 0
 progress "repair: $eco_repair"
-if {$eco_repair in {timing reroute}} {
+if {$eco_repair in {timing reroute sizing}} {
   # Take out the fill
   # Decap and filler cells fill every row, so the hold buffers need them out of the way. Both are
   # placed again once the change is routed.
@@ -100,11 +100,16 @@ if {$eco_repair in {timing reroute}} {
   # On the worst path, lane 0's feed station in_ready into slice 0, one of the slew repair's
   # buffers, a BUFx2, then drove 35 fF of routed wire with 287 ps of slew at SS. The repair needs
   # a wire estimate for the nets it changes before the reroute can be used.
+  # TOP_ECO_REPAIR = sizing therefore leaves out the slew repair, whose buffers bring new wires,
+  # repairs setup by sizing only, and repairs hold with a 5 ps margin in place of the 20 ps that
+  # asked for 1,557 hold buffers on build 4, so that fewer nets are routed again.
   global_route -start_incremental
-  repair_design_all_modes
+  if {$eco_repair ne "sizing"} {
+    repair_design_all_modes
+  }
   repair_timing -setup -setup_margin $top_eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -setup_margin 0 -hold_margin $top_eco_hold_margin -repair_tns 100
+  repair_timing -hold -setup_margin 0 -hold_margin [expr {$eco_repair eq "sizing" ? 5 : $top_eco_hold_margin}] -repair_tns 100
   set_case_analysis 0 [get_ports scan_en]
   report_slack "repaired, changed nets estimated"
 
