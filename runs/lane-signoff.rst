@@ -182,7 +182,7 @@ The sixth run's clock slew misses sat on leaves of the gated node_clock trees,
 BUFx16f buffers with 8 to 11 registers over 76 to 105 um of half perimeter.
 Lane build 6 (flow commit ``0860fce``) was built from build 5's placement, in
 its own build folder, with two changes: the clock tree stage splits every
-leaf whose registers span more than 60 um (34 new buffers), and the
+leaf whose registers span more than 60 um (45 new buffers), and the
 extraction that the threshold voltage ECO times on now has the kit's via
 resistances, as sign-off's has. The ECO swapped 7 cells; the SLVT share is
 14.8% (12,149 of 82,232 cells). Top build 4 was not built again on this
