@@ -276,3 +276,18 @@ sizing only; its repair gave the same counts and estimates as the first (the
 setup repair had not buffered in the first run either), so it was stopped during detailed
 routing. The reroute needs a wire estimate for the nets that the repair
 changes before it can be used.
+
+Top ECO 4: sizing and a few hold buffers on build 4
+---------------------------------------------------
+
+``make top-gds TOP_ECO_REPAIR=sizing`` leaves out the slew repair, repairs
+setup by sizing only (10 ps margin) and hold with a 5 ps margin, on the route
+stage's extraction. It resized 7 cells (one up, four threshold voltage swaps)
+and inserted 11 hold buffers; the repair estimated setup +10.3 ps at SS and
+hold +5.6 ps at FF, again with the changed nets timed without their wire.
+Of the 46 nets to route again, the incremental detailed route left 565
+markers after its first pass (about 17 minutes, over the whole top) and about
+500 at 60% of its second. The first run was killed for memory while a lane
+sign-off run shared the machine; the second was stopped during its second
+pass, since it would not have finished in the session. Nothing from it is
+kept, and build 4's routed database stays the signed-off top.

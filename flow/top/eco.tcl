@@ -102,7 +102,10 @@ if {$eco_repair in {timing reroute sizing}} {
   # a wire estimate for the nets it changes before the reroute can be used.
   # TOP_ECO_REPAIR = sizing therefore leaves out the slew repair, whose buffers bring new wires,
   # repairs setup by sizing only, and repairs hold with a 5 ps margin in place of the 20 ps that
-  # asked for 1,557 hold buffers on build 4, so that fewer nets are routed again.
+  # asked for 1,557 hold buffers on build 4, so that fewer nets are routed again. Its one run, on
+  # build 4, resized 7 cells and inserted 11 hold buffers (46 nets to route again), but the
+  # incremental detailed route left 565 markers after its first pass and about 500 during its
+  # second, each pass taking 14 to 17 minutes over the whole top, and it was stopped.
   global_route -start_incremental
   if {$eco_repair ne "sizing"} {
     repair_design_all_modes
