@@ -282,7 +282,7 @@ Top ECO 4: sizing and a few hold buffers on build 4
 
 ``make top-gds TOP_ECO_REPAIR=sizing`` leaves out the slew repair, repairs
 setup by sizing only (10 ps margin) and hold with a 5 ps margin, on the route
-stage's extraction. It resized 7 cells (one up, four threshold voltage swaps)
+stage's extraction. It resized 7 cells (three up, four threshold voltage swaps)
 and inserted 11 hold buffers; the repair estimated setup +10.3 ps at SS and
 hold +5.6 ps at FF, again with the changed nets timed without their wire.
 Of the 46 nets to route again, the incremental detailed route left 565
