@@ -21,14 +21,20 @@ hub. The routed lane (152 x 227 um) is in `doc/img/cmd_lane_routed.png`.
 The design is **not signed off**. Both levels are routed to GDS and have had
 whole `signoff run`s in all three modes. The lane's sixth run ended
 `SIGNOFF OPEN` with 28 checks passed, setup, hold, slew, DRC, LVS, routing,
-IR drop and its run record among them; only its clock slew stays open. The
+IR drop and its run record among them; only its clock slew stays open
+(85.5 ps at TT on 28 pins, and 71.9 ps on 12 pins in run 7, on lane build 6
+with its clock leaves split). The
 top's fourth build has an M8 and M9 mesh every 8 um, repairs setup at global
 route with a 30 ps margin and was signed off as routed, without a timing ECO.
 Top sign-off run 4 ended `SIGNOFF FAIL`: 24 checks passed, among them routing, LVS, DRC (922 of 4,608 windows), IR drop (1.85% on VDD, 1.72% on VSS), clock slew and port skew, whose failures in the verdict are only their pending rows, now removed; setup (-24.7 ps at SS), hold (-15.6 ps at FF on four port paths) and signal slew stay open on the routed database without a timing ECO. The RTL is frozen at
 commit `989c6db` (see RTL freeze below). The lane figures come from lane
 sign-off run 6, on the lane built by the flow of commit `8564dc0`, and the
 top's from top sign-off run 4, on the top built by the flow of commit
-`8564dc0` (`runs/top-views-and-grid.rst`). The bench and mutant figures come from commit `a4d6eef`.
+`8564dc0` (`runs/top-views-and-grid.rst`); top build 4 uses lane build 5.
+Lane sign-off run 7 is on lane build 6, built by the flow of commit
+`0860fce`. Two timing ECOs of the top, a whole-top reroute and a sizing
+repair, were run on build 4 at commits `0860fce` and `f35048a` and are not
+kept. The bench and mutant figures come from commit `a4d6eef`.
 
 ## Targets and results
 
@@ -42,7 +48,7 @@ top's from top sign-off run 4, on the top built by the flow of commit
 | Lane setup at SS, shift, routed | at least 0 | +5,524 ps | lane sign-off run 6 |
 | Lane hold, every mode, routed | at least 0 | +5.5 ps (FF), +19.6 ps (SS) | lane sign-off run 6 |
 | Lane clock latency and skew | | 352 ps, 46 ps of skew | lane sign-off run 6 |
-| Lane clock slew at TT | at most 60 ps | 85.5 ps, 28 of 6,975 clock pins over | lane sign-off run 6 |
+| Lane clock slew at TT | at most 60 ps | 85.5 ps, 28 of 6,975 clock pins over (build 5, the lane of top build 4); 71.9 ps, 12 pins over, with split clock leaves (build 6) | lane sign-off runs 6 and 7 |
 | Lane signal slew and load | at most 0.32 ns, Liberty's load | pass at every corner | lane sign-off run 6 |
 | Lane routing, DRC, LVS | no marker, open or short | pass | lane sign-off run 6 |
 | Lane power, func workload | | 57.5 mW (36.0 mW in the SRAMs) | lane sign-off run 6 |
@@ -122,8 +128,7 @@ Open (each sign-off item stands in `signoff/pending` with its figure):
 - Top timing on the routed database of build 4, which has had no timing ECO:
   setup -24.7 ps at SS in func and mbist (24 endpoints), hold -15.6 ps at FF
   (4 endpoints, the worst from the port scan_in[0] into lane 0; TT and SS
-  pass) and signal slew 0.470 ns at SS on 296 pins. The incremental ECO of
-  build 3 did not converge; the whole-top reroute ECO is written and not run.
+  pass) and signal slew 0.470 ns at SS on 296 pins.
 - Flat timing across both levels on build 4 (`make flat-timing`) fails setup
   at SS in func and mbist: -70.0 ps on 45 endpoints, the worst from the port
   scan_in[17] into lane 4's feed slice. Hold passes at SS (+15.4 ps) and FF
@@ -133,12 +138,21 @@ Open (each sign-off item stands in `signoff/pending` with its figure):
   its figures still move with the items above.
 - The top's level check stays open while the lane's run is OPEN.
 - Lane clock slew: 85.5 ps at TT on 28 of 6,975 clock pins near the counter
-  banks, from the routed wires of gated leaves that are already BUFx16f in
-  SLVT; a fix needs those leaves split before routing.
-- The top's timing ECO: the incremental rerouting of build 3 did not
-  converge, and the whole-top reroute (`TOP_ECO_REPAIR=reroute`) is written
-  but has not been run on the top, so the signed-off top is the routed
-  database without an ECO.
+  banks in build 5 (sign-off run 6), the lane that top build 4 uses. Lane
+  build 6 splits the clock leaves whose registers span more than 60 um and
+  extracts with the kit's via resistances; its sign-off run 7 is
+  `SIGNOFF OPEN` on clock slew alone, 71.9 ps on 12 pins
+  (`runs/lane-signoff.rst`). The split now also moves the first buffer to
+  its half and splits at 40 um; that flow has not been signed off.
+- The top's timing ECO does not work yet. Its repair, run on the route
+  stage's extraction, times every net it changes without its wire (the
+  resizer's EST-0027: no estimated parasitics, wire load models). The
+  whole-top reroute of build 4 (top ECO 3) repaired hold (+0.6 ps at FF) but
+  ended at -108.8 ps of setup; the sizing ECO (top ECO 4: 7 cells sized and
+  11 hold buffers) left 565 markers after one pass of incremental detailed
+  routing and was stopped. The incremental ECO of build 3 did not converge
+  either. The signed-off top is therefore the routed database without an
+  ECO (`runs/top-views-and-grid.rst`).
 - The locked limits plan 52,000 lane cells and 28,000 top cells, twice the
   requirements' estimates of 26,000 and 14,000, so the size check is looser
   than the requirement (a pending row).
