@@ -69,5 +69,6 @@ top route 4       top   detailed route, fill     -22.7      -214       -17.3    
 top sign-off 4    top   whole sign-off run       -24.7      -265       -15.6      0        0       4,056      top-views-and-grid.rst
 top ECO 3         top   reroute, not kept        -108.8     -3,307     +0.6       0        0       not read   top-views-and-grid.rst
 lane sign-off 7   lane  whole run, build 6       +3.3       0          +5.4       0        0       10,093     lane-signoff.rst
+lane sign-off 8   lane  whole run, build 7       +3.4       0          +3.3       0        0       10,092     lane-signoff.rst
 top ECO 4         top   stopped, not converged   not read   not read   not read   0        503     not read   top-views-and-grid.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

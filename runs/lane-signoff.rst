@@ -217,3 +217,37 @@ new buffer but left the first buffer where it was, up to 55 um from the half
 it kept, and two BUFx12 leaves of 8 registers over 27 by 45 um, within the
 60 um span, were not split. The clock tree stage now moves each buffer to the
 centre of its half and splits at the tree builder's 40 um cluster diameter.
+
+Eighth run: split buffers at their halves' centres (lane build 7)
+-----------------------------------------------------------------
+
+Lane build 7 (flow commit ``f35048a``) was built from build 5's placement in
+its own build folder: each split now moves both buffers to the centre of their
+halves, and leaves split at the 40 um cluster diameter (91 new buffers). The
+ECO swapped 5 cells; the SLVT share is 14.3% (11,779 of 82,190 cells). On
+its own extraction the ECO left setup +3.4 ps at SS and hold +3.3 ps at FF.
+``signoff run`` on a copy of ``signoff/cmd_lane.toml`` that names build 7's
+files, with its own output folder, gave for the clocks::
+
+    OPEN  clocks       12 of 15 items passed
+            fail slew/func/TT: 63.467 ps (at most 60), u_datapath.u_node_update.g_counter[2].depth_three[34]$_DFF_P_/CLK; 11 of 6975 pins over
+
+The 11 pins hang on two BUFx12 leaves of the node_clock trees of g_hold[11]
+and g_hold[13], each with 7 registers, which the split did not touch; an own
+reading of the final database puts their driver and registers over 27 by 45
+um. Why the split passed them over was not examined in this session.
+
+The run ended::
+
+    SIGNOFF FAIL cmd_lane (not signed off): 27 passed; failed: electrical; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+            fail slew/func/SS: 20 pins over; worst load_slew2264/A 0.3651 ns (at most 0.32), u_datapath.g_weight_bank[1].u_wgt.macro_wdata[172]$_DFF_P_/SE 0.3649 ns (at most 0.32)
+
+Signal slew, which passed in runs 6 and 7, failed at every corner (20 pins at
+SS, 22 at TT, 33 at FF) on a load buffer of the scan enable's tree into the
+weight bank's wrapper registers. Setup was +3.4 ps at SS, hold +3.3 ps at FF
+and +24.0 ps at SS, clock latency 355 ps and skew 52 ps, power 57.7 mW, IR
+drop 0.31%. Since build 6's verdict (OPEN on clock slew alone) is better than
+build 7's, the clock tree stage is back to build 6's (60 um span, first buffer
+left in place), and the committed flow builds lane build 6. Both the
+uncovered BUFx12 leaves and the scan enable's slew are open for the next
+build.

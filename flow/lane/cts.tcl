@@ -227,12 +227,9 @@ progress [format "after the tree: setup at ss %.1f ps, hold at ff %.1f ps" \
 # such leaves, BUFx16f buffers with 8 to 11 registers spread over 76 to 105 um of half perimeter,
 # though the estimate held them under 70 ps at SS; their routed wires make the edge slow. A leaf
 # whose registers span more than lane_clock_leaf_span um gets a twin buffer on the same input net
-# for the half of its registers beyond the median along its longer side, and each buffer moves to
-# the centre of its half; the halves are split again until each is within the span. The twin
-# starts at the leaf's size, and the upsizing below sizes it for its half. In lane build 6 the
-# split left the first buffer where it was, up to 55 um from its half, and leaves of 27 by 45 um
-# under BUFx12, within the 60 um span then, still reached 71.9 ps (sign-off run 7), so the span is
-# now the tree builder's cluster diameter.
+# for the half of its registers beyond the median along its longer side, placed at their centre,
+# and the halves are split again until each is within the span. The twin starts at the leaf's
+# size, and the upsizing below sizes it for its half.
 proc leaf_span {iterms} {
   global dbu
   set xs {}
@@ -309,15 +306,6 @@ while {[llength $split_nets]} {
   }
   $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $twin setPlacementStatus PLACED
-  set sum_x 0
-  set sum_y 0
-  set near [lmap pair [lrange $ordered 0 [expr {[llength $ordered] / 2 - 1}]] {lindex $pair 0}]
-  foreach iterm $near {
-    lassign [$iterm getAvgXY] - x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $driver setLocation [expr {$sum_x / [llength $near]}] [expr {$sum_y / [llength $near]}]
   progress [format "split %s (%d registers over %.0f um) with %s for %d of them" \
     [$net getName] [llength $sinks] $span $name [llength $far]]
   lappend split_nets $net $twin_net

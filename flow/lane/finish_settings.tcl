@@ -18,8 +18,8 @@ set lane_macro_branch_buffer BUFx8_ASAP7_75t_L
 
 # Clock leaves are held to 70 ps at SS, which leaves room below the 60 ps limit at TT.
 set lane_clock_leaf_slew 70
-# A clock leaf's registers span at most the cluster diameter in half perimeter.
-set lane_clock_leaf_span $lane_clock_cluster_diameter
+# A clock leaf's registers span at most 60 um of half perimeter, 1.5 times the cluster diameter.
+set lane_clock_leaf_span 60
 
 # Repair after the tree
 # Setup is repaired 15 ps past zero to cover the difference between the estimates and sign-off's

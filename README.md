@@ -32,7 +32,8 @@ sign-off run 6, on the lane built by the flow of commit `8564dc0`, and the
 top's from top sign-off run 4, on the top built by the flow of commit
 `8564dc0` (`runs/top-views-and-grid.rst`); top build 4 uses lane build 5.
 Lane sign-off run 7 is on lane build 6, built by the flow of commit
-`0860fce`. Two timing ECOs of the top, a whole-top reroute and a sizing
+`0860fce`, whose lane stages the committed flow keeps; run 8 is on lane
+build 7 (flow commit `f35048a`). Two timing ECOs of the top, a whole-top reroute and a sizing
 repair, were run on build 4 at commits `0860fce` and `f35048a` and are not
 kept. The bench and mutant figures come from commit `a4d6eef`.
 
@@ -142,8 +143,10 @@ Open (each sign-off item stands in `signoff/pending` with its figure):
   build 6 splits the clock leaves whose registers span more than 60 um and
   extracts with the kit's via resistances; its sign-off run 7 is
   `SIGNOFF OPEN` on clock slew alone, 71.9 ps on 12 pins
-  (`runs/lane-signoff.rst`). The split now also moves the first buffer to
-  its half and splits at 40 um; that flow has not been signed off.
+  (`runs/lane-signoff.rst`). Build 7, which also moved the first buffer to
+  its half and split at 40 um, reached 63.5 ps on 11 pins in run 8 but
+  failed signal slew on the scan enable's tree (0.365 ns at SS on 20 pins),
+  so the flow is back to build 6's clock tree stage.
 - The top's timing ECO does not work yet. Its repair, run on the route
   stage's extraction, times every net it changes without its wire (the
   resizer's EST-0027: no estimated parasitics, wire load models). The
