@@ -215,8 +215,9 @@ An own reading of build 6's final database with its extraction at TT showed
 why 12 pins stay over: the split moved half of each leaf's registers to the
 new buffer but left the first buffer where it was, up to 55 um from the half
 it kept, and two BUFx12 leaves of 8 registers over 27 by 45 um, within the
-60 um span, were not split. The clock tree stage now moves each buffer to the
-centre of its half and splits at the tree builder's 40 um cluster diameter.
+60 um span, were not split. Build 7 (the eighth run, below) moved each buffer
+to the centre of its half and split at the tree builder's 40 um cluster
+diameter.
 
 Eighth run: split buffers at their halves' centres (lane build 7)
 -----------------------------------------------------------------
