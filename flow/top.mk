@@ -83,12 +83,14 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/stamps/route
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/top/route.tcl
 
 # Timing ECO on the routed database
-# none keeps the routed database and only renames and writes it; timing repairs and reroutes the
-# changed nets; reroute repairs and routes the whole top again (flow/top/eco.tcl says why).
-TOP_ECO_REPAIR ?= none
+# vt, the default, swaps cells between flavours and buffers to hold buffers on the routed wires
+# (flow/top/vt.tcl); none keeps the routed database and only renames and writes it; timing,
+# sizing and reroute repair with new and resized cells and route again (flow/top/eco.tcl says why
+# they are not used).
+TOP_ECO_REPAIR ?= vt
 
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/route.odb top-force
-	@$(TOP_STAMP) $@ flow/top/eco.tcl $(TOP_COMMON) $(TOP_LANE_LIB_FAST) $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef \
+	@$(TOP_STAMP) $@ flow/top/eco.tcl flow/top/vt.tcl $(TOP_COMMON) $(TOP_LANE_LIB_FAST) $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef \
 	  --text "TOP_ECO_REPAIR $(TOP_ECO_REPAIR)"
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/eco
@@ -98,10 +100,11 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/eco
 
 # Layout stream
 # The lanes' fakeram macros have no layout, so they stay black boxes in the GDS.
+# The SL cells come from the threshold voltage ECO (TOP_ECO_REPAIR = vt).
 TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-           asap7sc7p5t_28_R_1x_220121a.lef) $(TOP_LANE_LEF)
-TOP_CELL_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds) \
-               $(TOP_LANE_GDS)
+           asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(TOP_LANE_LEF)
+TOP_CELL_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+               asap7sc7p5t_28_SL_220121a.gds) $(TOP_LANE_GDS)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/common/stream.py $(TOP_LANE_GDS)
 	@echo "top: gds"

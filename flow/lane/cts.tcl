@@ -262,6 +262,51 @@ proc leaf_sinks {net} {
   return $sinks
 }
 
+# Bring far leaf buffers to their registers
+# The tree builder leaves a leaf buffer where its branch of the gated node_clock trees ends, up to
+# 78 um from the registers it drives. In lane build 6 the two leaves still over the 60 ps clock
+# slew limit at TT after the split (71.9 ps, sign-off run 7) had seven registers within 12 um of
+# each other, 66 um from their BUFx12: the routed leaf wire, not the registers' spread, made the
+# edge slow. A leaf buffer further than lane_clock_leaf_reach um from its registers' centre moves
+# to that centre, so the long wire becomes its input net, which carries one pin, and the upsizing
+# below sizes the driver of that net for it.
+proc leaf_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || [string match lane_macro_clock_* [$driver getName]] ||
+      ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set sinks [leaf_sinks $net]
+  if {![llength $sinks]} {
+    continue
+  }
+  lassign [leaf_centre $sinks] centre_x centre_y
+  lassign [[$driver findITerm Y] getAvgXY] - driver_x driver_y
+  set reach [expr {(abs($driver_x - $centre_x) + abs($driver_y - $centre_y)) / double($dbu)}]
+  if {$reach <= $lane_clock_leaf_reach} {
+    continue
+  }
+  $driver setLocation $centre_x $centre_y
+  $driver setPlacementStatus PLACED
+  incr moved
+  progress [format "moved %s %.0f um to the centre of its %d registers" [$driver getName] $reach [llength $sinks]]
+}
+progress "moved $moved leaf buffers to their registers"
+
 set split_index 0
 set split_nets {}
 foreach net [$block getNets] {

@@ -20,6 +20,8 @@ set lane_macro_branch_buffer BUFx8_ASAP7_75t_L
 set lane_clock_leaf_slew 70
 # A clock leaf's registers span at most 60 um of half perimeter, 1.5 times the cluster diameter.
 set lane_clock_leaf_span 60
+# A leaf buffer stands at most 30 um from its registers' centre, less than half the span.
+set lane_clock_leaf_reach 30
 
 # Repair after the tree
 # Setup is repaired 15 ps past zero to cover the difference between the estimates and sign-off's

@@ -68,14 +68,21 @@ lassign [report_slack "routed, from route.spef"] setup total hold_ff hold_ss
 # nets again. In the third build that rerouting did not converge (2,643 markers after 20 passes,
 # from a routed database with none). TOP_ECO_REPAIR = reroute makes the same repair, then takes
 # the wires off every net and routes the whole top again, globally and in detail, with the route
-# stages' settings, which converged on the unrepaired top; it has not been run on the top yet.
-# none, the default, keeps the routed database as it is and only renames and writes it.
-set eco_repair [expr {[info exists ::env(TOP_ECO_REPAIR)] ? $::env(TOP_ECO_REPAIR) : "none"}]
-if {$eco_repair ni {none timing reroute sizing}} {
-  error "TOP_ECO_REPAIR is $eco_repair, not none, timing, reroute or sizing"
+# stages' settings, which converged on the unrepaired top, but its repair was misjudged (below).
+# TOP_ECO_REPAIR = vt, the flow's default (flow/top.mk), only swaps cells for others of the same
+# outline on the routed wires (flow/top/vt.tcl), so that nothing is routed again. none keeps the
+# routed database as it is and only renames and writes it.
+set eco_repair [expr {[info exists ::env(TOP_ECO_REPAIR)] ? $::env(TOP_ECO_REPAIR) : "vt"}]
+if {$eco_repair ni {none timing reroute sizing vt}} {
+  error "TOP_ECO_REPAIR is $eco_repair, not none, timing, reroute, sizing or vt"
 }
 set violations 0
 progress "repair: $eco_repair"
+if {$eco_repair eq "vt"} {
+  # Swap cells between flavours, and buffers to hold buffers, on the routed wires (flow/top/vt.tcl)
+  source [file join [file dirname [info script]] vt.tcl]
+  report_slack "after the swaps, on route.spef"
+}
 if {$eco_repair in {timing reroute sizing}} {
   # Take out the fill
   # Decap and filler cells fill every row, so the hold buffers need them out of the way. Both are
