@@ -71,4 +71,7 @@ top ECO 3         top   reroute, not kept        -108.8     -3,307     +0.6     
 lane sign-off 7   lane  whole run, build 6       +3.3       0          +5.4       0        0       10,093     lane-signoff.rst
 lane sign-off 8   lane  whole run, build 7       +3.4       0          +3.3       0        0       10,092     lane-signoff.rst
 top ECO 4         top   stopped, not converged   not read   not read   not read   0        503     not read   top-views-and-grid.rst
+top ECO 5         top   cell swaps, routed       +11.5      0          +2.1       0        0       not read   top-views-and-grid.rst
+lane sign-off 9   lane  whole run, build 8       +4.3       0          +8.2       0        0       10,104     lane-signoff.rst
+lane sign-off 10  lane  SIGNOFF PASS, build 8    +4.3       0          +8.2       0        0       10,104     lane-signoff.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

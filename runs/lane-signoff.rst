@@ -252,3 +252,59 @@ build 7's, the clock tree stage is back to build 6's (60 um span, first buffer
 left in place), and the committed flow builds lane build 6. Both the
 uncovered BUFx12 leaves and the scan enable's slew are open for the next
 build.
+
+Ninth run: leaf buffers brought to their registers (lane build 8)
+-----------------------------------------------------------------
+
+An own reading of build 6's clock tree stage database explained the two
+BUFx12 leaves: their seven registers lie within 12 um of each other, and the
+leaf buffer stood 66 um away, where the tree builder's branch of the gated
+node_clock tree ended. The registers' span was small, so the split passed them
+over; the routed leaf wire made the edge slow. 32 leaves had their buffer more
+than 30 um from their registers' centre.
+
+Lane build 8 (flow commit ``c2e6da1``) keeps build 6's split (60 um span,
+first buffer left in place) and, before it, moves every leaf buffer that
+stands more than 30 um (``lane_clock_leaf_reach``) from its registers' centre
+to that centre: 29 buffers moved, and the split then added 45. It was built
+from build 5's placement in its own folder; its global route read -37.8 ps
+at SS (build 6: -47.0), detailed routing left no marker, and the ECO swapped
+2 cells. ``signoff run signoff/cmd_lane.toml --record`` on it (build 8 in
+place of build 5 under ``build/cmd_lane``) passed the clock slew, 52.6 ps at
+TT with no pin over, and failed only on the pending row that now has nothing
+under it::
+
+    FAIL  clocks       15 of 16 items passed
+            fail pending/slew/*: nothing fails under the pending row cmd_lane:clocks:slew/*: remove the row
+
+The row was removed and the run repeated (the tenth run, below).
+
+====================== =========== =========== ===========
+Figure                 Run 6       Run 7       Run 9
+====================== =========== =========== ===========
+Lane build             5           6           8
+Clock slew at TT       85.5 ps     71.9 ps     52.6 ps
+Pins over 60 ps        28          12          0
+Setup at SS            +3.8 ps     +3.3 ps     +4.3 ps
+Hold at FF             +5.5 ps     +5.4 ps     +8.2 ps
+Hold at SS             +19.6 ps    +26.3 ps    +23.2 ps
+Clock latency at SS    352 ps      353 ps      351 ps
+Clock skew             46 ps       52 ps       58 ps
+Power, func (mW)       57.5        57.7        57.7
+IR drop, func (%)      0.29        0.29        0.29
+Utilization (%)        56.6        56.7        56.7
+Placed cells           82,218      82,232      82,359
+====================== =========== =========== ===========
+
+Tenth run: lane build 8 signed off
+----------------------------------
+
+The same command on the same build, with the clock slew row gone from
+``signoff/pending``, ended::
+
+    SIGNOFF PASS cmd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are those of the ninth run (the same database), and
+``--record`` wrote them to ``runs/signoff.csv``. The own scan flush of its
+final netlist (``make scan-flush-lane``) passed on all four chains. Lane build
+8 is now the lane under ``build/cmd_lane`` that the top uses.

@@ -291,3 +291,44 @@ markers after its first pass (about 17 minutes, over the whole top) and about
 sign-off run shared the machine; the second was stopped during its second
 pass, since it would not have finished in the session. Nothing from it is
 kept, and build 4's routed database stays the signed-off top.
+
+Top ECO 5: cell swaps on the routed wires of build 4
+----------------------------------------------------
+
+``make top-gds TOP_ECO_REPAIR=vt`` (``flow/top/vt.tcl``, flow commit c2e6da1,
+whose ECO logic the run used before two comment edits) changes no wire. It
+times build 4's routed database on the route stage's extraction with the SL
+libraries loaded and ``scan_en`` free (setup from ``scan_en`` and into the scan
+inputs left out, since sign-off times those at 100 MHz), and swaps cells only
+for others of the same outline:
+
+- setup: the cells of the paths below +5 ps at SS go to SL, the slowest stage
+  first; 10 swaps, all on lane 0's feed station in_ready path but one;
+- slew: the drivers of the 296 pins over 0.32 ns at SS go to SL; 91 swaps,
+  37 pins stay over;
+- hold: the cells of the four failing paths at FF (the ports scan_in[0..3]
+  into lane 0) go to R, and one BUFx2 on each becomes the hold buffer
+  HB2xp67 of the same width, where each routed pin's access point lies inside
+  the hold buffer's pin; 3 and 4 swaps. The BUFx4 input buffers' output
+  access point lies outside HB4xp67's output pin, so those were not swapped.
+
+Each swap was kept only if the worst setup slack at SS stayed at or above
+the lower of its value and +5 ps and no hold path fell further below +2 ps.
+The ECO took four minutes. A first version also swapped the BUFx4 buffers to
+HB4xp67 and routed their eight nets again; the detailed router's first pass
+over the whole top took 16 minutes and left 307 markers, so that run was
+stopped and the version that routes nothing was run.
+
+========================= ============ ============
+Figure                    Route 4      ECO 5
+========================= ============ ============
+setup at SS               -22.7 ps     +11.5 ps
+setup TNS at SS           -214 ps      0
+hold at FF                -17.3 ps     +2.1 ps
+hold at SS                +3.7 ps      +3.0 ps
+slew pins over, SS        296          37
+SL cells                  0            101 of 25,786
+========================= ============ ============
+
+The figures are the ECO's own extraction of the saved database, with the
+lane views of lane build 5.

@@ -43,17 +43,17 @@ kept. The bench and mutant figures come from commit `a4d6eef`.
 |---|---|---|---|
 | Decoded output | at least 7,980 bits per 1,000 cycles | 8,000 | bench `test=workload` |
 | MBIST, start to done | at most 8,000 cycles | 5,243 | bench `test=mbist_pin` |
-| Lane synthesized cells, buffers aside | 52,000 planned, 78,000 allowed | 66,806 (72,170 with buffers) | lane sign-off run 6 |
+| Lane synthesized cells, buffers aside | 52,000 planned, 78,000 allowed | 66,806 (72,170 with buffers) | lane sign-off run 10 |
 | Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,719 buffers aside (`runs/top-placement.rst`); 19,775 with buffers, lanes as 8 cells | top sign-off run 4 |
-| Lane setup at SS, func and mbist, routed | at least 0 | +3.8 ps | lane sign-off run 6 |
-| Lane setup at SS, shift, routed | at least 0 | +5,524 ps | lane sign-off run 6 |
-| Lane hold, every mode, routed | at least 0 | +5.5 ps (FF), +19.6 ps (SS) | lane sign-off run 6 |
-| Lane clock latency and skew | | 352 ps, 46 ps of skew | lane sign-off run 6 |
-| Lane clock slew at TT | at most 60 ps | 85.5 ps, 28 of 6,975 clock pins over (build 5, the lane of top build 4); 71.9 ps, 12 pins over, with split clock leaves (build 6) | lane sign-off runs 6 and 7 |
-| Lane signal slew and load | at most 0.32 ns, Liberty's load | pass at every corner | lane sign-off run 6 |
-| Lane routing, DRC, LVS | no marker, open or short | pass | lane sign-off run 6 |
-| Lane power, func workload | | 57.5 mW (36.0 mW in the SRAMs) | lane sign-off run 6 |
-| Lane utilization | 54% planned | 56.6% routed, 82,218 cells | lane sign-off run 6 |
+| Lane setup at SS, func and mbist, routed | at least 0 | +4.3 ps | lane sign-off run 10 |
+| Lane setup at SS, shift, routed | at least 0 | +5,523 ps | lane sign-off run 10 |
+| Lane hold, every mode, routed | at least 0 | +8.2 ps (FF), +23.2 ps (SS) | lane sign-off run 10 |
+| Lane clock latency and skew | | 351 ps, 58 ps of skew | lane sign-off run 10 |
+| Lane clock slew at TT | at most 60 ps | 52.6 ps, no pin over (build 8); 85.5 ps in build 5 and 71.9 ps in build 6 | lane sign-off runs 10, 6 and 7 |
+| Lane signal slew and load | at most 0.32 ns, Liberty's load | pass at every corner | lane sign-off run 10 |
+| Lane routing, DRC, LVS | no marker, open or short | pass | lane sign-off run 10 |
+| Lane power, func workload | | 57.7 mW (36.0 mW in the SRAMs) | lane sign-off run 10 |
+| Lane utilization | 54% planned | 56.7% routed, 82,359 cells | lane sign-off run 10 |
 | Top global route | no overflow | 0 (setup +8.4 ps, hold +12.0 ps at FF) | top groute 14, `runs/top-views-and-grid.rst` |
 | Top setup at SS, routed | at least 0 | -24.7 ps in func and mbist (24 endpoints, -265 ps in all), without a timing ECO | top sign-off run 4 |
 | Top hold, routed | at least 0 | -15.6 ps at FF (4 endpoints, scan_in[0] into lane 0), without a timing ECO; TT and SS pass | top sign-off run 4 |
@@ -69,7 +69,7 @@ kept. The bench and mutant figures come from commit `a4d6eef`.
 | Coverage (lines, branches) | 90% each | lane 99.0%, 99.2%; top 99.0%, 99.0% | `signoff --only coverage` |
 | Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff --only mutants` |
-| Static IR drop, lane, func | at most 1% | 0.29% | lane sign-off run 6 |
+| Static IR drop, lane, func | at most 1% | 0.29% | lane sign-off run 10 |
 | Static IR drop, lane, mbist | at most 1% | 0.30% (2.11 mV), 52.4 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir`, lane of run 6 |
 | Static IR drop, top, func | at most 2% | 1.85% on VDD, 1.72% on VSS (2.17% and 2.30% in run 3) | top sign-off run 4 |
 | Static IR drop, top, mbist | at most 2% | 1.85% on VDD, 1.72% on VSS, 468.7 mW (2.17% and 2.30% in build 3) | `signoff/cmd_top_mbist.toml --only power,ir`, top build 4 |
