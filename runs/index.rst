@@ -74,4 +74,7 @@ top ECO 4         top   stopped, not converged   not read   not read   not read 
 top ECO 5         top   cell swaps, routed       +11.5      0          +2.1       0        0       not read   top-views-and-grid.rst
 lane sign-off 9   lane  whole run, build 8       +4.3       0          +8.2       0        0       10,104     lane-signoff.rst
 lane sign-off 10  lane  SIGNOFF PASS, build 8    +4.3       0          +8.2       0        0       10,104     lane-signoff.rst
+top sign-off 5    top   killed for memory        pass       0          pass       0        not run not read   top-views-and-grid.rst
+top sign-off 6    top   stopped at macros        not read   not read   not read   0        not run not read   top-views-and-grid.rst
+top sign-off 7    top   whole sign-off run       +11.5      0          +2.1       0        7       4,056      top-views-and-grid.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

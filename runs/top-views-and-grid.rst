@@ -332,3 +332,64 @@ SL cells                  0            101 of 25,786
 
 The figures are the ECO's own extraction of the saved database, with the
 lane views of lane build 5.
+
+Top sign-off runs 5 and 6: stopped
+----------------------------------
+
+Run 5 (``signoff run signoff/cmd_top.toml`` on ECO 5, lane build 5 under the
+top) was killed by the kernel for memory about 20 minutes in, while the lane's
+detailed routing for build 8 shared the machine. Before that its slack group
+had passed setup and hold in every mode and corner, and failed only on the
+two pending rows for setup and hold, which then had nothing under them; slew
+stood at 0.459 ns at SS on 37 pins, 0.443 ns at TT on 15 and 0.435 ns at FF
+on 11.
+
+With lane build 8 signed off, ``build/cmd_lane`` was switched to it and the
+ECO was run again on build 4's routed database with build 8's views (the same
+swaps but one, and the same extracted figures). Run 6 failed the macros
+check: the top's database held the lane abstract of build 5, whose
+obstructions end 36 nm lower than build 8's, and sign-off compares the two.
+It was stopped there. The ECO stage now reads the current lane LEF as a
+library of its own, checks that its size and pins equal the old abstract's,
+moves the eight lanes to it and removes the old one (flow commit 5dace97).
+
+Top sign-off run 7: ECO 5 with lane build 8
+-------------------------------------------
+
+``signoff run signoff/cmd_top.toml --record`` on the ECO with the refreshed
+lane abstract, lane build 8 under the top (its run 10 is ``SIGNOFF PASS``)::
+
+    SIGNOFF FAIL cmd_top (not signed off): 27 passed; failed: routing; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+========================= ============ ============
+Figure                    Run 4        Run 7
+========================= ============ ============
+setup at SS               -24.7 ps     +11.5 ps
+hold at FF                -15.6 ps     +2.1 ps
+hold at SS                pass         +2.4 ps
+slew pins over, SS        296          37
+worst slew, SS            0.470 ns     0.459 ns
+clock latency at SS       not read     799 ps
+clock skew                not read     92 ps
+clock slew at TT          pass         46.9 ps
+IR drop, VDD / VSS        1.85 / 1.72% 1.85 / 1.73%
+power, func               not read     470.5 mW
+routing markers           0            7
+DRC                       pass         pass
+levels                    open         pass
+========================= ============ ============
+
+The routing check found 7 spacing markers on M2 to M6 between the nets
+_09064_, net12615, net11818 and net11928 and lane 2's abstract, all at
+y 237.77 to 237.80 um, which is lane 2's top edge: the top was routed around
+lane build 5's abstract, whose obstructions end 36 nm lower than build 8's.
+An own reading of lane build 8 found no cell and no supply wire above build
+5's edge, so a routed signal wire of the lane reaches it. The four nets need
+routing again; the ECO cannot yet route without a pass over the whole top.
+Of the 37 slew pins at SS, 22 hang on the placement stage's BUFx4 waypoint
+buffers (already SL), 9 on u_mbist_ctrl.select_q[1] and 4 on one feed slice
+register. The MBIST IR variant on the same database read 1.85% on VDD and
+1.73% on VSS at 469.6 mW. Flat timing (``make flat-timing``) on this run's
+netlist and parasitics and lane run 10's read setup -34.7 ps at SS in func and
+mbist (20 endpoints, -348 ps in all), hold +13.0 ps at SS and +2.1 ps at FF,
+shift passing; the scan flush of the final netlists passed on all 36 chains.

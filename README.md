@@ -18,24 +18,22 @@ eight lanes in the L, the hub right of the inner corner, and the station buses
 in the bottom channel, the middle channel and the widened column beside the
 hub. The routed lane (152 x 227 um) is in `doc/img/cmd_lane_routed.png`.
 
-The design is **not signed off**. Both levels are routed to GDS and have had
-whole `signoff run`s in all three modes. The lane's sixth run ended
-`SIGNOFF OPEN` with 28 checks passed, setup, hold, slew, DRC, LVS, routing,
-IR drop and its run record among them; only its clock slew stays open
-(85.5 ps at TT on 28 pins, and 71.9 ps on 12 pins in run 7, on lane build 6
-with its clock leaves split). The
-top's fourth build has an M8 and M9 mesh every 8 um, repairs setup at global
-route with a 30 ps margin and was signed off as routed, without a timing ECO.
-Top sign-off run 4 ended `SIGNOFF FAIL`: 24 checks passed, among them routing, LVS, DRC (922 of 4,608 windows), IR drop (1.85% on VDD, 1.72% on VSS), clock slew and port skew, whose failures in the verdict are only their pending rows, now removed; setup (-24.7 ps at SS), hold (-15.6 ps at FF on four port paths) and signal slew stay open on the routed database without a timing ECO. The RTL is frozen at
-commit `989c6db` (see RTL freeze below). The lane figures come from lane
-sign-off run 6, on the lane built by the flow of commit `8564dc0`, and the
-top's from top sign-off run 4, on the top built by the flow of commit
-`8564dc0` (`runs/top-views-and-grid.rst`); top build 4 uses lane build 5.
-Lane sign-off run 7 is on lane build 6, built by the flow of commit
-`0860fce`, whose lane stages the committed flow keeps; run 8 is on lane
-build 7 (flow commit `f35048a`). Two timing ECOs of the top, a whole-top reroute and a sizing
-repair, were run on build 4 at commits `0860fce` and `f35048a` and are not
-kept. The bench and mutant figures come from commit `a4d6eef`.
+The design is **not signed off** as a whole: the lane is, the top is not.
+Both levels are routed to GDS and have had whole `signoff run`s in all three
+modes. Lane build 8, built by the flow of commit `c2e6da1`, is signed off:
+lane sign-off run 10 ended `SIGNOFF PASS` with 28 checks passed, and its
+figures are recorded in `runs/signoff.csv` (`runs/lane-signoff.rst`). Top
+build 4 (flow of commit `8564dc0`) has an M8 and M9 mesh every 8 um and was
+routed around lane build 5's abstract; its timing ECO (top ECO 5) swaps cells
+for others of the same outline on the routed wires and routes nothing again,
+and the ECO stage takes the current lane's abstract (flow commit `5dace97`).
+Top sign-off run 7, on that ECO with lane build 8 under the top, ended
+`SIGNOFF FAIL`: setup, hold, LVS, DRC, IR drop, clocks, macros and the level check
+pass; signal slew (0.459 ns at SS on 37 pins) is open, and routing fails on 7
+spacing markers between four top wires and lane 2's abstract, whose
+obstructions in lane build 8 reach 36 nm higher than in build 5
+(`runs/top-views-and-grid.rst`). The RTL is frozen at commit `989c6db` (see
+RTL freeze below). The bench and mutant figures come from commit `a4d6eef`.
 
 ## Targets and results
 
@@ -44,7 +42,7 @@ kept. The bench and mutant figures come from commit `a4d6eef`.
 | Decoded output | at least 7,980 bits per 1,000 cycles | 8,000 | bench `test=workload` |
 | MBIST, start to done | at most 8,000 cycles | 5,243 | bench `test=mbist_pin` |
 | Lane synthesized cells, buffers aside | 52,000 planned, 78,000 allowed | 66,806 (72,170 with buffers) | lane sign-off run 10 |
-| Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,719 buffers aside (`runs/top-placement.rst`); 19,775 with buffers, lanes as 8 cells | top sign-off run 4 |
+| Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,615 buffers aside; 19,775 with buffers, lanes as 8 cells | top sign-off run 7 |
 | Lane setup at SS, func and mbist, routed | at least 0 | +4.3 ps | lane sign-off run 10 |
 | Lane setup at SS, shift, routed | at least 0 | +5,523 ps | lane sign-off run 10 |
 | Lane hold, every mode, routed | at least 0 | +8.2 ps (FF), +23.2 ps (SS) | lane sign-off run 10 |
@@ -54,26 +52,26 @@ kept. The bench and mutant figures come from commit `a4d6eef`.
 | Lane routing, DRC, LVS | no marker, open or short | pass | lane sign-off run 10 |
 | Lane power, func workload | | 57.7 mW (36.0 mW in the SRAMs) | lane sign-off run 10 |
 | Lane utilization | 54% planned | 56.7% routed, 82,359 cells | lane sign-off run 10 |
-| Top global route | no overflow | 0 (setup +8.4 ps, hold +12.0 ps at FF) | top groute 14, `runs/top-views-and-grid.rst` |
-| Top setup at SS, routed | at least 0 | -24.7 ps in func and mbist (24 endpoints, -265 ps in all), without a timing ECO | top sign-off run 4 |
-| Top hold, routed | at least 0 | -15.6 ps at FF (4 endpoints, scan_in[0] into lane 0), without a timing ECO; TT and SS pass | top sign-off run 4 |
-| Top signal slew and load | at most 0.32 ns, Liberty's load | 0.470 ns at SS on 296 pins (17 at TT, 11 at FF), without a timing ECO; load passes | top sign-off run 4 |
-| Top port skew | at most 58.8 ps | pass | top sign-off run 4 |
-| Top clock slew at TT | at most 60 ps | pass | top sign-off run 4 |
-| Top routing | no marker, open or short | pass | top sign-off run 4 |
-| Top LVS | no short or open | pass | top sign-off run 4 |
-| Top DRC | no marker beyond a stock block's | pass on 922 of 4,608 windows | top sign-off run 4 |
-| SLVT share | at most 28% per level | lane 14.4% (11,854 of 82,218), top 0% (the top loads no SLVT library) | `runs/lane-signoff.rst` (fifth build), top build 4 |
+| Top global route | no overflow | 0 (setup +8.4 ps, hold +12.0 ps at FF) | top groute 14 (build 4), `runs/top-views-and-grid.rst` |
+| Top setup at SS, routed | at least 0 | +11.5 ps in func and mbist, after top ECO 5 (-24.7 ps without it, run 4) | top sign-off run 7 |
+| Top hold, routed | at least 0 | +2.1 ps (FF), +2.4 ps (SS), after top ECO 5 (-15.6 ps at FF without it) | top sign-off run 7 |
+| Top signal slew and load | at most 0.32 ns, Liberty's load | 0.459 ns at SS on 37 pins (15 at TT, 11 at FF), 296 pins at SS before top ECO 5; load passes | top sign-off run 7 |
+| Top port skew | at most 58.8 ps | pass, 28.6 ps | top sign-off run 7 |
+| Top clock slew at TT | at most 60 ps | pass, 46.9 ps | top sign-off run 7 |
+| Top routing | no marker, open or short | 7 spacing markers between four top wires and lane 2's abstract (lane build 8 under a top routed around build 5); no open, no short | top sign-off run 7 |
+| Top LVS | no short or open | pass | top sign-off run 7 |
+| Top DRC | no marker beyond a stock block's | pass (258 rules) | top sign-off run 7 |
+| SLVT share | at most 28% per level | lane 14.6% (12,056 of 82,359), top 0.4% (100 of 25,786, from top ECO 5) | lane ECO of build 8, top ECO 5 |
 | Scan chains | 36, each within 10% of its level's mean | lane 4 of 1,743 to 1,744; top 4 of 1,298 to 1,299 | floorplan checks |
-| Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass; top final netlist: 36 chains pass (top build 4) | `make scan-flush` |
+| Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass (lane build 8); top final netlist: 36 chains pass (top ECO 5) | `make scan-flush` |
 | Coverage (lines, branches) | 90% each | lane 99.0%, 99.2%; top 99.0%, 99.0% | `signoff --only coverage` |
 | Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff --only mutants` |
 | Static IR drop, lane, func | at most 1% | 0.29% | lane sign-off run 10 |
-| Static IR drop, lane, mbist | at most 1% | 0.30% (2.11 mV), 52.4 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir`, lane of run 6 |
-| Static IR drop, top, func | at most 2% | 1.85% on VDD, 1.72% on VSS (2.17% and 2.30% in run 3) | top sign-off run 4 |
-| Static IR drop, top, mbist | at most 2% | 1.85% on VDD, 1.72% on VSS, 468.7 mW (2.17% and 2.30% in build 3) | `signoff/cmd_top_mbist.toml --only power,ir`, top build 4 |
-| Flat timing across both levels | no negative slack | setup -70.0 ps at SS in func and mbist (45 endpoints); hold +15.4 ps at SS, +0.4 ps at FF; lane offset 75 ps (110 in build 3) | `make flat-timing`, top build 4 |
+| Static IR drop, lane, mbist | at most 1% | 0.30% (2.11 mV), 52.3 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir`, lane build 8 |
+| Static IR drop, top, func | at most 2% | 1.85% on VDD, 1.73% on VSS, 470.5 mW | top sign-off run 7 |
+| Static IR drop, top, mbist | at most 2% | 1.85% on VDD, 1.73% on VSS, 469.6 mW | `signoff/cmd_top_mbist.toml --only power,ir`, top ECO 5 |
+| Flat timing across both levels | no negative slack | setup -34.7 ps at SS in func and mbist (20 endpoints, -348 ps in all; -70.0 ps before top ECO 5); hold +13.0 ps at SS, +2.1 ps at FF; shift passes; lane offset 73.5 ps | `make flat-timing`, top sign-off run 7 with lane sign-off run 10 |
 
 The timing figures are the sign-off runs': OpenSTA on the extracted layout at
 SS, TT and FF, 5% derate and the specification's uncertainty. The SRAM macros
@@ -108,13 +106,18 @@ Closed:
   fill, stream, and the abstract views (LEF and one Liberty file per corner,
   each in a session of its own, from an SDC without a driving cell on the
   clock port, with the registers' mean clock arrival).
-- Lane sign-off run 6 (whole, all three modes) is `SIGNOFF OPEN`: 28 checks
-  pass, setup, hold, slew, DRC, LVS, routing, IR and the run record
-  (`runs/signoff.csv`) among them; only the clock slew stands open.
+- Lane build 8 is signed off: lane sign-off run 10 (whole, all three modes)
+  is `SIGNOFF PASS` with 28 checks passed, and `runs/signoff.csv` holds its
+  figures. Its clock tree stage brings leaf buffers more than 30 um from
+  their registers to the registers' centre and splits leaves whose registers
+  span more than 60 um; clock slew is 52.6 ps at TT (`runs/lane-signoff.rst`).
 - The top through every stage to GDS: the designed clock trunk with a tap at
   every lane pin, balanced to the lanes' mean register arrival from their
   views; a placement that keeps every net in the channels; global routing
-  without overflow; detailed routing without markers; fill and stream.
+  without overflow; detailed routing without markers; fill and stream; a
+  timing ECO by cell swaps on the routed wires (top ECO 5: 10 cells to SL for
+  setup, 91 slew drivers to SL, 3 cells to R and 4 buffers to hold buffers of
+  the same width for hold), which closed setup and hold at every corner.
 - A whole `signoff run` of the top in all three modes on every build, and the
   MBIST IR variant of both levels. Every miss stands in `signoff/pending`.
 - The own checks: four-state reset check at both levels, elaboration at
@@ -126,36 +129,24 @@ Closed:
 
 Open (each sign-off item stands in `signoff/pending` with its figure):
 
-- Top timing on the routed database of build 4, which has had no timing ECO:
-  setup -24.7 ps at SS in func and mbist (24 endpoints), hold -15.6 ps at FF
-  (4 endpoints, the worst from the port scan_in[0] into lane 0; TT and SS
-  pass) and signal slew 0.470 ns at SS on 296 pins.
-- Flat timing across both levels on build 4 (`make flat-timing`) fails setup
-  at SS in func and mbist: -70.0 ps on 45 endpoints, the worst from the port
-  scan_in[17] into lane 4's feed slice. Hold passes at SS (+15.4 ps) and FF
-  (+0.4 ps), and shift passes. The lanes' registers sit up to 75 ps from the
-  top's mean clock arrival at SS (110 ps in build 3).
-- No run record for the top (`runs/signoff.csv` holds the lane's only), since
-  its figures still move with the items above.
-- The top's level check stays open while the lane's run is OPEN.
-- Lane clock slew: 85.5 ps at TT on 28 of 6,975 clock pins near the counter
-  banks in build 5 (sign-off run 6), the lane that top build 4 uses. Lane
-  build 6 splits the clock leaves whose registers span more than 60 um and
-  extracts with the kit's via resistances; its sign-off run 7 is
-  `SIGNOFF OPEN` on clock slew alone, 71.9 ps on 12 pins
-  (`runs/lane-signoff.rst`). Build 7, which also moved the first buffer to
-  its half and split at 40 um, reached 63.5 ps on 11 pins in run 8 but
-  failed signal slew on the scan enable's tree (0.365 ns at SS on 20 pins),
-  so the flow is back to build 6's clock tree stage.
-- The top's timing ECO does not work yet. Its repair, run on the route
-  stage's extraction, times every net it changes without its wire (the
-  resizer's EST-0027: no estimated parasitics, wire load models). The
-  whole-top reroute of build 4 (top ECO 3) repaired hold (+0.6 ps at FF) but
-  ended at -108.8 ps of setup; the sizing ECO (top ECO 4: 7 cells sized and
-  11 hold buffers) left 565 markers after one pass of incremental detailed
-  routing and was stopped. The incremental ECO of build 3 did not converge
-  either. The signed-off top is therefore the routed database without an
-  ECO (`runs/top-views-and-grid.rst`).
+- Top signal slew: 0.459 ns at SS on 37 pins, 0.443 ns at TT on 15 and
+  0.435 ns at FF on 11 (top sign-off run 7). 22 of the SS pins hang on the
+  placement stage's BUFx4 waypoint buffers over long channel wires, already
+  SL, and 9 on u_mbist_ctrl.select_q[1]. The next size is wider and needs new
+  wires, and no top ECO that routes again has converged: the ECO's detailed
+  routing of even eight nets took 16 minutes a pass over the whole top and
+  left 307 markers after its first (`runs/top-views-and-grid.rst`).
+- Top routing: 7 spacing markers on M2 to M6 between four top nets and lane
+  2's abstract at its top edge. The top was routed around lane build 5's
+  abstract, and lane build 8's obstructions reach 36 nm higher. Those nets
+  need routing again, or the top a build on lane build 8's abstract.
+- Flat timing across both levels (`make flat-timing`) fails setup at SS in
+  func and mbist: -34.7 ps on 20 endpoints, the worst from the port
+  scan_in[17] into lane 4's feed slice, then the top's output slice. Hold
+  passes at SS (+13.0 ps) and FF (+2.1 ps), and shift passes. The lanes'
+  registers sit up to 73.5 ps from the top's mean clock arrival at SS.
+- Top sign-off run 7 ended `SIGNOFF FAIL` on routing; its figures are in
+  `runs/signoff.csv`, but the top is not signed off.
 - The locked limits plan 52,000 lane cells and 28,000 top cells, twice the
   requirements' estimates of 26,000 and 14,000, so the size check is looser
   than the requirement (a pending row).
