@@ -24,3 +24,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at 54% utilization, from the frozen RTL's cells and the six macros
+[[goal]]
+figure = "die_area_um2"
+max = 35000

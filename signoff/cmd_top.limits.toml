@@ -60,3 +60,8 @@ min = 7980
 [[goal]]
 figure = "bench_bist_cycles"
 max = 8000
+
+# L bounding box from eight lane outlines at 54% utilization and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 466000
