@@ -11,6 +11,7 @@ all: lane-place top-place
 
 include flow/lane.mk
 include flow/top.mk
+include $(sort $(wildcard mk/*.mk))
 
 # Generated sources
 tables:

@@ -63,8 +63,18 @@ switch $top_mode {
 
 # Port budgets
 # Budgets count from the mean clock arrival at the top's registers.
+# A flat session of both levels reads the lanes' netlists too, and there the mean would take in
+# every lane register (about 351 ps of lane insertion each, 90% of all registers), so the budgets
+# would count from a lane register. Such a session names the top register nearest the top's own
+# mean in ::top_reference_pin (scripts/flat_timing.tcl finds it), and the budgets count from it,
+# the same reference as the top's sign-off, where the lanes are abstracts and only the top's own
+# registers count.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival $top_clock]
+if {[info exists ::top_reference_pin] && $::top_reference_pin ne ""} {
+  set outside [list -clock $top_clock -reference_pin [get_pins $::top_reference_pin]]
+} else {
+  set outside [at_mean_arrival $top_clock]
+}
 
 set top_bist_inputs [get_ports bist_*  -filter "direction == input"]
 set top_bist_outputs [get_ports bist_* -filter "direction == output"]
@@ -100,3 +110,15 @@ set_input_delay {*}$outside -max $top_bist_max $top_bist_inputs
 set_input_delay {*}$outside -min 0 $top_bist_inputs
 set_output_delay {*}$outside -max $top_bist_max $top_bist_outputs
 set_output_delay {*}$outside -min 0 $top_bist_outputs
+
+# Scan pins outside shift
+# The requirements give the scan pins a budget in shift only. In func and mbist the case analysis
+# above holds scan_en at 0, so every scan flop's mux passes D: scan_in reaches only the SI pins of
+# the chains' first flops, which are then not selected, and scan_out follows a chain's last flop,
+# which no functional path reads. The cells' Liberty has a setup check on SI without a condition,
+# so the timer would still time the unselected leg. The exception is on setup only, so the ports
+# keep their hold checks.
+if {$top_mode ne "shift"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}

@@ -431,6 +431,12 @@ estimate_parasitics -placement
 progress [format "after the tree: setup at ss %.1f ps, hold at ff %.1f ps, hold at ss %.1f ps" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min] [sta::worst_slack -corner ss -min]]
 
+# Repair slew and load on the tree's new loads and on the moved cells
+# The same target and repeater spacing as at placement (settings.tcl).
+progress "repairing slew and load"
+repair_design_all_modes
+estimate_parasitics -placement
+
 # Repair setup with scan_en held at 0
 # scan_en is constant in every mode, so the paths from it to the scan flops' enables are never
 # timed, and repairing them at the core clock only spends buffers.

@@ -583,13 +583,19 @@ foreach net [$block getNets] {
   }
 }
 
+# The corner buffers are the channel repeater that scripts/station_spacing.tcl found best on every
+# channel layer at SS (BUFx12f, doc/plan.rst, Pipeline stations). In top build 4 they were BUFx4,
+# and 22 of the 37 pins over the slew limit at sign-off hung on them, each at the end of 175 to
+# 200 um of channel wire; repair_design now also puts a repeater on every wire longer than the
+# measured spacing (settings.tcl).
+set waypoint_buffer BUFx12f_ASAP7_75t_L
 set waypoint_count 0
 foreach entry $routed_nets {
   lassign $entry net_name groups
   dict for {corners pins} $groups {
     foreach corner [lreverse $corners] {
       set first [lindex $pins 0]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $corner \
+      insert_buffer -buffer_cell $waypoint_buffer -load_pins $pins -location $corner \
         -buffer_name top_waypoint_[incr waypoint_count]
       # The new buffer's name may carry a suffix, so it is found as the driver of its first load.
       set iterm [$block findITerm $first]

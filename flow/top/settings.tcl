@@ -98,6 +98,19 @@ proc read_top_sdc {} {
 # analysis, and repair_design passes over a net with a constant value. bist_en's net across the
 # hub then kept 0.86 ns of slew, which sign-off counts in the modes where it switches. So both are
 # freed for the repair and held again after it, scan_en only if the caller held it.
+#
+# Slew target and repeater spacing
+# Top build 4 passed every pin under the Liberty's 0.32 ns at placement and global route, yet
+# sign-off read up to 0.459 ns at SS on the routed wires: 22 of its 37 pins hung on BUFx4 corner
+# buffers that drove 175 to 200 um of channel wire with no repeater, and 9 on an x1 select register
+# with 10 loads over 92 um. The estimate thus fell short of the extracted slew by up to 43% on long
+# unrepeated wires. Repair therefore aims 25% under the limit (0.24 ns), and no wire may run
+# further than the measured repeater spacing of the channel layers: scripts/station_spacing.tcl
+# found the best repeated wire at SS with a repeater every 100 um on M4, 125 um on M5 and 150 um
+# on M6 and M7 (doc/plan.rst, Pipeline stations), so the shortest, M4's, is the limit.
+set top_slew_margin 25
+set top_max_wire_length 100
+
 proc repair_design_all_modes {{scan_en_after 0}} {
   set collar [get_pins -of_objects [get_cells -hierarchical u_mbist_ctrl*bist_en*] -filter "direction == output"]
   if {[llength $collar] != 1} {
@@ -105,7 +118,7 @@ proc repair_design_all_modes {{scan_en_after 0}} {
   }
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis $collar
-  repair_design
+  repair_design -slew_margin $::top_slew_margin -max_wire_length $::top_max_wire_length
   if {$scan_en_after ne "free"} {
     set_case_analysis $scan_en_after [get_ports scan_en]
   }
