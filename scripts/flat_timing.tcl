@@ -221,6 +221,60 @@ if {$with_parasitics} {
 }
 note ""
 
+# Find the top's reference register
+# The top's port budgets count from the register nearest the mean clock arrival at the top's own
+# registers, which is what the top's sign-off measures with the lanes as abstracts. Here the lanes'
+# registers are in the netlist too, and their mean would move the reference onto a lane register,
+# so the register is found with a probe clock before the constraints are read, and the
+# constraints take it from ::top_reference_pin.
+set ::top_reference_pin ""
+set reference_note "the clocks are ideal, so the budgets count from the clock edge"
+if {$propagated} {
+  progress "finding the register nearest the mean clock arrival at the top's registers"
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  create_clock -name reference_probe -period 1176 [get_ports clk]
+  set_propagated_clock [get_clocks reference_probe]
+  set arrivals [::clock_arrival::latencies {}]
+  if {![dict exists $arrivals reference_probe]} {
+    stop "the probe clock on port clk reaches no register"
+  }
+  set top_arrivals {}
+  set all_arrivals {}
+  dict for {pin corners} [dict get $arrivals reference_probe] {
+    set time [lindex [dict values $corners] 0]
+    lappend all_arrivals $time
+    if {[lindex [split [get_full_name $pin] /] 0] ni $lane_names} {
+      lappend top_arrivals [list $pin $time]
+    }
+  }
+  if {![llength $top_arrivals]} {
+    stop "no register of the top itself is clocked from port clk"
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}[lmap entry $top_arrivals {lindex $entry 1}]] / [llength $top_arrivals]}]
+  set all_mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+  set best ""
+  foreach entry $top_arrivals {
+    set pin [lindex $entry 0]
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising reference_probe]} {
+      continue
+    }
+    set off [expr {abs([lindex [dict values [dict get $rising reference_probe]] 0] - $top_mean)}]
+    if {$best eq "" || $off < [lindex $best 0]} {
+      set best [list $off [get_full_name $pin]]
+    }
+  }
+  if {$best eq ""} {
+    stop "every top register is clocked on the falling edge"
+  }
+  set ::top_reference_pin [lindex $best 1]
+  delete_clock [get_clocks reference_probe]
+  set reference_note [format "%s, %.1f ps from the mean of the top's %d registers (%.1f ps); the mean of all %d registers is %.1f ps" \
+    $::top_reference_pin [expr {[lindex $best 0] * 1e12}] [llength $top_arrivals] [expr {$top_mean * 1e12}] \
+    [llength $all_arrivals] [expr {$all_mean * 1e12}]]
+}
+
 # Read the constraints of the mode
 # The SDC propagates the clocks once the tree is built. OpenSTA only warns when a name matches
 # nothing, so any warning while reading stops the run.
@@ -302,7 +356,8 @@ if {$mode eq "shift"} {
   }
 }
 
-note "== Constraints" "read $sdc_file with ::clock_tree_built $propagated"
+note "== Constraints" "read $sdc_file with ::clock_tree_built $propagated" \
+  "port budgets count from $reference_note"
 if {$mode eq "shift"} {
   note "scan_en held at $held_pins pins behind its buffers, and left free at $free_gates clock gate test enables"
 }

@@ -10,46 +10,9 @@ set_thread_count $top_route_threads
 set block [ord::get_db_block]
 file mkdir $top_build/reports
 
-# Bring the lanes' abstract up to date
-# The routed top holds the lane's abstract LEF as it stood when the top was floorplanned. A lane
-# built again since then with the same floorplan keeps its pins and size, but its obstructions can
-# move: lane build 8's reach 36 nm higher than build 5's, under which top build 4 was routed, and
-# sign-off compares the layout's abstract with the lane's. The current LEF is read as a library of
-# its own, and the lanes take its master if its size and pins match the old one's.
-proc master_pins {master} {
-  return [list [$master getWidth] [$master getHeight] [lsort [lmap mterm [$master getMTerms] {
-    list [$mterm getName] [lmap mpin [$mterm getMPins] {
-      lmap box [$mpin getGeometry] {list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}
-    }]
-  }]]]
-}
-set lane_lef_copy $top_build/cmd_lane_current.lef
-file copy -force $::env(TOP_LANE_LEF) $lane_lef_copy
-read_lef -library $lane_lef_copy
-set current_lane [[[ord::get_db] findLib cmd_lane_current] findMaster cmd_lane]
-if {$current_lane eq "NULL"} {
-  error "$::env(TOP_LANE_LEF) holds no cmd_lane"
-}
-set lane_swaps 0
-set old_lanes {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] eq "cmd_lane" && $master ne $current_lane} {
-    if {[master_pins $master] ne [master_pins $current_lane]} {
-      error "the lane's current LEF differs from the routed top's in its size or pins"
-    }
-    $inst swapMaster $current_lane
-    incr lane_swaps
-    if {$master ni $old_lanes} {
-      lappend old_lanes $master
-    }
-  }
-}
-# The old master goes, since a search by name would find it first
-foreach master $old_lanes {
-  odb::dbMaster_destroy $master
-}
-puts "eco: $lane_swaps lanes take the abstract of $::env(TOP_LANE_LEF), [llength $old_lanes] old abstract removed"
+# Check the lanes' abstract
+source flow/top/lane_check.tcl
+check_lane_abstract $top_build
 
 proc progress {message} {
   puts "eco [clock format [clock seconds] -format %H:%M:%S] $message"
