@@ -86,7 +86,7 @@ signoff: lane-final lane-views top-gds
 	signoff run signoff/cmd_lane_mbist.toml --only power,ir --out build/signoff/cmd_lane_mbist
 	signoff run signoff/cmd_top.toml
 	signoff run signoff/cmd_top_mbist.toml --only power,ir --out build/signoff/cmd_top_mbist
-	$(MAKE) top-bumps scan-flush flat-timing
+	$(MAKE) lane-check top-check top-bumps scan-flush flat-timing
 
 # Continuous integration
 # The function checks, the lane through global placement with its floorplan and scan checks, and

@@ -577,6 +577,17 @@ core is 150.1 x 224.4 um and the outline 152.3 x 226.5 um. The macros sit flush
 with the core's edges with their pins facing the logic. Each macro input has a
 strip beside its pins for five hold buffers.
 
+The top may assume only the lane's outline and its pins at the lane's edge.
+The abstract's obstructions follow the lane's own routing and move from build to
+build (lane build 8's reach 36 nm higher than build 5's at the top edge), so no
+routing band near the edge is promised. Instead every top stage from synthesis
+on depends on the content of the lane's LEF and Liberty, so a new lane build
+redoes the top from synthesis, and the top's ECO stage stops when the lane
+abstract in its database differs from the LEF that the top's sign-off names.
+A fixed keep-out band on M2 to M6 inside the lane's edge would let the top
+outlive a lane rebuild, but it needs a lane rebuild of its own and has not been
+made.
+
 Die
 ~~~
 

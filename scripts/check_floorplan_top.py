@@ -16,6 +16,7 @@ TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 NOTCH_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
 LANE_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6")
+PIN_CLEARANCE_UM = 0.1
 LANE_COUNT = 8
 EDGE_TOLERANCE_UM = 1.0
 OUTLINE_TOLERANCE = 0.005
@@ -100,18 +101,26 @@ def check_outline(block):
     notch_area = (notch[2] - notch[0]) * (notch[3] - notch[1])
 
     # Obstructions on every layer
+    # On M1 to M6 the obstructions start 0.1 um inside the notch's inner edges, where the pins end,
+    # so that a wire on a pin's end keeps its spacing. The wire check below covers the whole notch.
+    clearance = round(PIN_CLEARANCE_UM * units)
     boxes = {}
     for obstruction in block.getObstructions():
         box = obstruction.getBBox()
         layer = box.getTechLayer()
         if layer is None:
             continue
-        clipped = (max(box.xMin(), notch[0]), max(box.yMin(), notch[1]), min(box.xMax(), notch[2]), min(box.yMax(), notch[3]))
+        inset = clearance if layer.getName() in LANE_LAYERS else 0
+        region = (notch[0] + inset, notch[1] + inset, notch[2], notch[3])
+        clipped = (max(box.xMin(), region[0]), max(box.yMin(), region[1]), min(box.xMax(), region[2]), min(box.yMax(), region[3]))
         if clipped[0] < clipped[2] and clipped[1] < clipped[3]:
             boxes.setdefault(layer.getName(), []).append(clipped)
     for layer in NOTCH_LAYERS:
+        inset = clearance if layer in LANE_LAYERS else 0
+        area = (notch[2] - notch[0] - inset) * (notch[3] - notch[1] - inset)
         covered = union_area(boxes.get(layer, []))
-        report(covered >= notch_area, f"notch blocked on {layer} ({100.0 * covered / notch_area:.1f}% covered)")
+        where = f", from {PIN_CLEARANCE_UM} um inside its inner edges" if inset else ""
+        report(covered >= area, f"notch blocked on {layer} ({100.0 * covered / area:.1f}% covered{where})")
 
     # Placement blockage
     blocked = []
