@@ -54,3 +54,17 @@ reason = "scan flops are swapped in and the four chains stitched by location aft
 [[goal]]
 figure = "bench_out_bits_per_kcycle"
 min = 7980
+
+# Runs beyond the design's twelve
+# The design's bench already has its twelve runs, so these two stand here. The first raises scan_en
+# while the lanes still decode, and every SRAM model checks that its chip enable stays low. The
+# second holds m_axis_tready from MBIST cycle 520, while aborted words still fill the output, so
+# that a status report is requested behind the waiting MBIST report.
+[[extra_bench]]
+top = "cmd_top_tb"
+files = ["rtl/top/*.sv", "tb/models/cmd_sram_fault_pkg.sv", "tb/cmd_tb_pkg.sv", "tb/cmd_top_tb.sv"]
+plusargs = [
+  "+test=scan_shift +case=reset +seed=13 +gap_pct=10 +stall_pct=20",
+  "+test=mbist_packet +case=bistcfg +seed=14 +stall_pct=95 +report_hold=520",
+]
+timescale = "1ns/1ps"

@@ -6,6 +6,11 @@ package cmd_tb_pkg;
   localparam int RESET_CYCLES = 16;
   localparam int SLOTS = 32;
   localparam int MACROS = 48;
+  localparam int SHIFT_CYCLES = 64;
+
+  // Report meeting
+  // The output is held until REPORT_HOLD_AFTER cycles after the STATUS_REPORT write has been accepted.
+  localparam int REPORT_HOLD_AFTER = 64;
 
   // MBIST result pins
   // The pins settle within RESULT_SETTLE cycles of a new bist_sel and are then read for RESULT_WINDOW cycles.

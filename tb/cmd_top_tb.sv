@@ -72,6 +72,7 @@ module cmd_top_tb;
   int      beats_accepted;
   bit      reset_request;
   int      reset_remaining;
+  bit      out_hold;
 
   // Monitor state
   bit      failed;
@@ -111,6 +112,9 @@ module cmd_top_tb;
   int      sweep_beats;
   int      sweep_round_end [$];
   int      sweep_aborts [SLOTS];
+
+  // Report meeting
+  int      report_hold;
 
   // Stop the run with a reason
   // The time step still completes after $finish, so only the first failure is printed.
@@ -154,6 +158,11 @@ module cmd_top_tb;
     beats_accepted = 0;
     reset_request = 1'b0;
     reset_remaining = RESET_CYCLES;
+    out_hold = 1'b0;
+    cmd_sram_fault_pkg::scan_shift = 1'b0;
+    cmd_sram_fault_pkg::enabled_cycles = 0;
+    cmd_sram_fault_pkg::shift_enables = 0;
+    cmd_sram_fault_pkg::shift_first = "";
     failed = 1'b0;
     cycle = 0;
     last_progress = 0;
@@ -222,6 +231,9 @@ module cmd_top_tb;
     if (!$value$plusargs("abort_sweep=%d", sweep_rounds)) begin
       sweep_rounds = 0;
     end
+    if (!$value$plusargs("report_hold=%d", report_hold)) begin
+      report_hold = 0;
+    end
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
     end
@@ -263,7 +275,7 @@ module cmd_top_tb;
     end else if (!(s_axis_tvalid && !s_axis_tready)) begin
       present_beat(1'b0);
     end
-    m_axis_tready <= stall_pct == 0 || $urandom_range(99) >= stall_pct;
+    m_axis_tready <= !out_hold && (stall_pct == 0 || $urandom_range(99) >= stall_pct);
   endtask
 
   // Offer the next beat
@@ -392,6 +404,11 @@ module cmd_top_tb;
 
     if (cycle > longint'(max_cycles)) begin
       fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
+    end
+
+    // Check the SRAM chip enables in scan shift
+    if (cmd_sram_fault_pkg::shift_enables > 0) begin
+      fail($sformatf("%s had its chip enable high with scan_en high", cmd_sram_fault_pkg::shift_first));
     end
 
     if (judge) begin
@@ -1183,6 +1200,11 @@ module cmd_top_tb;
     wait_reset_end();
     while (bist_state != BIST_DONE) begin
       @(negedge clk);
+      if (report_hold > 0 && bist_state == BIST_RUN && cycle - bist_start_cycle == report_hold) begin
+        out_hold = 1'b1;
+        $display("[%0d] m_axis_tready held low from cycle %0d of MBIST, so that the MBIST report waits", cycle,
+                 report_hold);
+      end
       if (bist_state == BIST_IDLE && cycle - last_progress > 20000) begin
         fail($sformatf("no transfer for 20000 cycles before the MBIST start: %s", missing_text(0)));
       end
@@ -1193,6 +1215,9 @@ module cmd_top_tb;
     last_progress = cycle;
     $display("[%0d] MBIST by packet took %0d cycles", cycle, bist_done_cycle - bist_start_cycle);
     check_bist_results();
+    if (report_hold > 0) begin
+      meet_reports();
+    end
     check_blocks_closed(0);
     run_phase_after_bist();
   endtask
@@ -1211,12 +1236,97 @@ module cmd_top_tb;
     finish_run(1);
   endtask
 
+  // Make a status report meet the waiting MBIST report
+  // The output has been held since before bist_done, with words of the aborted blocks still in the
+  // collector, so the MBIST report waits. A STATUS_REPORT write then requests a second report, which
+  // must follow the first. Its drop counter holds the malformed packets of phase 0, which the case lists.
+  task automatic meet_reports();
+    logic [95:0] status;
+    int          dropped;
+    int          quiet_cycles;
+    if (!out_hold || !m_axis_tvalid || is_report(prev_word)) begin
+      fail("the output held no block word when MBIST ended, so the two reports cannot meet");
+    end
+    dropped = case_number("phase0_malformed_packets");
+    if (dropped < 0) begin
+      fail("case.txt gives no phase0_malformed_packets for the status report");
+    end
+    if (reports.size() != report_pos + 1) begin
+      fail($sformatf("%0d reports wait after MBIST, expected only the MBIST report", reports.size() - report_pos));
+    end
+
+    // Send the STATUS_REPORT write
+    beats.push_back(header_beat(8'd3, 0, 8, 0, 1'b0));
+    beats.push_back({1'b1, 64'h0000_0000_0000_0011});
+    status = {4'h0, 13'h0, 5'd0, 1'b1, 1'b1, 8'hFF, 8'h02, 40'h0, 16'(dropped)};
+    reports.push_back(status);
+    $display("[%0d] STATUS_REPORT write sent with the MBIST report waiting, expecting %s second", cycle,
+             word_text(status));
+    while (src_index < beats.size()) begin
+      @(negedge clk);
+      if (cycle - last_progress > 20000) begin
+        fail("the STATUS_REPORT write was not accepted within 20000 cycles");
+      end
+    end
+
+    // Release the output with both reports waiting
+    repeat (REPORT_HOLD_AFTER) @(negedge clk);
+    if (report_pos != reports.size() - 2) begin
+      fail("a report left while m_axis_tready was held low");
+    end
+    out_hold = 1'b0;
+    $display("[%0d] m_axis_tready released with both reports waiting", cycle);
+
+    // Wait for the reports and the collector to empty
+    quiet_cycles = 0;
+    while (report_pos < reports.size() || quiet_cycles < 32) begin
+      @(negedge clk);
+      quiet_cycles = m_axis_tvalid ? 0 : quiet_cycles + 1;
+      if (cycle - last_progress > 20000) begin
+        fail($sformatf("%0d of %0d reports after 20000 cycles", report_pos, reports.size()));
+      end
+    end
+  endtask
+
+  // Read a number from the case manifest, or return -1
+  function automatic int case_number(input string name);
+    int    handle;
+    int    value;
+    int    split;
+    string line;
+    value = -1;
+    handle = $fopen({case_dir, "/case.txt"}, "r");
+    if (handle == 0) begin
+      return -1;
+    end
+    while (!$feof(handle)) begin
+      line = "";
+      void'($fgets(line, handle));
+      split = -1;
+      for (int i = 0; i < line.len(); i++) begin
+        if (line.getc(i) == "=" && split < 0) begin
+          split = i;
+        end
+      end
+      if (split > 1 && trim(line.substr(0, split - 1)) == name) begin
+        value = parse_number(line.substr(split + 1, line.len() - 1));
+      end
+    end
+    $fclose(handle);
+    return value;
+  endfunction
+
   // Reset in mid-traffic, then decode phase 1
   task automatic run_reset_mid();
     load_phase(0, MATCH_RESET_CUT);
     wait_reset_end();
     wait_mid_traffic(0);
     $display("[%0d] reset asserted for %0d cycles, %s", cycle, RESET_CYCLES, packet_text());
+    reset_then_phase_one();
+  endtask
+
+  // Reset, then decode phase 1
+  task automatic reset_then_phase_one();
     reset_request = 1'b1;
     while (low_run < 3) begin
       @(negedge clk);
@@ -1228,6 +1338,7 @@ module cmd_top_tb;
       void'(reports.pop_back());
     end
     src_enable = 1'b0;
+    out_hold = 1'b0;
     rx_phase = 1;
     mid_reset_phase = 1'b1;
     load_phase(1, MATCH_EXACT);
@@ -1236,6 +1347,52 @@ module cmd_top_tb;
     $display("[%0d] reset released, first beat offered in the first cycle", cycle);
     wait_complete(1);
     finish_run(1);
+  endtask
+
+  // Scan shift with the decoding stopped, then reset and decode phase 1
+  // Every macro's chip enable must stay low while scan_en is high, whatever its wrapper's enable flop
+  // holds. The shift therefore starts while the lanes still decode, so that those flops are set, and
+  // with the streams stopped, as a tester would stop them. The outputs are not judged until the
+  // reset has acted, because a shift leaves every register's value undefined.
+  task automatic run_scan_shift();
+    longint enabled_before;
+    longint enabled_during;
+    load_phase(0, MATCH_RESET_CUT);
+    wait_reset_end();
+    wait_mid_traffic(0);
+
+    // Stop both streams at a packet end
+    src_stop = 1'b1;
+    while (src_packet_open || s_axis_tvalid) begin
+      @(negedge clk);
+      if (cycle - last_progress > 20000) begin
+        fail("the input packet did not end within 20000 cycles of the stop");
+      end
+    end
+    out_hold = 1'b1;
+
+    // Check that the SRAMs are busy as the shift starts
+    enabled_before = cmd_sram_fault_pkg::enabled_cycles;
+    repeat (4) @(negedge clk);
+    enabled_during = cmd_sram_fault_pkg::enabled_cycles - enabled_before;
+    if (enabled_during == 0) begin
+      fail("no SRAM was enabled in the four cycles before scan shift, so the shift would test no enable");
+    end
+    $display("[%0d] streams stopped with the lanes decoding: %0d macro enables in the last four cycles", cycle,
+             enabled_during);
+
+    // Shift with every chip enable watched
+    judge = 1'b0;
+    scan_en = 1'b1;
+    cmd_sram_fault_pkg::scan_shift = 1'b1;
+    $display("[%0d] scan_en raised for %0d cycles", cycle, SHIFT_CYCLES);
+    repeat (SHIFT_CYCLES) @(negedge clk);
+    scan_en = 1'b0;
+    cmd_sram_fault_pkg::scan_shift = 1'b0;
+    $display("[%0d] scan_en lowered: no macro enabled in %0d shift cycles", cycle, SHIFT_CYCLES);
+
+    $display("[%0d] reset asserted for %0d cycles after the shift", cycle, RESET_CYCLES);
+    reset_then_phase_one();
   endtask
 
   // Reset from a random state before any traffic
@@ -1276,6 +1433,9 @@ module cmd_top_tb;
     if (sweep_rounds > 0 && test_name != "stream") begin
       fail($sformatf("abort_sweep applies to the stream test, not to %s", test_name));
     end
+    if (report_hold > 0 && test_name != "mbist_packet") begin
+      fail($sformatf("report_hold applies to the mbist_packet test, not to %s", test_name));
+    end
     if (test_name != "mbist_pin" && ($test$plusargs("fault_sel") || $test$plusargs("fault_bit")
                                       || $test$plusargs("fault_value"))) begin
       fail($sformatf("the fault plusargs apply to the mbist_pin test, not to %s", test_name));
@@ -1287,6 +1447,7 @@ module cmd_top_tb;
       "mbist_packet": run_mbist_packet();
       "reset_mid": run_reset_mid();
       "reset_start": run_reset_start();
+      "scan_shift": run_scan_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

@@ -12,6 +12,14 @@ package cmd_sram_fault_pkg;
   int    fault_bit [MAX_FAULTS];
   bit    fault_value [MAX_FAULTS];
 
+  // Watch the chip enables in scan shift
+  // The bench sets scan_shift while it holds scan_en high. Every model counts the cycles in which
+  // its chip enable is high, and those that fall in scan shift, with the first such macro's name.
+  bit          scan_shift;
+  longint      enabled_cycles;
+  longint      shift_enables;
+  string       shift_first;
+
   // Find a pattern in a name, or return -1
   function automatic int find(input string name, input string pattern);
     for (int i = 0; i + pattern.len() <= name.len(); i++) begin

@@ -31,6 +31,20 @@ module fakeram7_64x256 (
     return result;
   endfunction
 
+  // Check the chip enable against scan shift
+  // An unknown enable in scan shift counts as an enable.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      enabled_cycles++;
+    end
+    if (scan_shift && ce_in !== 1'b0) begin
+      if (shift_enables == 0) begin
+        shift_first = instance_name;
+      end
+      shift_enables++;
+    end
+  end
+
   // Access the array
   // A write returns the old word of its address.
   always_ff @(posedge clk) begin
