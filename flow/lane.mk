@@ -124,10 +124,11 @@ $(LANE_BUILD)/views/cmd_lane_fast_clock.txt: $(LANE_BUILD)/views/cmd_lane_fast.l
 $(LANE_BUILD)/views/cmd_lane_typical_clock.txt: $(LANE_BUILD)/views/cmd_lane_typical.lib
 
 # Routed layout picture
+# The final step writes final.def just before final.odb, so the database stands for both.
 lane-image: $(LANE_BUILD)/final.png
 
-$(LANE_BUILD)/final.png: $(LANE_BUILD)/final.odb flow/lane/image.py
-	klayout -zz -r flow/lane/image.py -rd design=$(LANE_BUILD)/final.def -rd image=$@ \
-	  -rd lefs="$(LANE_LEFS)" -rd layers="OUTLINE M2 M3 M4 M5 M6"
+$(LANE_BUILD)/final.png: $(LANE_BUILD)/final.odb flow/lane/image.py $(LANE_LEFS)
+	@echo "lane: image"
+	klayout -zz -r flow/lane/image.py -rd design=$(LANE_BUILD)/final.def -rd image=$@ -rd lefs="$(LANE_LEFS)"
 
 lane-views: $(LANE_BUILD)/views/cmd_lane_slow.lib $(LANE_BUILD)/views/cmd_lane_typical.lib $(LANE_BUILD)/views/cmd_lane_fast.lib
