@@ -90,7 +90,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/stamps/route
 TOP_ECO_REPAIR ?= vt
 
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/route.odb top-force
-	@$(TOP_STAMP) $@ flow/top/eco.tcl flow/top/vt.tcl flow/top/lane_check.tcl signoff/cmd_top.toml $(TOP_COMMON) $(TOP_LANE_LIB_FAST) $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef \
+	@$(TOP_STAMP) $@ flow/top/eco.tcl flow/top/vt.tcl flow/top/hold_buffers.tcl flow/top/lane_check.tcl signoff/cmd_top.toml $(TOP_COMMON) $(TOP_LANE_LIB_FAST) $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef \
 	  --text "TOP_ECO_REPAIR $(TOP_ECO_REPAIR)"
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/eco

@@ -39,6 +39,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after synthesis"
 
+# Scan inputs outside shift
+# The top's constraints false-path setup from the scan_in ports in func and mbist, since scan_en is
+# held at 0 there and the chains' first flops take D, so the ports count as asynchronous inputs in
+# those modes. They move only in shift, where they are timed against scan_clk.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan_in reaches only the SI legs of the chains' first flops, which scan_en held at 0 leaves unselected in func and mbist"
+
 # Runs beyond the design's twelve
 # The design's bench already has its twelve runs, so these two stand here. The first raises scan_en
 # while the lanes still decode, and every SRAM model checks that its chip enable stays low. The

@@ -86,6 +86,10 @@ if {$eco_repair eq "vt"} {
   # Swap cells between flavours, and buffers to hold buffers, on the routed wires (flow/top/vt.tcl)
   source [file join [file dirname [info script]] vt.tcl]
   report_slack "after the swaps, on route.spef"
+  if {![info exists ::env(TOP_ECO_HOLD_BUFFERS)] || $::env(TOP_ECO_HOLD_BUFFERS)} {
+    source [file join [file dirname [info script]] hold_buffers.tcl]
+    report_slack "after the hold buffers, new nets without wires"
+  }
 }
 if {$eco_repair in {timing reroute sizing}} {
   # Take out the fill

@@ -1,0 +1,147 @@
+# Top hold buffers on the routed database
+
+# Hold paths that the swaps could not lift get delay cells in front of their endpoints, in room
+# taken from the fill next to the endpoint, and only the nets that changed are routed again. The
+# fill elsewhere stays where it is: an earlier ECO that took out all the fill and placed it again
+# moved decap cells, and so M1 shapes, all over the top, and its routing did not converge.
+set hold_cell HB1xp67_ASAP7_75t_R
+set hold_cells_per_endpoint 3
+set fill_pattern {^(FILLER|DECAP)}
+
+# List the fill cells of each row
+proc fill_by_row {block pattern} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  return $rows
+}
+
+# Place a cell on a run of fill cells near a point, taking the run out
+proc place_in_fill {inst x y} {
+  global fill_rows
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row_y [dict keys $fill_rows] {
+    if {abs($row_y - $y) > 20000} {
+      continue
+    }
+    set cells [lsort -integer -index 0 [dict get $fill_rows $row_y]]
+    set start 0
+    while {$start < [llength $cells]} {
+      set run_x [lindex $cells $start 0]
+      set end $start
+      set run_end [lindex $cells $start 1]
+      while {$run_end - $run_x < $width && $end + 1 < [llength $cells] && [lindex $cells [expr {$end + 1}] 0] == $run_end} {
+        incr end
+        set run_end [lindex $cells $end 1]
+      }
+      if {$run_end - $run_x >= $width} {
+        set distance [expr {abs($run_x - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $row_y $start $end]
+        }
+      }
+      incr start
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  lassign $best distance row_y start end
+  set cells [lsort -integer -index 0 [dict get $fill_rows $row_y]]
+  set taken [lrange $cells $start $end]
+  set orient [[lindex $taken 0 2] getOrient]
+  set run_x [lindex $taken 0 0]
+  foreach cell $taken {
+    odb::dbInst_destroy [lindex $cell 2]
+  }
+  dict set fill_rows $row_y [concat [lrange $cells 0 [expr {$start - 1}]] [lrange $cells [expr {$end + 1}] end]]
+  $inst setOrient $orient
+  $inst setLocation $run_x $row_y
+  $inst setPlacementStatus PLACED
+  return 1
+}
+
+# Find the endpoints still under 0 ps at ff
+unset_case_analysis [get_ports scan_en]
+set paths [copy_paths [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max 0]]
+progress "hold buffers: [llength $paths] endpoints below 0 ps at ff"
+set changed_nets {}
+set added 0
+if {[llength $paths]} {
+  set fill_rows [fill_by_row $block $fill_pattern]
+  global_route -start_incremental
+  foreach path $paths {
+    lassign $path endpoint points
+    set name [get_full_name $endpoint]
+    for {set count 0} {$count < $hold_cells_per_endpoint && [get_property $endpoint slack_min] < $vt_hold_floor} {incr count} {
+      lassign [sta::sta_to_db_pin $endpoint] iterm bterm
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "no instance pin for $name"
+      }
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set before [get_property $endpoint slack_min]
+
+      # Put the delay cell between the net and the endpoint
+      # The cell is made in the database, since the resizer's insert_buffer refuses the kit's
+      # delay cells, which the flow keeps out of its own repairs.
+      set buffer_name hold_eco_[incr added]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_cell] $buffer_name]
+      if {![place_in_fill $buffer $x $y]} {
+        error "no fill within 20 um of $name for $buffer_name"
+      }
+      set new_net [odb::dbNet_create $block ${buffer_name}_net]
+      $iterm disconnect
+      $iterm connect $new_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      lappend changed_nets $net $new_net
+      progress [format "hold buffers:   %s before %s: %.1f to %.1f ps at ff" $buffer_name $name $before \
+        [get_property $endpoint slack_min]]
+    }
+  }
+  progress [format "hold buffers: %d inserted, hold at ff %.1f ps, setup at ss %.1f ps" $added \
+    [sta::worst_slack -corner ff -min] [sta::worst_slack -corner ss -max]]
+
+  # Fill what the new cells left of each run
+  filler_placement [list FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
+  check_placement
+
+  # Route the changed nets
+  foreach net [lsort -unique $changed_nets] {
+    unroute $net
+  }
+  global_route -end_incremental -allow_congestion
+  for {set attempt 1} {1} {incr attempt} {
+    progress "hold buffers: detailed routing of [llength [lsort -unique $changed_nets]] nets, attempt $attempt"
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $top_build/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [lmap {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]
+    if {$attempt == 3 || ![llength $pins]} {
+      error "hold buffers: detailed routing: $message"
+    }
+    foreach pin [lsort -unique $pins] {
+      unroute [[$block findITerm $pin] getNet]
+    }
+  }
+  set violations [detailed_route_num_drvs]
+  progress "hold buffers: detailed routing left $violations violations"
+  global_connect
+}
+set_case_analysis 0 [get_ports scan_en]
