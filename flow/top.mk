@@ -88,15 +88,16 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/stamps/route
 # sizing and reroute repair with new and resized cells and route again (flow/top/eco.tcl says why
 # they are not used).
 TOP_ECO_REPAIR ?= vt
+TOP_ECO_HOLD_BUFFERS ?= 0
 
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/route.odb top-force
 	@$(TOP_STAMP) $@ flow/top/eco.tcl flow/top/vt.tcl flow/top/hold_buffers.tcl flow/top/lane_check.tcl signoff/cmd_top.toml $(TOP_COMMON) $(TOP_LANE_LIB_FAST) $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef \
-	  --text "TOP_ECO_REPAIR $(TOP_ECO_REPAIR)"
+	  --text "TOP_ECO_REPAIR $(TOP_ECO_REPAIR) TOP_ECO_HOLD_BUFFERS $(TOP_ECO_HOLD_BUFFERS)"
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/eco
 	@echo "top: eco"
 	@mkdir -p $(TOP_BUILD)/logs
-	TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/top/eco.tcl
+	TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) TOP_ECO_HOLD_BUFFERS=$(TOP_ECO_HOLD_BUFFERS) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/top/eco.tcl
 
 # Layout stream
 # The lanes' fakeram macros have no layout, so they stay black boxes in the GDS.

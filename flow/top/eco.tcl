@@ -86,7 +86,11 @@ if {$eco_repair eq "vt"} {
   # Swap cells between flavours, and buffers to hold buffers, on the routed wires (flow/top/vt.tcl)
   source [file join [file dirname [info script]] vt.tcl]
   report_slack "after the swaps, on route.spef"
-  if {![info exists ::env(TOP_ECO_HOLD_BUFFERS)] || $::env(TOP_ECO_HOLD_BUFFERS)} {
+  # Hold buffers (flow/top/hold_buffers.tcl) are left out by default. On build 5 they lifted every
+  # hold endpoint over 0 ps in the estimate, but routing their 20 nets left 384 markers after the
+  # first pass over the whole top and 343 after the second, then stopped on a scan_en pin without
+  # an access point (DRT-1231), and the run was stopped.
+  if {[info exists ::env(TOP_ECO_HOLD_BUFFERS)] && $::env(TOP_ECO_HOLD_BUFFERS)} {
     source [file join [file dirname [info script]] hold_buffers.tcl]
     report_slack "after the hold buffers, new nets without wires"
   }
