@@ -11,16 +11,19 @@ accelerator's DMA and CRC block, whose stream ports meet the decoder's on the
 notch edges.
 
 Unless a table names another run, every figure here comes from top sign-off
-run 7 (top build 4 after top ECO 5, with lane build 8 under it) and lane
-sign-off run 10 (lane build 8), as recorded at commit ``42c49be``. The top is
-not signed off yet. What is still open is listed under `Known misses`_.
+run 9 (top build 5, with lane build 8 under it) and lane sign-off run 10 (lane
+build 8). Run 9 had not finished when these notes were written, so its figures
+are read from its timing, power and IR-drop reports, not from its final record.
+The top is not signed off. What is still open is listed under `Known misses`_.
 
 .. image:: img/cmd_top_routed.png
    :width: 100%
 
-The routed top of build 4. The notch is the empty upper-right quarter, the hub
-sits right of the inner corner, and the station buses run in the bottom
-channel, the middle channel and the column beside the hub.
+The routed top of build 4. Build 5 was placed and routed again on the same
+floorplan, with the same pins and lane positions, so the picture still shows
+its layout. The notch is the empty upper-right quarter, the hub sits right of
+the inner corner, and the station buses run in the bottom channel, the middle
+channel and the column beside the hub.
 
 Outline
 -------
@@ -77,8 +80,8 @@ notch's vertical inner edge is x = 479.088 um and carries ``s_axis``. The
 notch's horizontal inner edge is y = 239.544 um and carries ``m_axis``. The
 M5 pins are 0.024 x 0.5 um and the M4 pins 0.5 x 0.024 um, each touching its
 edge. Bit 0 of every bus is the first pin in the direction of increasing x or
-y. The pins below are read from the routed DEF of top build 4 (ECO 5), which
-has the same pins as its placed DEF.
+y. The pins below are read from the routed DEF of top build 5, whose pins are
+identical to those of top build 4.
 
 .. list-table::
    :header-rows: 1
@@ -297,9 +300,10 @@ figures rest on the specification's SRAM power (4 mW per 256x128 and 3 mW per
 ============ ====== ================= ================= ===== ======================
 Level        Mode   VDD               VSS               Limit Run
 ============ ====== ================= ================= ===== ======================
-top          func   1.85% (13.0 mV)   1.73% (12.1 mV)   2.0%  top sign-off run 7
+top          func   1.85% (13.0 mV)   1.73% (12.1 mV)   2.0%  top sign-off run 9
 top          mbist  1.85% (13.0 mV)   1.73% (12.1 mV)   2.0%  MBIST power variant
-                                                              on top ECO 5
+                                                              on top build 4
+                                                              (ECO 5)
 lane         func   0.27% (1.9 mV)    0.29% (2.06 mV)   1.0%  lane sign-off run 10
 lane         mbist  0.25% (1.78 mV)   0.30% (2.11 mV)   1.0%  MBIST power variant
                                                               on lane build 8
@@ -307,11 +311,12 @@ lane         mbist  0.25% (1.78 mV)   0.30% (2.11 mV)   1.0%  MBIST power varian
 
 The top's worst drop lies over ``u_lane4`` on ``VDD`` and over ``u_lane6`` on
 ``VSS``. Added to the lane's worst drop, it comes to 2.12% on ``VDD`` and 2.02%
-on ``VSS`` in ``func``, within the 3%. The block draws 470.5 mW at TT on the
-bench's workload in ``func`` (top sign-off run 7), in which each lane counts
-with the 57.7 mW of lane sign-off run 10. The top's MBIST variant (469.6 mW)
-counts every lane at that functional power as well, although a lane draws
-52.3 mW over the march (MBIST variant on lane build 8).
+on ``VSS`` in ``func``, within the 3%. The block draws 470.4 mW at TT on the
+bench's workload in ``func`` (top sign-off run 9). The top's own cells take
+9.1 mW of it, and each lane counts with the 57.7 mW of lane sign-off run 10.
+The MBIST variant has not been run on top build 5. On top build 4 it gave
+469.6 mW, counting every lane at that functional power as well, although a
+lane draws 52.3 mW over the march (MBIST variant on lane build 8).
 
 Clock
 -----
@@ -338,30 +343,30 @@ count from the mean arrival at the top's registers.
      - FF
      - Run
    * - Mean arrival at the top's 5,193 registers
-     - 799.0 ps
-     - 606.5 ps
-     - 491.7 ps
-     - top sign-off run 7
+     - 804.7 ps
+     - 610.2 ps
+     - 494.4 ps
+     - top sign-off run 9
    * - Skew of the top's registers
-     - 91.8 ps
+     - 109.1 ps
      -
      -
-     - top sign-off run 7
+     - top sign-off run 9
    * - Port registers from that mean (limit 58.8 ps)
-     - 28.6 ps
-     - 23.6 ps
-     - 23.4 ps
-     - top sign-off run 7
+     - 37.2 ps
+     - 28.0 ps
+     - 22.5 ps
+     - top sign-off run 9
    * - Clock slew (limit 60 ps)
      -
-     - 46.9 ps
+     - 38.5 ps
      -
-     - top sign-off run 7
+     - top sign-off run 9
    * - Lane clock pins (tap outputs)
-     - 578.7 to 601.4 ps
+     - 599.7 to 622.2 ps
      -
-     - 311.9 to 355.0 ps
-     - clock tree stage of top build 4, on estimated wires
+     - 320.2 to 360.8 ps
+     - clock tree stage of top build 5, on estimated wires
    * - Mean register arrival from a lane's clock pin
      - 281.9 ps
      - 217.8 ps
@@ -388,8 +393,12 @@ leave that driver out, and the top's tree is balanced to the views' arrival
 after each lane pin.
 
 Across both levels, flat timing (``make flat-timing``) on the netlists and
-parasitics of top sign-off run 7 and lane sign-off run 10 measured the arrival
-at every register and SRAM clock pin in ``func``.
+parasitics of top sign-off run 7 (top build 4) and lane sign-off run 10
+measured the arrival at every register and SRAM clock pin in ``func``. It has
+not been run on top build 5, whose new tree brings the lane clock pins 9 to
+37 ps later at SS than build 4's did at the same stage, so the table below
+describes build 4. Flat timing will be run again on the netlists of top
+sign-off run 9 once that run ends.
 
 ================================== ====================== ======================
 Group                              SS                     FF
@@ -403,10 +412,10 @@ Largest lane group offset          73.5 ps                90.9 ps
 ================================== ====================== ======================
 
 The SRAM clock pins lead their wrapper registers on purpose, because the
-macros' hold is met by that lead. The lanes' registers arrive 21 to 70 ps after
-the top's mean at SS and 22 to 91 ps after it at FF, so the chip's registers
-that talk to the block directly should be balanced to the top's mean, not to
-the lanes.
+macros' hold is met by that lead. In that session the lanes' registers arrived
+21 to 70 ps after the top's mean at SS and 22 to 91 ps after it at FF, so the
+chip's registers that talk to the block directly should be balanced to the
+top's mean, not to the lanes.
 
 Reset
 -----
@@ -499,7 +508,11 @@ falls and stays low for the whole test. Every open block ends with an empty
 configuration word is dropped. A start while a test runs is ignored. The bench's
 pin-started test took 5,243 cycles from start to ``bist_done`` (6.2 us at
 850 MHz) against the specification's 8,000 (bench run ``test=mbist_pin`` in top
-sign-off run 7).
+sign-off run 9). That run starts the test in mid-traffic and also counts the
+wait for the packet in flight. The gate-level MBIST run
+(``tests/bist_gatesim/run_bist_gatesim.py``, zero delay at the core period) on
+the final netlists of top build 5 and lane build 8 passed a start by pin in
+5,214 cycles and a start by packet in 5,215.
 
 ====================== ==== ============================================================
 Pin                    Dir  Use
@@ -561,12 +574,12 @@ Chains     Through    ``scan_in`` x (um)  ``scan_out`` x (um) Length  Inverts
 
 In each lane, chains 0 to 2 hold 1,744 flops and chain 3 holds 1,743 (lane
 build 8). The hub's chain 32 holds 1,299 and chains 33 to 35 hold 1,298 (top
-build 4). Every chain lies within 10% of its level's mean. One load of the
+build 5). Every chain lies within 10% of its level's mean. One load of the
 longest chain takes 1,744 cycles, or 17.4 us at 10 ns. The scan flush
 (``make scan-flush``) shifted a pattern through all 36 chains of the final
-netlists of top ECO 5 and lane build 8 and passed, with these lengths and
-inversions. The first and last flop of each chain and the way to the full order are in the
-*Scan chains* document.
+netlists of top build 5 and lane build 8 and passed, with these lengths and
+inversions. The first and last flop of each chain and the way to the full
+order are in the *Scan chains* document.
 
 Only shift is constrained at 100 MHz. A capture cycle with ``scan_en`` low is
 timed as ``func`` at 1.176 ns. No ATPG pattern set has been generated or
@@ -581,7 +594,7 @@ Top level
 
 The top's input and output delays are set by interface and mode in
 ``constraints/cmd_top_common.sdc``. They count from the mean clock arrival at
-the top's own registers (799.0 ps at SS in top sign-off run 7). A budget is the
+the top's own registers (804.7 ps at SS in top sign-off run 9). A budget is the
 time the path outside the block may take, so a stream input must reach its pin
 within 530 ps of the clock edge at that mean, and a stream output leaves the
 block 530 ps for the wire and the receiving register's setup. The minimum delay
@@ -601,40 +614,47 @@ BIST               ``bist_start``, ``bist_sel``, ``bist_done``,            600 p
 Scan               ``scan_in``, ``scan_out``                               hold only      4,000 ps
 ================== ======================================================= ============== ========
 
-In ``func`` and ``mbist`` the current constraints time only hold on the scan
-pins. With ``scan_en`` held at 0, ``scan_in`` reaches only the unselected scan
-inputs of the chains' first flops, and nothing outside reads ``scan_out`` in
-those modes. Top sign-off run 7 ran before that change
-and still timed the scan pins at 530 ps in those modes. ``scan_en`` itself is a
+In ``func`` and ``mbist`` the constraints time only hold on the scan pins, and
+setup from ``scan_in`` and to ``scan_out`` is a false path there. With
+``scan_en`` held at 0, ``scan_in`` reaches only the unselected scan inputs of
+the chains' first flops, and nothing outside reads ``scan_out`` in those modes.
+For the same reason the sign-off lists ``scan_in`` as a static crossing in
+``func`` and ``mbist`` (``signoff/cmd_top.toml``). ``scan_en`` itself is a
 constant in each mode.
 
 The sign-off tool names one register whose arrival is nearest the mean as the
-reference of every port delay. In top sign-off run 7 it was
-``g_link[7].u_feed_station.g_slice[0].u_slice.skid_data[18]$_DFFE_PP_/CLK`` at
-SS, ``g_link[0].u_return_pipe.out_data[8]$_DFF_P_/CLK`` at TT and
-``g_link[4].u_feed_station.g_slice[0].u_slice.skid_valid$_SDFF_PN0_/CLK`` at FF.
+reference of every port delay. In top sign-off run 9 it was
+``u_collect.g_slot[31].buffer[38]$_DFF_P_/CLK`` at SS,
+``g_link[6].u_out_station.g_slice[0].u_slice.skid_data[6]$_DFFE_PP_/CLK`` at TT
+and ``g_link[0].u_feed_station.g_slice[0].u_slice.out_data[26]$_DFFE_PP_/CLK``
+at FF.
 A flat session reads the lanes' registers as well, whose insertion would move
 that mean onto a lane register. Flat timing therefore finds the top register
 nearest the top's own mean and counts the budgets from it, as the top's
 sign-off does.
 
 The worst slack on each interface, from the worst path of each endpoint in
-top sign-off run 7, shows how much of each budget is left. The thin hold
-margins on ``bist_sel`` and ``scan_in`` mean that your outside minimum delay
-must stay at or above 0 ps.
+top sign-off run 9, shows how much of each budget is left. Setup is given for
+``func`` and ``mbist``, which agree, and for ``shift`` on the scan pins, whose
+setup is a false path in the other two modes. Hold is the worst of all three
+modes. The hold of six ``scan_in`` bits fails at FF (see `Known misses`_), and
+the thin hold margins on ``bist_sel`` and ``m_axis_tready`` mean that your
+outside minimum delay must stay at or above 0 ps.
 
 ================== ================== ====================== ==================== =====================
 Interface          Setup at SS        Setup path             Hold (worst corner)  Hold path
 ================== ================== ====================== ==================== =====================
-``s_axis`` inputs  +25.6 ps           ``s_axis_tlast``       +21.6 ps (FF)        ``s_axis_tdata[62]``
-``s_axis_tready``  +124.9 ps          output                 +219.9 ps (FF)       output
-``m_axis`` outputs +367.1 ps          ``m_axis_tuser``       +61.3 ps (FF)        ``m_axis_tdata[31]``
-``m_axis_tready``  +15.6 ps           into the output slice  +27.7 ps (FF)        into the output slice
-``rst_n``          +64.6 ps           into the output slice  +19.5 ps (FF)        ``hub_rst_n``
-BIST inputs        +217.5 ps          ``bist_sel[3]``        +2.4 ps (SS)         ``bist_sel[4]``
-BIST outputs       +131.2 ps          ``bist_fail_addr[6]``  +148.7 ps (FF)       ``bist_fail``
-``scan_in``        +28.6 ps (func)    ``scan_in[17]``        +2.6 ps (FF)         ``scan_in[4]``
-``scan_out``       +69.8 ps (func)    ``scan_out[20]``       +51.7 ps (FF)        ``scan_out[33]``
+``s_axis`` inputs  +102.8 ps          ``s_axis_tlast``       +21.6 ps (FF)        ``s_axis_tdata[7]``
+``s_axis_tready``  +298.8 ps          output                 +140.6 ps (FF)       output
+``m_axis`` outputs +376.8 ps          ``m_axis_tuser``       +38.3 ps (FF)        ``m_axis_tdata[38]``
+``m_axis_tready``  +39.9 ps           into the output slice  +20.9 ps (FF)        into the output slice
+``rst_n``          +18.5 ps           into the output slice  +29.6 ps (FF)        ``hub_rst_n``
+BIST inputs        +181.9 ps          ``bist_start``         +12.9 ps (FF)        ``bist_sel[5]``
+BIST outputs       +171.5 ps          ``bist_done``          +130.4 ps (FF)       ``bist_fail_addr[2]``
+``scan_in``        +5,413.4 ps        ``scan_in[23]``        -21.7 ps (FF)        ``scan_in[2]``
+                   (shift)
+``scan_out``       +5,365.8 ps        ``scan_out[12]``       +40.1 ps (FF)        ``scan_out[35]``
+                   (shift)
 ================== ================== ====================== ==================== =====================
 
 Lane
@@ -678,10 +698,10 @@ specification's macro power and are estimates as well.
 Known misses
 ------------
 
-The top is not signed off. Top sign-off run 7 ended ``SIGNOFF FAIL``, and lane
-sign-off run 10 ended ``SIGNOFF PASS``. The figures in this document are from
-those two runs at commit ``42c49be``. A rebuild of the top is in progress, and
-the figures here will be refreshed from its sign-off run.
+The top is not signed off. Top sign-off run 9, on top build 5 with lane
+build 8, fails on hold at FF, and lane sign-off run 10 ended ``SIGNOFF PASS``.
+Run 9 had not ended when these notes were written, so it has no final
+verdict yet, and the figures here are read from its reports.
 
 .. list-table::
    :header-rows: 1
@@ -691,46 +711,44 @@ the figures here will be refreshed from its sign-off run.
      - Figure
      - Run
      - What it means for you
-   * - Top routing
-     - 7 spacing markers on M2 to M6 between four top nets and ``u_lane2``'s
-       abstract at y 237.77 to 237.80 um. The top was routed around lane
-       build 5's abstract, and lane build 8's obstructions reach 36 nm higher.
-     - top sign-off run 7
-     - The top's GDS is not DRC-clean against lane build 8 until those nets
-       are routed again or the top is rebuilt on that abstract.
-   * - Top signal slew
-     - 0.459 ns at SS on 37 pins against 0.32 ns (15 pins at TT, 11 at FF).
-       22 of them hang on channel waypoint buffers and 9 on
-       ``u_mbist_ctrl.select_q[1]``.
-     - top sign-off run 7
-     - Timing on those nets rests on slews above the library's limit. One of
-       them (``top_waypoint_85612510/A``, 0.322 ns) lies on the
-       ``scan_in[17]`` path into lane 4.
+   * - Top hold at FF
+     - -21.7 ps in ``func``, ``mbist`` and ``shift`` on 6 endpoints (-61.7 ps
+       in all), every one a path from a ``scan_in`` port straight to a lane's
+       ``scan_in`` pin: ``scan_in[0]``, ``[2]`` and ``[3]`` into ``u_lane0``
+       (worst -21.7 ps on bit 2), ``scan_in[6]`` and ``[7]`` into ``u_lane1``
+       and ``scan_in[29]`` into ``u_lane7``. Every other endpoint passes hold,
+       the worst by +0.1 ps at FF (inside ``g_link[5].u_bist_pipe``), +8.9 ps
+       at TT and +18.7 ps at SS.
+     - top sign-off run 9
+     - Only shift uses these paths, since ``scan_en`` is 0 in the other modes.
+       Until the top is rebuilt with a hold margin on the scan inputs at
+       global route, drive those six pins with at least 21.7 ps of minimum
+       delay after the reference edge.
    * - Flat timing
-     - Setup -34.7 ps at SS in ``func`` and ``mbist``, 20 endpoints, -348 ps
-       in all, the worst from ``scan_in[17]`` into lane 4's feed slice and then
-       the ``m_axis`` output slice. Hold +13.0 ps at SS and +2.1 ps at FF.
-       Shift passes.
-     - flat timing on runs 7 and 10
-     - That session counted the port budgets from a register of ``u_lane2``
-       (894.0 ps at SS) instead of the top's mean (799.0 ps), and still timed
-       the scan pins at 530 ps in ``func``. It has not been run with the top's
-       own reference or the current scan constraints, so whether the miss
-       remains is not known.
+     - Not yet run on top build 5. The last run, on top build 4 (top ECO 5)
+       and lane build 8 with the top's own reference register and the current
+       scan constraints, passed setup at +4.3 ps and hold at +2.4 ps in
+       ``func`` at SS.
+     - flat timing on top ECO 5 and lane build 8
+     - Flat timing will be run again on the netlists of top sign-off run 9
+       once that run ends. Until then, treat timing across both levels on
+       build 5 as unchecked.
    * - Top verdict
-     - ``SIGNOFF FAIL`` on routing, with signal slew open. Setup (+11.5 ps at
-       SS), hold (+2.1 ps at FF, +2.4 ps at SS), LVS, DRC, IR drop, clocks,
-       macros and the levels check pass.
-     - top sign-off run 7
+     - Hold at FF fails as above. Setup passes at +5.8 ps at SS in ``func``
+       and ``mbist`` and at +5.37 ns in ``shift``. Signal slew, clocks,
+       crossings, power, macros, placement, the bench, gate-level simulation
+       and equivalence pass, and so do routing, LVS and IR drop. DRC had not
+       finished.
+     - top sign-off run 9
      - Plan the chip on these figures as provisional.
    * - Size check
      - The locked limits plan 52,000 lane cells and 28,000 top cells, twice
        the requirements' estimates, so the size check is looser than the
        requirement.
-     - lane run 10, top run 7
+     - lane run 10, top run 9
      - None for placement. The outline is fixed.
    * - MBIST power of the top
      - The top's MBIST variant counts each lane at its functional 57.7 mW, not
-       its 52.3 mW over the march.
-     - MBIST variant on top ECO 5
+       its 52.3 mW over the march. It has not been run on top build 5.
+     - MBIST variant on top build 4 (ECO 5)
      - The MBIST drop is overstated, not understated.
