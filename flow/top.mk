@@ -128,7 +128,7 @@ top-routed-image: $(TOP_BUILD)/final.png
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/top/image.py
 	klayout -zz -r flow/top/image.py -rd design=$(TOP_BUILD)/final.def -rd image=$@ \
 	  -rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-	  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef) $(abspath $(TOP_LANE_LEF))" \
+	  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(abspath $(TOP_LANE_LEF))" \
 	  -rd layers="M4 M5 M6 M7"
 
 # Checks and measurements

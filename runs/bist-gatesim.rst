@@ -157,6 +157,18 @@ compiles the same sources in under a minute, so the runs use Icarus. Its
 four-state start also means that every flop and memory word starts unknown
 until reset and the march have set it.
 
+Top build 5
+-----------
+
+The five runs were repeated on top build 5's final netlist (``make
+bist-gatesim BIST_TOP_NETLIST=build/cmd_top/final.v``, SHA-256 beginning
+``a1dd2aecd336d09e``, the netlist that top sign-off run 9 judges) with lane
+build 8's. All five passed with the same figures: ``bist_done`` after 5,214
+cycles from the pin and 5,215 from a packet, the planted faults read back at
+their expected first failing addresses, and every other macro read 0 on
+``bist_fail`` and ``bist_fail_addr``. The compile took 49 s and peaked at
+7,489 MB.
+
 Timing
 ------
 

@@ -77,4 +77,11 @@ lane sign-off 10  lane  SIGNOFF PASS, build 8    +4.3       0          +8.2     
 top sign-off 5    top   killed for memory        pass       0          pass       0        not run not read   top-views-and-grid.rst
 top sign-off 6    top   stopped at macros        not read   not read   not read   0        not run not read   top-views-and-grid.rst
 top sign-off 7    top   whole sign-off run       +11.5      0          +2.1       0        7       4,056      top-views-and-grid.rst
+top clock tree 3  top   clock tree, build 5      -11.2      -24.4      +12.0      not run  not run not read   top-closure.rst
+top groute 15     top   global route stage       -1.3       -3.2       +10.6      0        not run not read   top-closure.rst
+top route 4       top   detailed route, fill     -0.2       -0.2       -32.4      0        0       not read   top-closure.rst
+top ECO 6         top   threshold voltage swap   +5.8       0          -23.2      0        0       not read   top-closure.rst
+top sign-off 8    top   stopped in DRC           +5.8       0          -21.7      0        not run not read   top-closure.rst
+top ECO 7         top   stopped, hold buffers    +8.2 est.  0 est.     +0.4 est.  0        343     not read   top-closure.rst
+top sign-off 9    top   whole sign-off run       +5.8       0          -21.7      0        0       4,536      top-closure.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

@@ -13,7 +13,7 @@ quarter to a neighbouring DMA and CRC block.
 
 ![Routed top](doc/img/cmd_top_routed.png)
 
-The routed top level (`cmd_top`, 958 x 479 um, signal layers M4 to M7): the
+The routed top level (`cmd_top` build 5, 958 x 479 um, signal layers M4 to M7): the
 eight lanes in the L, the hub right of the inner corner, and the station buses
 in the bottom channel, the middle channel and the widened column beside the
 hub. The routed lane (152 x 227 um) is in `doc/img/cmd_lane_routed.png`.
@@ -23,17 +23,17 @@ Both levels are routed to GDS and have had whole `signoff run`s in all three
 modes. Lane build 8, built by the flow of commit `c2e6da1`, is signed off:
 lane sign-off run 10 ended `SIGNOFF PASS` with 28 checks passed, and its
 figures are recorded in `runs/signoff.csv` (`runs/lane-signoff.rst`). Top
-build 4 (flow of commit `8564dc0`) has an M8 and M9 mesh every 8 um and was
-routed around lane build 5's abstract; its timing ECO (top ECO 5) swaps cells
-for others of the same outline on the routed wires and routes nothing again,
-and the ECO stage takes the current lane's abstract (flow commit `5dace97`).
-Top sign-off run 7, on that ECO with lane build 8 under the top, ended
-`SIGNOFF FAIL`: setup, hold, LVS, DRC, IR drop, clocks, macros and the level check
-pass; signal slew (0.459 ns at SS on 37 pins) is open, and routing fails on 7
-spacing markers between four top wires and lane 2's abstract, whose
-obstructions in lane build 8 reach 36 nm higher than in build 5
-(`runs/top-views-and-grid.rst`). The RTL is frozen at commit `989c6db` (see
-RTL freeze below). The bench and mutant figures come from commit `a4d6eef`.
+build 5 (flow of commit `ad981f7`, its ECO stage with the lane abstract check
+of commit `7efeae5`) was built from synthesis on lane build 8's abstract, with
+BUFx12f channel repeaters at most 100 um apart and a 25% slew margin. Top
+sign-off run 9 on it, with lane build 8 under the top, ended `SIGNOFF FAIL`
+with 28 checks passed, on hold (and on the record check, which compares with
+run 7's recorded figures of build 4): hold at FF misses by 21.7 ps on 6 paths from `scan_in` ports into
+the scan inputs of lanes 0, 1 and 7. Setup (+5.8 ps at SS), signal slew,
+routing, DRC, LVS, IR drop, clocks, macros and the crossings pass
+(`runs/top-closure.rst`). The RTL is frozen at commit `989c6db` (see RTL
+freeze below). Top sign-off run 9, the flat timing and the gate-level MBIST runs of top
+build 5 ran at commit `fcb48af`; every other figure names its run.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ RTL freeze below). The bench and mutant figures come from commit `a4d6eef`.
 | Decoded output | at least 7,980 bits per 1,000 cycles | 8,000 | bench `test=workload` |
 | MBIST, start to done | at most 8,000 cycles | 5,243 | bench `test=mbist_pin` |
 | Lane synthesized cells, buffers aside | 52,000 planned, 78,000 allowed | 66,806 (72,170 with buffers) | lane sign-off run 10 |
-| Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,615 buffers aside; 19,775 with buffers, lanes as 8 cells | top sign-off run 7 |
+| Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,615 buffers aside; 19,775 with buffers, lanes as 8 cells | top sign-off run 7 (same RTL) |
 | Lane setup at SS, func and mbist, routed | at least 0 | +4.3 ps | lane sign-off run 10 |
 | Lane setup at SS, shift, routed | at least 0 | +5,523 ps | lane sign-off run 10 |
 | Lane hold, every mode, routed | at least 0 | +8.2 ps (FF), +23.2 ps (SS) | lane sign-off run 10 |
@@ -52,26 +52,27 @@ RTL freeze below). The bench and mutant figures come from commit `a4d6eef`.
 | Lane routing, DRC, LVS | no marker, open or short | pass | lane sign-off run 10 |
 | Lane power, func workload | | 57.7 mW (36.0 mW in the SRAMs) | lane sign-off run 10 |
 | Lane utilization | 54% planned | 56.7% routed, 82,359 cells | lane sign-off run 10 |
-| Top global route | no overflow | 0 (setup +8.4 ps, hold +12.0 ps at FF) | top groute 14 (build 4), `runs/top-views-and-grid.rst` |
-| Top setup at SS, routed | at least 0 | +11.5 ps in func and mbist, after top ECO 5 (-24.7 ps without it, run 4) | top sign-off run 7 |
-| Top hold, routed | at least 0 | +2.1 ps (FF), +2.4 ps (SS), after top ECO 5 (-15.6 ps at FF without it) | top sign-off run 7 |
-| Top signal slew and load | at most 0.32 ns, Liberty's load | 0.459 ns at SS on 37 pins (15 at TT, 11 at FF), 296 pins at SS before top ECO 5; load passes | top sign-off run 7 |
-| Top port skew | at most 58.8 ps | pass, 28.6 ps | top sign-off run 7 |
-| Top clock slew at TT | at most 60 ps | pass, 46.9 ps | top sign-off run 7 |
-| Top routing | no marker, open or short | 7 spacing markers between four top wires and lane 2's abstract (lane build 8 under a top routed around build 5); no open, no short | top sign-off run 7 |
-| Top LVS | no short or open | pass | top sign-off run 7 |
-| Top DRC | no marker beyond a stock block's | pass (258 rules) | top sign-off run 7 |
-| SLVT share | at most 28% per level | lane 14.6% (12,056 of 82,359), top 0.4% (100 of 25,786, from top ECO 5) | lane ECO of build 8, top ECO 5 |
+| Top global route | no overflow | 0 (setup -1.3 ps, hold +10.6 ps at FF) | top build 5, `runs/top-closure.rst` |
+| Top setup at SS, routed | at least 0 | +5.8 ps in func and mbist, +5.37 ns in shift, after the threshold voltage ECO (-0.2 ps before it) | top sign-off run 9 |
+| Top hold, routed | at least 0 | **-21.7 ps at FF** on 6 scan_in paths into lanes 0, 1 and 7 (-61.7 ps in all), +18.7 ps at SS | top sign-off run 9 |
+| Top signal slew and load | at most 0.32 ns, Liberty's load | pass at every corner (0.459 ns on 37 pins at SS in build 4, run 7) | top sign-off run 9 |
+| Top port skew | at most 58.8 ps | pass, 37.2 ps at SS | top sign-off run 9 |
+| Top clock slew at TT | at most 60 ps | pass, 38.5 ps | top sign-off run 9 |
+| Top routing | no marker, open or short | pass (7 markers against lane 2's newer abstract in build 4, run 7) | top sign-off run 9 |
+| Top LVS | no short or open | pass | top sign-off run 9 |
+| Top DRC | no marker beyond a stock block's | pass, 0 markers beyond a stock block's (922 of 4,608 windows) | top sign-off run 9 |
+| SLVT share | at most 28% per level | lane 14.6% (12,056 of 82,359), top under 0.1% (2 of 28,682) | lane ECO of build 8, top build 5's ECO |
 | Scan chains | 36, each within 10% of its level's mean | lane 4 of 1,743 to 1,744; top 4 of 1,298 to 1,299 | floorplan checks |
-| Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass (lane build 8); top final netlist: 36 chains pass (top ECO 5) | `make scan-flush` |
+| At-speed MBIST on the final netlists | bist_done within 8,000 cycles, every macro's result | 5,214 cycles from the pin, 5,215 from a packet; 48 macros as expected in 5 runs with planted faults (zero delay) | `make bist-gatesim`, `runs/bist-gatesim.rst` |
+| Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass (lane build 8); top final netlist: 36 chains pass (top build 5) | `make scan-flush` |
 | Coverage (lines, branches) | 90% each | lane 99.0%, 99.2%; top 99.0%, 99.0% | `signoff --only coverage` |
 | Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff --only mutants` |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (28 and 16 by the design's own twelve bench runs, which a release counts) | top sign-off run 9 |
 | Static IR drop, lane, func | at most 1% | 0.29% | lane sign-off run 10 |
 | Static IR drop, lane, mbist | at most 1% | 0.30% (2.11 mV), 52.3 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir`, lane build 8 |
-| Static IR drop, top, func | at most 2% | 1.85% on VDD, 1.73% on VSS, 470.5 mW | top sign-off run 7 |
-| Static IR drop, top, mbist | at most 2% | 1.85% on VDD, 1.73% on VSS, 469.6 mW | `signoff/cmd_top_mbist.toml --only power,ir`, top ECO 5 |
-| Flat timing across both levels | no negative slack | setup -34.7 ps at SS in func and mbist (20 endpoints, -348 ps in all; -70.0 ps before top ECO 5); hold +13.0 ps at SS, +2.1 ps at FF; shift passes; lane offset 73.5 ps | `make flat-timing`, top sign-off run 7 with lane sign-off run 10 |
+| Static IR drop, top, func | at most 2% | 1.85% on VDD, 1.73% on VSS, 470.4 mW | top sign-off run 9 |
+| Static IR drop, top, mbist | at most 2% | 1.85% on the worst rail (12.96 mV), 469.7 mW | `signoff/cmd_top_mbist.toml --only power,ir`, top build 5 |
+| Flat timing across both levels | no negative slack | setup +4.3 ps at SS in func and mbist, shift passes; **hold -30.4 ps at FF** in every mode on 9 endpoints (-106.3 ps in all): the 6 scan inputs of the top's hold miss and 3 BIST command registers of lane 2; hold +18.7 ps at SS | `make flat-timing`, top sign-off run 9 with lane sign-off run 10 |
 
 The timing figures are the sign-off runs': OpenSTA on the extracted layout at
 SS, TT and FF, 5% derate and the specification's uncertainty. The SRAM macros
@@ -115,9 +116,8 @@ Closed:
   every lane pin, balanced to the lanes' mean register arrival from their
   views; a placement that keeps every net in the channels; global routing
   without overflow; detailed routing without markers; fill and stream; a
-  timing ECO by cell swaps on the routed wires (top ECO 5: 10 cells to SL for
-  setup, 91 slew drivers to SL, 3 cells to R and 4 buffers to hold buffers of
-  the same width for hold), which closed setup and hold at every corner.
+  timing ECO by cell swaps on the routed wires, which closed setup and hold
+  on build 4 (top ECO 5) and setup on build 5.
 - A whole `signoff run` of the top in all three modes on every build, and the
   MBIST IR variant of both levels. Every miss stands in `signoff/pending`.
 - The own checks: four-state reset check at both levels, elaboration at
@@ -126,42 +126,65 @@ Closed:
   input moved), flat timing and the clock report across both levels on the
   sign-off runs' netlists and parasitics (`scripts/flat_timing.py`), the top's
   bump feed points, and the MBIST power variants (`signoff/cmd_*_mbist.toml`).
+- Top build 5 on lane build 8's abstract (`runs/top-closure.rst`): the ECO
+  stage stops when the lanes' abstract in the routed database differs from
+  the LEF that the top's sign-off names; BUFx12f channel repeaters at most
+  100 um apart and a 25% slew margin cleared every slew miss; routing is clean
+  against the current lane abstract.
+- Flat timing counts the top's port budgets from the top register nearest the
+  top's own mean clock arrival, as the top's sign-off does, and the scan pins'
+  setup is false-pathed in func and mbist, where scan_en is held at 0 (the
+  crossing is listed as static). Flat setup passes at SS (+4.3 ps).
+- Hand-off work: the at-speed MBIST simulation on the final netlists
+  (`make bist-gatesim`, zero delay, its timing resting on the mbist-mode
+  sign-off timing), the MBIST address map (`doc/bist_map.rst`), the scan chain
+  map (`doc/scan_chains.rst`), the integration notes (`doc/integration.rst`)
+  and `make handoff`, which writes the views of both levels with a manifest.
 
 Open (each sign-off item stands in `signoff/pending` with its figure):
 
-- Top signal slew: 0.459 ns at SS on 37 pins, 0.443 ns at TT on 15 and
-  0.435 ns at FF on 11 (top sign-off run 7). 22 of the SS pins hang on the
-  placement stage's BUFx4 waypoint buffers over long channel wires, already
-  SL, and 9 on u_mbist_ctrl.select_q[1]. The next size is wider and needs new
-  wires, and no top ECO that routes again has converged: the ECO's detailed
-  routing of even eight nets took 16 minutes a pass over the whole top and
-  left 307 markers after its first (`runs/top-views-and-grid.rst`).
-- Top routing: 7 spacing markers on M2 to M6 between four top nets and lane
-  2's abstract at its top edge. The top was routed around lane build 5's
-  abstract, and lane build 8's obstructions reach 36 nm higher. Those nets
-  need routing again, or the top a build on lane build 8's abstract.
-- Flat timing across both levels (`make flat-timing`) fails setup at SS in
-  func and mbist: -34.7 ps on 20 endpoints, the worst from the port
-  scan_in[17] into lane 4's feed slice, then the top's output slice. Hold
-  passes at SS (+13.0 ps) and FF (+2.1 ps), and shift passes. The lanes'
-  registers sit up to 73.5 ps from the top's mean clock arrival at SS.
-- Top sign-off run 7 ended `SIGNOFF FAIL` on routing; its figures are in
-  `runs/signoff.csv`, but the top is not signed off.
-- The locked limits plan 52,000 lane cells and 28,000 top cells, twice the
-  requirements' estimates of 26,000 and 14,000, so the size check is looser
-  than the requirement (a pending row).
+- Top hold at FF: -21.7 ps on 6 paths from `scan_in` ports into the scan
+  inputs of lanes 0, 1 and 7, in every mode (top sign-off run 9). The global
+  route's estimate gave them at least 10.6 ps, and the extraction took at
+  least 43 ps away. The swaps of the ECO had no twin that keeps the routed
+  access points. Delay cells placed in the fill fixed them in the estimate,
+  but the incremental routing of their 20 nets did not converge (384 and 343
+  markers after two passes over the whole top, then DRT-1231) and was stopped.
+  The next top build needs a hold margin on the scan inputs at global route.
+- Flat timing fails hold at FF in every mode: -30.4 ps on 9 endpoints,
+  6 of them the same scan inputs and 3 BIST command registers of lane 2, which
+  the top's sign-off passes with the lane abstract (at most -2.4 ps flat).
+  Setup passes at SS in every mode.
+- Top sign-off run 9 ended `SIGNOFF FAIL` on hold, so the top is not signed
+  off, and no release has been made. `runs/signoff.csv` still holds top
+  sign-off run 7's figures (build 4), since only passing runs are recorded
+  there now.
+- The lane's sign-off configuration gained the two extra bench runs after
+  lane sign-off run 10; the lane has not been signed off again with them (its
+  bench, coverage and mutant groups pass with them).
+- No keep-out band stands inside the lane's edge, so a new lane build means a
+  new top build from synthesis.
 
-The mutant survivors that stay listed: at the lane, an inverted bit of the
-model-0 hash (which only relabels each slot's words), an early abort entry of
-slot 0 during the MBIST stop, and the lane output slice loading data while its
-valid is low; at the top, the scan-mode chip-enable gate of a counter bank,
-which the bench cannot reach with `scan_en` held at 0, and a collector report
-order that needs a full output slice when a packet-started MBIST ends.
+Mutant survivors that no test at the ports can tell stay listed, with their
+reasons in `runs/mutants.rst`. At the lane they are an inverted bit of the
+model-0 hash, which only moves contexts between words; slot 0 entering its
+abort early in the MBIST stop, which only moves the abort word's cycle; a
+stretch-stage enable stuck on, whose extra loads rewrite values already held;
+and the lane output slice loading data while its valid is low, which no lane
+port rule covers. At the top they are a stopped slot keeping an abort word
+instead of dropping it, node 0's hold register losing its C10 load, and a
+stop-machine branch that no input reaches. One top survivor has no run yet:
+lane 3 slot 2 marking its period end every fourth cycle, which lets a block
+open start its clear before the last write-back lands. The scan-mode
+chip-enable gate and the collector's report order are caught by two runs
+under `[[extra_bench]]`, which do not count at a release.
 
-The lane is 2.6 times the 26,000-cell estimate, buffers aside. The
+The lane is 2.6 times the 26,000-cell estimate, buffers aside, and the
 specification corrects the planned size. The locked limits plan 52,000 cells
-for a lane and 28,000 for the top, twice the requirements' estimates, so the
-size check is looser than the estimate.
+for a lane and 28,000 for the top, twice the requirements' estimates of 26,000
+and 14,000, so their size check is looser than the estimate. The locked
+outline goals hold both levels: cmd_lane 34,496 um2 of at most 35,000, and
+cmd_top 459,051 um2 of at most 466,000.
 
 ## Tools
 
@@ -185,6 +208,10 @@ what it needs. Other targets:
 | `make scan-flush`, `make flat-timing` | the own scan flush and flat timing on the sign-off runs' netlists |
 | `make xcheck` | four-state reset check in Icarus |
 | `make elaborate-models` | lane elaboration at N_MODELS = 2, 3 and 4 |
+| `make bist-gatesim` | memory BIST on the final netlists at the core period, zero delay in Icarus: start by pin and by packet, and planted faults (`make bist-gatesim-broken` and `make bist-gatesim-missing` show its checks failing) |
+| `make bist-map`, `make scan-map` | the MBIST address map (`doc/bist_map.rst`) and the scan chain map (`doc/scan_chains.rst`), generated from and checked against the final netlists and chain reports |
+| `make maps-broken`, `make handoff-broken` | the maps and the hand-off shown failing on bad inputs |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with the maps' full outputs and a manifest of source runs and hashes, in `build/handoff` |
 | `make signoff` | both levels to GDS, then `signoff run` on each and the own scripts |
 
 `build/` is a link to a folder under `/var/cache`, made by hand.
