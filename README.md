@@ -140,6 +140,8 @@ Closed:
   sign-off timing), the MBIST address map (`doc/bist_map.rst`), the scan chain
   map (`doc/scan_chains.rst`), the integration notes (`doc/integration.rst`)
   and `make handoff`, which writes the views of both levels with a manifest.
+  Run on top sign-off run 9 and lane sign-off run 10, it wrote 34 files
+  (994.3 MB), and its manifest marks the top as not signed off.
 
 Open (each sign-off item stands in `signoff/pending` with its figure):
 
