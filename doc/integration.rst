@@ -394,11 +394,11 @@ after each lane pin.
 
 Across both levels, flat timing (``make flat-timing``) on the netlists and
 parasitics of top sign-off run 7 (top build 4) and lane sign-off run 10
-measured the arrival at every register and SRAM clock pin in ``func``. It has
-not been run on top build 5, whose new tree brings the lane clock pins 9 to
-37 ps later at SS than build 4's did at the same stage, so the table below
-describes build 4. Flat timing will be run again on the netlists of top
-sign-off run 9 once that run ends.
+measured the arrival at every register and SRAM clock pin in ``func``, and
+the table below describes build 4. On top build 5 (sign-off run 9) the same
+measurement gave the arrivals from 724.7 to 926.3 ps at SS (mean 860.1 ps,
+lane groups up to 84.1 ps from the top's mean) and from 441.4 to 617.8 ps at
+FF (mean 545.5 ps, up to 99.1 ps).
 
 ================================== ====================== ======================
 Group                              SS                     FF
@@ -725,20 +725,20 @@ verdict yet, and the figures here are read from its reports.
        global route, drive those six pins with at least 21.7 ps of minimum
        delay after the reference edge.
    * - Flat timing
-     - Not yet run on top build 5. The last run, on top build 4 (top ECO 5)
-       and lane build 8 with the top's own reference register and the current
-       scan constraints, passed setup at +4.3 ps and hold at +2.4 ps in
-       ``func`` at SS.
-     - flat timing on top ECO 5 and lane build 8
-     - Flat timing will be run again on the netlists of top sign-off run 9
-       once that run ends. Until then, treat timing across both levels on
-       build 5 as unchecked.
+     - Setup passes at SS in every mode (+4.3 ps, inside the lanes). Hold at
+       FF fails in every mode by -30.4 ps on 9 endpoints: the SI pins behind
+       the same six scan inputs, and three BIST command registers of lane 2
+       (-2.4 ps at most), which the top's sign-off passes with the abstract.
+     - flat timing on top sign-off run 9 and lane sign-off run 10
+     - Allow the same minimum delay on the scan inputs as above. The lane 2
+       misses are within the 4 to 6 ps by which flat hold inside a lane reads
+       worse than the abstract.
    * - Top verdict
      - Hold at FF fails as above. Setup passes at +5.8 ps at SS in ``func``
        and ``mbist`` and at +5.37 ns in ``shift``. Signal slew, clocks,
        crossings, power, macros, placement, the bench, gate-level simulation
-       and equivalence pass, and so do routing, LVS and IR drop. DRC had not
-       finished.
+       and equivalence pass, and so do routing, DRC, LVS and IR drop. The run
+       ended ``SIGNOFF FAIL`` with 28 checks passed.
      - top sign-off run 9
      - Plan the chip on these figures as provisional.
    * - Size check
