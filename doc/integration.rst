@@ -731,8 +731,8 @@ verdict yet, and the figures here are read from its reports.
        (-2.4 ps at most), which the top's sign-off passes with the abstract.
      - flat timing on top sign-off run 9 and lane sign-off run 10
      - Allow the same minimum delay on the scan inputs as above. The lane 2
-       misses are within the 4 to 6 ps by which flat hold inside a lane reads
-       worse than the abstract.
+       misses are open, and listed with the flat timing row of the pending
+       list.
    * - Top verdict
      - Hold at FF fails as above. Setup passes at +5.8 ps at SS in ``func``
        and ``mbist`` and at +5.37 ns in ``shift``. Signal slew, clocks,
