@@ -42,7 +42,7 @@ build 5 ran at commit `fcb48af`; every other figure names its run.
 | Decoded output | at least 7,980 bits per 1,000 cycles | 8,000 | bench `test=workload` |
 | MBIST, start to done | at most 8,000 cycles | 5,243 | bench `test=mbist_pin` |
 | Lane synthesized cells, buffers aside | 52,000 planned, 78,000 allowed | 66,806 (72,170 with buffers) | lane sign-off run 10 |
-| Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,615 buffers aside; 19,775 with buffers, lanes as 8 cells | top sign-off run 7 (same RTL) |
+| Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,615 buffers aside; 19,775 with buffers, lanes as 8 cells | top sign-off run 9 |
 | Lane setup at SS, func and mbist, routed | at least 0 | +4.3 ps | lane sign-off run 10 |
 | Lane setup at SS, shift, routed | at least 0 | +5,523 ps | lane sign-off run 10 |
 | Lane hold, every mode, routed | at least 0 | +8.2 ps (FF), +23.2 ps (SS) | lane sign-off run 10 |
