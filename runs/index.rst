@@ -84,4 +84,5 @@ top ECO 6         top   threshold voltage swap   +5.8       0          -23.2    
 top sign-off 8    top   stopped in DRC           +5.8       0          -21.7      0        not run not read   top-closure.rst
 top ECO 7         top   stopped, hold buffers    +8.2 est.  0 est.     +0.4 est.  0        343     not read   top-closure.rst
 top sign-off 9    top   whole sign-off run       +5.8       0          -21.7      0        0       4,536      top-closure.rst
+lane sign-off 11  lane  SIGNOFF PASS, build 8    +4.3       0          +8.2       0        0       10,104     lane-signoff.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

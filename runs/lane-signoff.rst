@@ -308,3 +308,20 @@ Its figures are those of the ninth run (the same database), and
 ``--record`` wrote them to ``runs/signoff.csv``. The own scan flush of its
 final netlist (``make scan-flush-lane``) passed on all four chains. Lane build
 8 is now the lane under ``build/cmd_lane`` that the top uses.
+
+Eleventh run: lane build 8 with the extra bench runs
+----------------------------------------------------
+
+``signoff/cmd_lane.toml`` gained the two runs under ``[[extra_bench]]`` (the
+scan shift with the SRAM chip enable check, and the report order run) after
+the tenth run. ``signoff run signoff/cmd_lane.toml -j 3 --record`` on the
+same lane build 8 ended::
+
+    PASS  bench        15 of 15 items passed, 1333 s
+    PASS  mutants      2 of 2 items passed, 3352 s
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+    SIGNOFF PASS cmd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are the tenth run's, so ``runs/signoff.csv`` did not change. The
+run took 56 minutes on three cores beside a top detailed route.
