@@ -61,7 +61,9 @@ First review
      - high
      - The open travels in order through the slot queue and takes effect 16
        cycles after the previous block's last issue.
-     - ``test=backtoback``.
+     - ``test=backtoback``, and ``test=stream`` on the ``reopen`` case, which
+       aborts blocks just after a nibble issue with the next open queued
+       behind the abort.
    * - R7
      - Extra stages between the read and the write-back make the next nibble
        read a stale word.

@@ -506,8 +506,54 @@ def reset_case():
     return case
 
 
+def reopen_case():
+    """Abort blocks on lane 3 slot 2 just after a nibble issue, with the next open queued behind the abort.
+
+    Each round opens a 120-byte zero block and sends all but its last chunk, so the block is still
+    decoding when a malformed chunk aborts it. Those chunks fill the lane feed behind the open, so the
+    stream waits until the open takes effect, and a chunk for a slot with no open block then delays the
+    abort by a known number of cycles. The delay grows by one beat (two feed words) in each round, which
+    moves the abort across the slot's two-nibble period. Every high nibble of a zero block uses weight
+    set 0, the first word that a clear writes, and the text block opened behind the abort reads that set
+    in its first nibble.
+    """
+    seed = 1009
+    rng = random.Random(seed)
+    case = Case("reopen", "zero blocks on lane 3 slot 2 aborted by a malformed chunk while they decode, each "
+                "with the next open queued right behind the abort, the abort two cycles later in each round",
+                seed)
+    phase = case.phase()
+    stream = stream_id(3, 2)
+    idle_stream = stream_id(0, 1)
+    rounds = 16
+    filler_bytes = 1320
+
+    for number in range(rounds):
+        # Open a zero block
+        aborted = phase.open(stream, zero_block(120), "zero, aborted")
+        aborted.aborted = True
+        for index in range(len(aborted.chunks) - 1):
+            phase.chunk(aborted, index)
+
+        # Delay the abort
+        phase.beats += chunk_packet(idle_stream, bytes(filler_bytes + 8 * number))
+
+        # Abort and open behind it
+        # The chunk header carries tlast although it announces eight bytes.
+        phase.malformed(frame([header(KIND_CHUNK, stream, 8)]))
+        follower = phase.open(stream, text_block(rng, 8), "text, opened behind the abort")
+        phase.round_robin([follower])
+
+    case.notes += [f"aborted_stream = {stream}",
+                   f"rounds = {rounds}",
+                   f"delay = chunks of {filler_bytes} to {filler_bytes + 8 * (rounds - 1)} bytes for stream "
+                   f"{idle_stream}, which has no open block",
+                   f"expected_drop_count = {phase.drops}"]
+    return case
+
+
 BUILDERS = [workload_case, chunks_case, malformed_case, backtoback_case, adversarial_case,
-            bist_case, bistcfg_case, reset_case]
+            bist_case, bistcfg_case, reset_case, reopen_case]
 
 
 def main():

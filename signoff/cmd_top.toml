@@ -51,15 +51,18 @@ modes = ["func", "mbist"]
 reason = "scan_in reaches only the SI legs of the chains' first flops, which scan_en held at 0 leaves unselected in func and mbist"
 
 # Runs beyond the design's twelve
-# The design's bench already has its twelve runs, so these two stand here. The first raises scan_en
+# The design's bench already has its twelve runs, so these three stand here. The first raises scan_en
 # while the lanes still decode, and every SRAM model checks that its chip enable stays low. The
 # second holds m_axis_tready from MBIST cycle 520, while aborted words still fill the output, so
-# that a status report is requested behind the waiting MBIST report.
+# that a status report is requested behind the waiting MBIST report. The third aborts blocks on
+# lane 3 slot 2 just after a nibble issue, with the next open queued behind the abort, and runs
+# without gaps or stalls so that its delays keep their cycle.
 [[extra_bench]]
 top = "cmd_top_tb"
 files = ["tb/models/cmd_sram_fault_pkg.sv", "tb/cmd_tb_pkg.sv", "tb/cmd_top_tb.sv"]
 plusargs = [
   "+test=scan_shift +case=reset +seed=13 +gap_pct=10 +stall_pct=20",
   "+test=mbist_packet +case=bistcfg +seed=14 +stall_pct=95 +report_hold=520",
+  "+test=stream +case=reopen +seed=15",
 ]
 timescale = "1ns/1ps"

@@ -48,7 +48,7 @@ from cmd_model import (  # noqa: E402
 )
 
 CASES = ROOT / "tests" / "cases"
-CASE_NAMES = ["workload", "chunks", "malformed", "backtoback", "adversarial", "bist", "bistcfg", "reset"]
+CASE_NAMES = ["workload", "chunks", "malformed", "backtoback", "adversarial", "bist", "bistcfg", "reset", "reopen"]
 
 
 # Data sets
@@ -543,3 +543,28 @@ def test_backtoback_case_shows_configuration_order():
         except (AssertionError, IndexError):
             wrong = None
         assert wrong != block.data, block.summary()
+
+
+def test_reopen_case_queues_open_behind_abort():
+    print("reopen case: every malformed chunk on lane 3 slot 2 is followed at once by an open of that slot")
+    stream = stream_id(3, 2)
+    beats = read_beats(CASES / "reopen" / "in0.hex")
+
+    # Split the packets
+    headers = []
+    size = 0
+    for data, last in beats:
+        if size == 0:
+            headers.append([data & 0xFF, (data >> 8) & 0x1F, (data >> 16) & 0xFFFF, 0])
+        size += 1
+        if last:
+            headers[-1][3] = size
+            size = 0
+
+    # Find the chunk headers that end early
+    aborts = [index for index, (kind, target, length, size) in enumerate(headers)
+              if kind == KIND_CHUNK and target == stream and length > 0 and size == 1]
+    assert len(aborts) == 16
+    assert all(headers[index + 1][:2] == [KIND_OPEN, stream] for index in aborts)
+    words = CmdModel().run(beats)
+    assert sum(word.is_abort and word.tid == stream for word in words) == 16

@@ -67,7 +67,7 @@ build 5 ran at commit `fcb48af`; every other figure names its run.
 | Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass (lane build 8); top final netlist: 36 chains pass (top build 5) | `make scan-flush` |
 | Coverage (lines, branches) | 90% each | lane 99.0%, 99.2%; top 99.0%, 99.0% | `signoff --only coverage` |
 | Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (28 and 16 by the design's own twelve bench runs, which a release counts) | top sign-off run 9 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (28 and 16 by the design's own twelve bench runs, which a release counts) | `signoff --only mutants`, `runs/mutants.rst` |
 | Static IR drop, lane, func | at most 1% | 0.29% | lane sign-off run 10 |
 | Static IR drop, lane, mbist | at most 1% | 0.30% (2.11 mV), 52.3 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir`, lane build 8 |
 | Static IR drop, top, func | at most 2% | 1.85% on VDD, 1.73% on VSS, 470.4 mW | top sign-off run 9 |
@@ -175,11 +175,11 @@ stretch-stage enable stuck on, whose extra loads rewrite values already held;
 and the lane output slice loading data while its valid is low, which no lane
 port rule covers. At the top they are a stopped slot keeping an abort word
 instead of dropping it, node 0's hold register losing its C10 load, and a
-stop-machine branch that no input reaches. One top survivor has no run yet:
-lane 3 slot 2 marking its period end every fourth cycle, which lets a block
-open start its clear before the last write-back lands. The scan-mode
-chip-enable gate and the collector's report order are caught by two runs
-under `[[extra_bench]]`, which do not count at a release.
+stop-machine branch that no input reaches. The scan-mode chip-enable gate,
+the collector's report order and lane 3 slot 2 marking its period end every
+fourth cycle (which lets a block open behind an abort take effect before the
+slot's last nibble has left the pipeline) are caught by three runs under
+`[[extra_bench]]`, which do not count at a release.
 
 The lane is 2.6 times the 26,000-cell estimate, buffers aside, and the
 specification corrects the planned size. The locked limits plan 52,000 cells
