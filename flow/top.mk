@@ -88,10 +88,14 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/stamps/route
 # sizing and reroute repair with new and resized cells and route again (flow/top/eco.tcl says why
 # they are not used).
 TOP_ECO_REPAIR ?= vt
-TOP_ECO_HOLD_BUFFERS ?= 0
+TOP_ECO_HOLD_BUFFERS ?= 1
+
+# The stage reads only the lane LEF that the top's sign-off configuration names, so a change to the
+# configuration's bench runs does not redo it.
+TOP_SIGNOFF_LANE_LEF := $(shell sed -n '/^name = "cmd_lane"/{n;s/^lef = "\(.*\)"/\1/p}' signoff/cmd_top.toml)
 
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/route.odb top-force
-	@$(TOP_STAMP) $@ flow/top/eco.tcl flow/top/vt.tcl flow/top/hold_buffers.tcl flow/top/lane_check.tcl signoff/cmd_top.toml $(TOP_COMMON) $(TOP_LANE_LIB_FAST) $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef \
+	@$(TOP_STAMP) $@ flow/top/eco.tcl flow/top/vt.tcl flow/top/hold_buffers.tcl flow/top/lane_check.tcl $(TOP_SIGNOFF_LANE_LEF) $(TOP_COMMON) $(TOP_LANE_LIB_FAST) $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef \
 	  --text "TOP_ECO_REPAIR $(TOP_ECO_REPAIR) TOP_ECO_HOLD_BUFFERS $(TOP_ECO_HOLD_BUFFERS)"
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/eco

@@ -5,8 +5,21 @@
 # fill elsewhere stays where it is: an earlier ECO that took out all the fill and placed it again
 # moved decap cells, and so M1 shapes, all over the top, and its routing did not converge.
 set hold_cell HB1xp67_ASAP7_75t_R
-set hold_cells_per_endpoint 3
+set hold_cells_per_endpoint 5
 set fill_pattern {^(FILLER|DECAP)}
+
+# Hold floors at FF
+# An endpoint inside the top is lifted to the threshold voltage ECO's floor (flow/top/vt.tcl). A
+# lane's input pin is lifted further: flat timing of top sign-off run 9 with lane sign-off run 10
+# read hold 5 to 9 ps worse at the lane chains' first flops than the top's sign-off read at the
+# lane pins in front of them (-30.4 against -21.7 ps), and failed three of lane 2's BIST command
+# registers (-2.4 ps at most) behind pins that the top passes. The lane's timing view counts hold
+# at its pins from the lane's own clock tree, so the top keeps a margin there for what the view
+# leaves out.
+set hold_floor_top $vt_hold_floor
+set hold_floor_lane_pin 12
+# A delay cell is added only while the endpoint keeps this much setup slack at SS
+set hold_setup_reserve 30
 
 # List the fill cells of each row
 proc fill_by_row {block pattern} {
@@ -67,20 +80,44 @@ proc place_in_fill {inst x y} {
   return 1
 }
 
-# Find the endpoints still under 0 ps at ff
+# Find the endpoints under their floor at ff
+# Inside the top, endpoints under 0 ps; at a lane's input pin, endpoints under the lane pin floor.
+proc is_lane_pin {pin} {
+  lassign [sta::sta_to_db_pin $pin] iterm bterm
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return 0
+  }
+  return [[[$iterm getInst] getMaster] isBlock]
+}
 unset_case_analysis [get_ports scan_en]
-set paths [copy_paths [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 \
-  -endpoint_path_count 1 -slack_max 0]]
-progress "hold buffers: [llength $paths] endpoints below 0 ps at ff"
+set paths {}
+set lane_pins 0
+foreach path [copy_paths [find_timing_paths -path_delay min -scenes ff -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $hold_floor_lane_pin]] {
+  set endpoint [lindex $path 0]
+  if {[is_lane_pin $endpoint]} {
+    lappend paths [list $endpoint $hold_floor_lane_pin]
+    incr lane_pins
+  } elseif {[get_property $endpoint slack_min] < 0} {
+    lappend paths [list $endpoint $hold_floor_top]
+  }
+}
+progress "hold buffers: [llength $paths] endpoints at ff, $lane_pins of them lane pins under\
+  $hold_floor_lane_pin ps, the others under 0 ps"
 set changed_nets {}
 set added 0
 if {[llength $paths]} {
   set fill_rows [fill_by_row $block $fill_pattern]
   global_route -start_incremental
   foreach path $paths {
-    lassign $path endpoint points
+    lassign $path endpoint floor
     set name [get_full_name $endpoint]
-    for {set count 0} {$count < $hold_cells_per_endpoint && [get_property $endpoint slack_min] < $vt_hold_floor} {incr count} {
+    for {set count 0} {$count < $hold_cells_per_endpoint && [get_property $endpoint slack_min] < $floor} {incr count} {
+      if {[get_property $endpoint slack_max] < $hold_setup_reserve} {
+        progress [format "hold buffers:   %s left at %.1f ps of hold: setup at ss %.1f ps" $name \
+          [get_property $endpoint slack_min] [get_property $endpoint slack_max]]
+        break
+      }
       lassign [sta::sta_to_db_pin $endpoint] iterm bterm
       if {$iterm eq "NULL" || $iterm eq ""} {
         error "no instance pin for $name"
@@ -117,23 +154,36 @@ if {[llength $paths]} {
   filler_placement [list FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R]
   check_placement
 
-  # Route the changed nets
+  # Route the whole top again on its guides
+  # The router goes over the whole top even when only the changed nets lack wires. Started on the
+  # routed wires, it kept 343 spacing markers between the clock nets' non-default rule and the
+  # rails after 20 passes, and sign-off's routing check found width, end-of-line and corner markers
+  # around the collector's clock gates, none of which the route stage left. So every wire is taken
+  # off and the guides stay, as the route stage starts.
   foreach net [lsort -unique $changed_nets] {
     unroute $net
   }
   global_route -end_incremental -allow_congestion
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      unroute $net
+      incr unrouted
+    }
+  }
+  progress "hold buffers: took the wires off $unrouted more nets, guides kept"
   for {set attempt 1} {1} {incr attempt} {
-    progress "hold buffers: detailed routing of [llength [lsort -unique $changed_nets]] nets, attempt $attempt"
+    progress "hold buffers: detailed routing of the whole top, attempt $attempt"
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $top_build/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+      detailed_route -output_drc $top_build/reports/eco_drc.rpt -droute_end_iter $top_route_iterations -verbose 1
     } message]
     set output [utl::teeStringEnd]
     if {!$failed} {
       break
     }
     set pins [lmap {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]
-    if {$attempt == 3 || ![llength $pins]} {
+    if {$attempt == 4 || ![llength $pins]} {
       error "hold buffers: detailed routing: $message"
     }
     foreach pin [lsort -unique $pins] {
