@@ -275,3 +275,42 @@ route, a keep-out band inside the lane's edge, and a whole ``make signoff``
 from a clean checkout. The flat setup of build 4 passed only after the
 reference and the scan exception changed, so the -34.7 ps above is the old
 script's figure.
+
+Hold cells with a flat margin (top ECOs 8 and 9)
+------------------------------------------------
+
+Flat timing read hold 5 to 9 ps worse at the lane chains' first flops than top
+sign-off read at the lane pins in front of them, and failed three of lane 2's
+BIST command registers behind pins that the top passed. ``hold_buffers.tcl``
+now lifts a lane's input pin to 12 ps at FF and any other endpoint to 2 ps,
+with up to five HB1xp67 cells an endpoint, and adds a cell only while the
+endpoint keeps 30 ps of setup at SS. It runs after the swaps by default.
+
+Top ECO 8 started from build 5's ``route.odb``. After the same swaps as ECO 6,
+18 endpoints were under their floor (16 lane pins: the scan inputs of lanes 0,
+1 and 7, and ``bist_en``, ``bist_cmd_*`` and ``bist_res_sel[1]`` of lanes 2
+and 5), and 27 cells went in::
+
+    eco 04:48:43 hold buffers:   hold_eco_1 before u_lane0/scan_in[2]: -24.6 to -12.9 ps at ff
+    eco 04:48:46 hold buffers:   hold_eco_19 before u_lane2/bist_en: 6.6 to 18.0 ps at ff
+    eco 04:48:48 hold buffers: 27 inserted, hold at ff 0.4 ps, setup at ss 8.2 ps
+
+The router again passed over the whole top with the old wires in place. It
+stopped on the same scan enable pin in its third pass (DRT-1231), took that
+net's wires off, and started again. This time it ran to its end: 773, 700 and
+690 markers in the passes that rip up every net, then 352, and 345 for the
+last sixteen passes. 343 of them are spacing markers between clock nets and
+the M1 and M2 rails, held to the tree's non-default rule of double spacing,
+192 of them on the outputs of the collector's packing clock gates. The other
+2 are M2 shorts on the cell in front of lane 2's ``bist_res_sel[1]``. None of
+these stood in the route stage's own routing. The extracted result timed well
+(setup +5.6 ps at SS, hold +2.4 ps at FF, +18.3 ps at SS), but a routing check
+by sign-off (``--only routing``, stopped after 12 minutes) found 23 more
+markers in the strips it had finished. They were width and end-of-line markers
+on M3 in the collector and corner spacing on M5 at x = 366 um. Moving the
+shorted cell and routing its four nets again would have meant another pass
+over the same wires, so that repair was stopped in its first routing pass.
+
+Top ECO 9 makes the same cells in the same places and then takes the wires
+off every net, keeping the guides, so that the router starts as the route stage
+did, which left no marker on build 5.

@@ -95,7 +95,7 @@ Closed:
   formats, MBIST, resets, sizes and floorplan derivation; the interface
   (`doc/interface.rst`); the review table (`doc/design_review.rst`, rows R1 to
   R11 and S1 to S6).
-- The reference model (`model/`) and eight generated test cases
+- The reference model (`model/`) and nine generated test cases
   (`tests/cases/`), decoded back from their files by the model's tests.
 - The RTL of both levels at full size, `N_MODELS` = 3 (48 macros). The
   self-checking bench passes all twelve runs at both levels, coverage and
