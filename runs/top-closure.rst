@@ -311,6 +311,25 @@ on M3 in the collector and corner spacing on M5 at x = 366 um. Moving the
 shorted cell and routing its four nets again would have meant another pass
 over the same wires, so that repair was stopped in its first routing pass.
 
-Top ECO 9 makes the same cells in the same places and then takes the wires
-off every net, keeping the guides, so that the router starts as the route stage
-did, which left no marker on build 5.
+Top ECO 9 made the same swaps and the same 27 cells in the same places, then
+took the wires off every net and kept the guides, so that the router started
+as the route stage had. It ended with no marker after 29 passes in 58 minutes
+(12,444, 2,453, 1,772, 260, 119, 44 and so on to 1 in the twelfth pass and 0
+in the last), against 32 passes and 70 minutes for the route stage. The wire
+length stayed at 752,277 um (752,322 um before). On its own extraction::
+
+    eco 07:29:53 hold buffers: detailed routing left 0 violations
+    eco 07:30:52 saved, extracted: setup at ss 20.0 ps (total 0.0 ps), hold at ff 2.7 ps, hold at ss 20.3 ps
+
+Setup came out 14 ps better than the route stage's wires gave after the same
+swaps, since the critical feed station nets were routed again too.
+
+=========================== ============== ============== ==============
+Figure                      ECO 6 (swaps)  ECO 8          ECO 9
+=========================== ============== ============== ==============
+Hold cells                  0              27             27
+Router markers              0              345 (2 shorts) 0
+Setup at SS, extracted      +5.8 ps        +5.6 ps        +20.0 ps
+Hold at FF, extracted       -23.2 ps       +2.4 ps        +2.7 ps
+Hold at SS, extracted       +18.5 ps       +18.3 ps       +20.3 ps
+=========================== ============== ============== ==============

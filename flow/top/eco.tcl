@@ -87,12 +87,8 @@ if {$eco_repair eq "vt"} {
   source [file join [file dirname [info script]] vt.tcl]
   report_slack "after the swaps, on route.spef"
   # Hold buffers (flow/top/hold_buffers.tcl) follow the swaps by default (TOP_ECO_HOLD_BUFFERS in
-  # flow/top.mk). On build 5 they lifted every hold endpoint over 0 ps in the estimate. Routing
-  # their 20 nets goes over the whole top: the first try left 384 markers after the first pass and
-  # 343 after the second, then stopped on a scan enable pin without an access point (DRT-1231) in
-  # the third, and was stopped there by hand. The route stage's own routing of build 5 fell from
-  # 12,263 markers to 1,752 in its first three passes, which rip up every net, and to 230 in the
-  # fourth, the first that mends only the markers, so three passes were too few to judge.
+  # flow/top.mk). They route the whole top again on its guides, which on build 5 took 58 minutes
+  # and left no marker, where routing over the old wires had kept 345.
   if {[info exists ::env(TOP_ECO_HOLD_BUFFERS)] && $::env(TOP_ECO_HOLD_BUFFERS)} {
     source [file join [file dirname [info script]] hold_buffers.tcl]
     report_slack "after the hold buffers, new nets without wires"
