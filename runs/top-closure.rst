@@ -333,3 +333,15 @@ Setup at SS, extracted      +5.8 ps        +5.6 ps        +20.0 ps
 Hold at FF, extracted       -23.2 ps       +2.4 ps        +2.7 ps
 Hold at SS, extracted       +18.5 ps       +18.3 ps       +20.3 ps
 =========================== ============== ============== ==============
+
+Sign-off runs 10 and 11 on ECO 9
+--------------------------------
+
+Top sign-off run 10 judged ECO 9's database with the pending row for hold at
+FF still in place. Its slack group found no miss left under that row::
+
+    FAIL  slack        45 of 46 items passed, 787 s
+            fail pending/hold/*/FF: nothing fails under the pending row cmd_top:slack:hold/*/FF: remove the row
+
+Every group before it had passed. The row was removed, and run 10 was stopped
+there so that run 11 could start at once with the same database.
