@@ -87,4 +87,6 @@ top sign-off 9    top   whole sign-off run       +5.8       0          -21.7    
 lane sign-off 11  lane  SIGNOFF PASS, build 8    +4.3       0          +8.2       0        0       10,104     lane-signoff.rst
 top ECO 8         top   hold cells, not kept     +5.6       0          +2.4       0        345     not read   top-closure.rst
 top ECO 9         top   hold cells, rerouted     +20.0      0          +2.7       0        0       not read   top-closure.rst
+top sign-off 10   top   stopped, pending row     not read   not read   pass       0        not run not read   top-closure.rst
+top sign-off 11   top   SIGNOFF PASS, ECO 9      +20.0      0          +2.7       0        0       4,538      top-closure.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

@@ -345,3 +345,47 @@ FF still in place. Its slack group found no miss left under that row::
 
 Every group before it had passed. The row was removed, and run 10 was stopped
 there so that run 11 could start at once with the same database.
+
+``signoff run signoff/cmd_top.toml --record`` (run 11), on the same database
+with lane build 8 under the top, ended::
+
+    PASS  slack        45 of 45 items passed, 677 s
+    PASS  lvs          7 of 7 items passed, 1104 s
+    PASS  ir           2 of 2 items passed, 1295 s
+    PASS  routing      6 of 6 items passed, 1563 s
+    PASS  drc          3 of 3 items passed, 3134 s
+            note: the deck ran on 922 of the die's 4608 windows; --seed draws others
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cmd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its worst hold at FF is +2.7 ps inside ``g_link[5].u_bist_pipe``. The own
+checks then ran on its netlists and database: ``make flat-timing`` with lane
+sign-off run 11 passed in every mode (flat timing: PASS), the top scan flush
+passed on all 36 chains, and the bump and floorplan checks passed. Flat hold
+at FF rose from -30.4 ps to +2.7 ps, and its worst endpoints now lie in the
+BIST pipes and in ``u_lane4/bist_res_sel_q[1]``::
+
+     session  setup WNS  setup TNS  fails  hold WNS  hold TNS  fails  clk min  clk mean  clk max   skew  offset  time s  verdict
+     func_SS        4.3        0.0      0      20.3       0.0      0    724.6     859.9    925.8  201.2    83.3     310     PASS
+     func_FF      246.7        0.0      0       2.7       0.0      0    441.4     545.4    618.3  177.0    99.3     321     PASS
+
+================================ ============== ==============
+Figure                           Run 9          Run 11
+================================ ============== ==============
+Verdict                          SIGNOFF FAIL   SIGNOFF PASS
+Setup at SS, func and mbist      +5.8 ps        +20.0 ps
+Hold at FF                       -21.7 ps       +2.7 ps
+Hold at SS                       +18.7 ps       +20.3 ps
+Port skew at SS                  37.2 ps        37.3 ps
+Clock slew at TT                 38.5 ps        38.2 ps
+Placed cells                     28,682         28,709
+Cell area                        4,536 um2      4,537.6 um2
+Router's wire length          752,322 um     752,277 um
+Power, func                      470.4 mW       470.4 mW
+IR drop, worst rail              1.85%          1.85%
+Flat setup at SS                 +4.3 ps        +4.3 ps
+Flat hold at FF                  -30.4 ps       +2.7 ps
+================================ ============== ==============
+
+Not done: a whole ``make signoff`` from a clean checkout, which a release
+needs.

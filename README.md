@@ -18,22 +18,22 @@ eight lanes in the L, the hub right of the inner corner, and the station buses
 in the bottom channel, the middle channel and the widened column beside the
 hub. The routed lane (152 x 227 um) is in `doc/img/cmd_lane_routed.png`.
 
-The design is **not signed off** as a whole: the lane is, the top is not.
-Both levels are routed to GDS and have had whole `signoff run`s in all three
-modes. Lane build 8, built by the flow of commit `c2e6da1`, is signed off:
-lane sign-off run 10 ended `SIGNOFF PASS` with 28 checks passed, and its
-figures are recorded in `runs/signoff.csv` (`runs/lane-signoff.rst`). Top
-build 5 (flow of commit `ad981f7`, its ECO stage with the lane abstract check
-of commit `7efeae5`) was built from synthesis on lane build 8's abstract, with
-BUFx12f channel repeaters at most 100 um apart and a 25% slew margin. Top
-sign-off run 9 on it, with lane build 8 under the top, ended `SIGNOFF FAIL`
-with 28 checks passed, on hold (and on the record check, which compares with
-run 7's recorded figures of build 4): hold at FF misses by 21.7 ps on 6 paths from `scan_in` ports into
-the scan inputs of lanes 0, 1 and 7. Setup (+5.8 ps at SS), signal slew,
-routing, DRC, LVS, IR drop, clocks, macros and the crossings pass
-(`runs/top-closure.rst`). The RTL is frozen at commit `989c6db` (see RTL
-freeze below). Top sign-off run 9, the flat timing and the gate-level MBIST runs of top
-build 5 ran at commit `fcb48af`; every other figure names its run.
+Both levels are signed off, but release 1.0 has not been made, because a
+release needs one whole `make signoff` from a clean checkout, which has not
+been run. Lane build 8, built by the flow of commit `c2e6da1`, is signed off:
+lane sign-off run 11, with the three extra bench runs in its configuration,
+ended `SIGNOFF PASS` with 28 checks passed (`runs/lane-signoff.rst`). Top
+build 5 (flow of commit `ad981f7`) was built from synthesis on lane build 8's
+abstract, with BUFx12f channel repeaters at most 100 um apart and a 25% slew
+margin. Its ECO stage (commit `4cf8ea5`) swaps threshold voltages, puts 27
+hold delay cells in front of the endpoints left under their floor, and routes
+the whole top again on its guides (top ECO 9). Top sign-off run 11 on it, with
+lane build 8 under the top, ended `SIGNOFF PASS` with 29 checks passed, and
+`--record` wrote its figures to `runs/signoff.csv` (`runs/top-closure.rst`).
+Flat timing across both levels, the scan flush, the bump and floorplan checks
+and `make handoff` pass on it. The RTL is frozen at commit `989c6db` (see RTL
+freeze below). Top sign-off run 11 and the checks on its netlists ran at
+commit `b68c36a`; every other figure names its run.
 
 ## Targets and results
 
@@ -41,38 +41,38 @@ build 5 ran at commit `fcb48af`; every other figure names its run.
 |---|---|---|---|
 | Decoded output | at least 7,980 bits per 1,000 cycles | 8,000 | bench `test=workload` |
 | MBIST, start to done | at most 8,000 cycles | 5,243 | bench `test=mbist_pin` |
-| Lane synthesized cells, buffers aside | 52,000 planned, 78,000 allowed | 66,806 (72,170 with buffers) | lane sign-off run 10 |
-| Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,615 buffers aside; 19,775 with buffers, lanes as 8 cells | top sign-off run 9 |
-| Lane setup at SS, func and mbist, routed | at least 0 | +4.3 ps | lane sign-off run 10 |
-| Lane setup at SS, shift, routed | at least 0 | +5,523 ps | lane sign-off run 10 |
-| Lane hold, every mode, routed | at least 0 | +8.2 ps (FF), +23.2 ps (SS) | lane sign-off run 10 |
-| Lane clock latency and skew | | 351 ps, 58 ps of skew | lane sign-off run 10 |
-| Lane clock slew at TT | at most 60 ps | 52.6 ps, no pin over (build 8); 85.5 ps in build 5 and 71.9 ps in build 6 | lane sign-off runs 10, 6 and 7 |
-| Lane signal slew and load | at most 0.32 ns, Liberty's load | pass at every corner | lane sign-off run 10 |
-| Lane routing, DRC, LVS | no marker, open or short | pass | lane sign-off run 10 |
-| Lane power, func workload | | 57.7 mW (36.0 mW in the SRAMs) | lane sign-off run 10 |
-| Lane utilization | 54% planned | 56.7% routed, 82,359 cells | lane sign-off run 10 |
+| Lane synthesized cells, buffers aside | 52,000 planned, 78,000 allowed | 66,806 (72,170 with buffers) | lane sign-off run 11 |
+| Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,615 buffers aside; 19,775 with buffers, lanes as 8 cells | top sign-off run 11 |
+| Lane setup at SS, func and mbist, routed | at least 0 | +4.3 ps | lane sign-off run 11 |
+| Lane setup at SS, shift, routed | at least 0 | +5,523 ps | lane sign-off run 11 |
+| Lane hold, every mode, routed | at least 0 | +8.2 ps (FF), +23.2 ps (SS) | lane sign-off run 11 |
+| Lane clock latency and skew | | 351 ps, 58 ps of skew | lane sign-off run 11 |
+| Lane clock slew at TT | at most 60 ps | 52.6 ps, no pin over (build 8); 85.5 ps in build 5 and 71.9 ps in build 6 | lane sign-off runs 11, 6 and 7 |
+| Lane signal slew and load | at most 0.32 ns, Liberty's load | pass at every corner | lane sign-off run 11 |
+| Lane routing, DRC, LVS | no marker, open or short | pass | lane sign-off run 11 |
+| Lane power, func workload | | 57.7 mW (36.0 mW in the SRAMs) | lane sign-off run 11 |
+| Lane utilization | 54% planned | 56.7% routed, 82,359 cells | lane sign-off run 11 |
 | Top global route | no overflow | 0 (setup -1.3 ps, hold +10.6 ps at FF) | top build 5, `runs/top-closure.rst` |
-| Top setup at SS, routed | at least 0 | +5.8 ps in func and mbist, +5.37 ns in shift, after the threshold voltage ECO (-0.2 ps before it) | top sign-off run 9 |
-| Top hold, routed | at least 0 | **-21.7 ps at FF** on 6 scan_in paths into lanes 0, 1 and 7 (-61.7 ps in all), +18.7 ps at SS | top sign-off run 9 |
-| Top signal slew and load | at most 0.32 ns, Liberty's load | pass at every corner (0.459 ns on 37 pins at SS in build 4, run 7) | top sign-off run 9 |
-| Top port skew | at most 58.8 ps | pass, 37.2 ps at SS | top sign-off run 9 |
-| Top clock slew at TT | at most 60 ps | pass, 38.5 ps | top sign-off run 9 |
-| Top routing | no marker, open or short | pass (7 markers against lane 2's newer abstract in build 4, run 7) | top sign-off run 9 |
-| Top LVS | no short or open | pass | top sign-off run 9 |
-| Top DRC | no marker beyond a stock block's | pass, 0 markers beyond a stock block's (922 of 4,608 windows) | top sign-off run 9 |
-| SLVT share | at most 28% per level | lane 14.6% (12,056 of 82,359), top under 0.1% (2 of 28,682) | lane ECO of build 8, top build 5's ECO |
+| Top setup at SS, routed | at least 0 | +20.0 ps in func and mbist, +5.37 ns in shift | top sign-off run 11 |
+| Top hold, routed | at least 0 | +2.7 ps at FF, +10.4 ps at TT, +20.3 ps at SS (-21.7 ps at FF on 6 scan_in paths before the hold cells, run 9) | top sign-off run 11 |
+| Top signal slew and load | at most 0.32 ns, Liberty's load | pass at every corner (0.459 ns on 37 pins at SS in build 4, run 7) | top sign-off run 11 |
+| Top port skew | at most 58.8 ps | pass, 37.3 ps at SS | top sign-off run 11 |
+| Top clock slew at TT | at most 60 ps | pass, 38.2 ps | top sign-off run 11 |
+| Top routing | no marker, open or short | pass (7 markers against lane 2's newer abstract in build 4, run 7) | top sign-off run 11 |
+| Top LVS | no short or open | pass | top sign-off run 11 |
+| Top DRC | no marker beyond a stock block's | pass, 0 markers beyond a stock block's (922 of 4,608 windows) | top sign-off run 11 |
+| SLVT share | at most 28% per level | lane 14.6% (12,056 of 82,359), top under 0.1% (2 of 28,709) | lane ECO of build 8, top ECO 9 |
 | Scan chains | 36, each within 10% of its level's mean | lane 4 of 1,743 to 1,744; top 4 of 1,298 to 1,299 | floorplan checks |
 | At-speed MBIST on the final netlists | bist_done within 8,000 cycles, every macro's result | 5,214 cycles from the pin, 5,215 from a packet; 48 macros as expected in 5 runs with planted faults (zero delay) | `make bist-gatesim`, `runs/bist-gatesim.rst` |
-| Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass (lane build 8); top final netlist: 36 chains pass (top build 5) | `make scan-flush` |
+| Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass (lane build 8); top final netlist: 36 chains pass (top ECO 9) | `make scan-flush` |
 | Coverage (lines, branches) | 90% each | lane 99.0%, 99.2%; top 99.0%, 99.0% | `signoff --only coverage` |
 | Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (28 and 16 by the design's own twelve bench runs, which a release counts) | `signoff --only mutants`, `runs/mutants.rst` |
-| Static IR drop, lane, func | at most 1% | 0.29% | lane sign-off run 10 |
+| Static IR drop, lane, func | at most 1% | 0.29% | lane sign-off run 11 |
 | Static IR drop, lane, mbist | at most 1% | 0.30% (2.11 mV), 52.3 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir`, lane build 8 |
-| Static IR drop, top, func | at most 2% | 1.85% on VDD, 1.73% on VSS, 470.4 mW | top sign-off run 9 |
+| Static IR drop, top, func | at most 2% | 1.85% (12.96 mV) on the worst rail, 470.4 mW | top sign-off run 11 |
 | Static IR drop, top, mbist | at most 2% | 1.85% on the worst rail (12.96 mV), 469.7 mW | `signoff/cmd_top_mbist.toml --only power,ir`, top build 5 |
-| Flat timing across both levels | no negative slack | setup +4.3 ps at SS in func and mbist, shift passes; **hold -30.4 ps at FF** in every mode on 9 endpoints (-106.3 ps in all): the 6 scan inputs of the top's hold miss and 3 BIST command registers of lane 2; hold +18.7 ps at SS | `make flat-timing`, top sign-off run 9 with lane sign-off run 10 |
+| Flat timing across both levels | no negative slack | pass in func, mbist and shift: setup +4.3 ps at SS (inside the lanes), hold +2.7 ps at FF and +20.3 ps at SS (-30.4 ps at FF on 9 endpoints before the hold cells, run 9) | `make flat-timing`, top sign-off run 11 with lane sign-off run 11 |
 
 The timing figures are the sign-off runs': OpenSTA on the extracted layout at
 SS, TT and FF, 5% derate and the specification's uncertainty. The SRAM macros
@@ -107,65 +107,63 @@ Closed:
   fill, stream, and the abstract views (LEF and one Liberty file per corner,
   each in a session of its own, from an SDC without a driving cell on the
   clock port, with the registers' mean clock arrival).
-- Lane build 8 is signed off: lane sign-off run 10 (whole, all three modes)
-  is `SIGNOFF PASS` with 28 checks passed, and `runs/signoff.csv` holds its
-  figures. Its clock tree stage brings leaf buffers more than 30 um from
-  their registers to the registers' centre and splits leaves whose registers
-  span more than 60 um; clock slew is 52.6 ps at TT (`runs/lane-signoff.rst`).
+- Lane build 8 is signed off: lane sign-off run 11 (whole, all three modes,
+  with the extra bench runs) is `SIGNOFF PASS` with 28 checks passed, and
+  `runs/signoff.csv` holds its figures. Its clock tree stage brings leaf
+  buffers more than 30 um from their registers to the registers' centre and
+  splits leaves whose registers span more than 60 um; clock slew is 52.6 ps at
+  TT (`runs/lane-signoff.rst`).
 - The top through every stage to GDS: the designed clock trunk with a tap at
   every lane pin, balanced to the lanes' mean register arrival from their
   views; a placement that keeps every net in the channels; global routing
   without overflow; detailed routing without markers; fill and stream; a
-  timing ECO by cell swaps on the routed wires, which closed setup and hold
-  on build 4 (top ECO 5) and setup on build 5.
+  timing ECO that swaps cells on the routed wires, then puts hold delay cells
+  in the fill in front of the endpoints under their floor (12 ps at a lane
+  pin, 2 ps elsewhere, at FF) and routes the whole top again on its guides.
 - A whole `signoff run` of the top in all three modes on every build, and the
-  MBIST IR variant of both levels. Every miss stands in `signoff/pending`.
+  MBIST IR variant of both levels. `signoff/pending` is empty.
 - The own checks: four-state reset check at both levels, elaboration at
   `N_MODELS` = 2, 3 and 4, the floorplan and scan checks of both levels, the
   scan flush on the final netlists (and its failure on a chain with one scan
   input moved), flat timing and the clock report across both levels on the
   sign-off runs' netlists and parasitics (`scripts/flat_timing.py`), the top's
   bump feed points, and the MBIST power variants (`signoff/cmd_*_mbist.toml`).
-- Top build 5 on lane build 8's abstract (`runs/top-closure.rst`): the ECO
-  stage stops when the lanes' abstract in the routed database differs from
-  the LEF that the top's sign-off names; BUFx12f channel repeaters at most
-  100 um apart and a 25% slew margin cleared every slew miss; routing is clean
-  against the current lane abstract.
+- Top build 5 on lane build 8's abstract is signed off (`runs/top-closure.rst`):
+  the ECO stage stops when the lanes' abstract in the routed database differs
+  from the LEF that the top's sign-off names; BUFx12f channel repeaters at most
+  100 um apart and a 25% slew margin cleared every slew miss; top ECO 9's 27
+  hold cells cleared the hold miss on the scan inputs, and its reroute left no
+  marker. Top sign-off run 11 is `SIGNOFF PASS` with 29 checks passed, and
+  `runs/signoff.csv` holds its figures.
 - Flat timing counts the top's port budgets from the top register nearest the
   top's own mean clock arrival, as the top's sign-off does, and the scan pins'
   setup is false-pathed in func and mbist, where scan_en is held at 0 (the
-  crossing is listed as static). Flat setup passes at SS (+4.3 ps).
+  crossing is listed as static). On top sign-off run 11 and lane sign-off run
+  11 it passes in all three modes at SS and FF.
 - Hand-off work: the at-speed MBIST simulation on the final netlists
   (`make bist-gatesim`, zero delay, its timing resting on the mbist-mode
   sign-off timing), the MBIST address map (`doc/bist_map.rst`), the scan chain
   map (`doc/scan_chains.rst`), the integration notes (`doc/integration.rst`)
   and `make handoff`, which writes the views of both levels with a manifest.
-  Run on top sign-off run 9 and lane sign-off run 10, it wrote 34 files
-  (994.3 MB), and its manifest marks the top as not signed off.
+  Run on top sign-off run 11 and lane sign-off run 11, it wrote 34 files
+  (994.0 MB), and its manifest gives both runs' verdict as PASS.
 
-Open (each sign-off item stands in `signoff/pending` with its figure):
+Open (`signoff/pending` is empty):
 
-- Top hold at FF: -21.7 ps on 6 paths from `scan_in` ports into the scan
-  inputs of lanes 0, 1 and 7, in every mode (top sign-off run 9). The global
-  route's estimate gave them at least 10.6 ps, and the extraction took at
-  least 43 ps away. The swaps of the ECO had no twin that keeps the routed
-  access points. Delay cells placed in the fill fixed them in the estimate,
-  but the incremental routing of their 20 nets did not converge (384 and 343
-  markers after two passes over the whole top, then DRT-1231) and was stopped.
-  The next top build needs a hold margin on the scan inputs at global route.
-- Flat timing fails hold at FF in every mode: -30.4 ps on 9 endpoints,
-  6 of them the same scan inputs and 3 BIST command registers of lane 2, which
-  the top's sign-off passes with the lane abstract (at most -2.4 ps flat).
-  Setup passes at SS in every mode.
-- Top sign-off run 9 ended `SIGNOFF FAIL` on hold, so the top is not signed
-  off, and no release has been made. `runs/signoff.csv` still holds top
-  sign-off run 7's figures (build 4), since only passing runs are recorded
-  there now.
-- The lane's sign-off configuration gained the two extra bench runs after
-  lane sign-off run 10; the lane has not been signed off again with them (its
-  bench, coverage and mutant groups pass with them).
+- Release 1.0. A release needs one whole `make signoff` from a clean checkout
+  and an empty build folder, then `signoff run --release` on each level and
+  `make handoff`. That has not been run: it takes about six hours of machine
+  time (a lane build, a top build, both sign-offs and the own checks). The
+  signed-off databases were built stage by stage, and the top's ECO stage was
+  run alone on build 5's routed database.
+- In the build folder of these runs, the lane's synthesis and floorplan stamps
+  no longer match lane build 8's (a later `make` rewrote them, with the same
+  synthesized netlist), so `make` there would build the lane again from its
+  floorplan. A clean checkout is not affected.
 - No keep-out band stands inside the lane's edge, so a new lane build means a
   new top build from synthesis.
+- The two extra top bench runs and the run for the lane 3 slot 2 period end
+  sit under `[[extra_bench]]`, which a release does not count.
 
 Mutant survivors that no test at the ports can tell stay listed, with their
 reasons in `runs/mutants.rst`. At the lane they are an inverted bit of the
