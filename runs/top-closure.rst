@@ -380,7 +380,7 @@ Port skew at SS                  37.2 ps        37.3 ps
 Clock slew at TT                 38.5 ps        38.2 ps
 Placed cells                     28,682         28,709
 Cell area                        4,536 um2      4,537.6 um2
-Router's wire length          752,322 um     752,277 um
+Router's wire length             752,322 um     752,277 um
 Power, func                      470.4 mW       470.4 mW
 IR drop, worst rail              1.85%          1.85%
 Flat setup at SS                 +4.3 ps        +4.3 ps
