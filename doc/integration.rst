@@ -11,10 +11,12 @@ accelerator's DMA and CRC block, whose stream ports meet the decoder's on the
 notch edges.
 
 Unless a table names another run, every figure here comes from top sign-off
-run 9 (top build 5, with lane build 8 under it) and lane sign-off run 10 (lane
-build 8). Run 9 had not finished when these notes were written, so its figures
-are read from its timing, power and IR-drop reports, not from its final record.
-The top is not signed off. What is still open is listed under `Known misses`_.
+run 11 (top build 5 after its ECO 9, with lane build 8 under it) and lane
+sign-off run 11 (lane build 8). Both ended ``SIGNOFF PASS``. ECO 9 added 27
+hold delay cells in front of the lanes' scan and BIST command pins and routed
+the whole top again on the same global routes. Figures that name top sign-off
+run 9 describe build 5 before that ECO. No release has been made. What is
+still open is listed under `Known misses`_.
 
 .. image:: img/cmd_top_routed.png
    :width: 100%
@@ -300,11 +302,11 @@ figures rest on the specification's SRAM power (4 mW per 256x128 and 3 mW per
 ============ ====== ================= ================= ===== ======================
 Level        Mode   VDD               VSS               Limit Run
 ============ ====== ================= ================= ===== ======================
-top          func   1.85% (13.0 mV)   1.73% (12.1 mV)   2.0%  top sign-off run 9
+top          func   1.85% (13.0 mV)   1.73% (12.1 mV)   2.0%  top sign-off run 11
 top          mbist  1.85% (13.0 mV)   1.73% (12.1 mV)   2.0%  MBIST power variant
                                                               on top build 4
                                                               (ECO 5)
-lane         func   0.27% (1.9 mV)    0.29% (2.06 mV)   1.0%  lane sign-off run 10
+lane         func   0.27% (1.9 mV)    0.29% (2.06 mV)   1.0%  lane sign-off run 11
 lane         mbist  0.25% (1.78 mV)   0.30% (2.11 mV)   1.0%  MBIST power variant
                                                               on lane build 8
 ============ ====== ================= ================= ===== ======================
@@ -312,8 +314,8 @@ lane         mbist  0.25% (1.78 mV)   0.30% (2.11 mV)   1.0%  MBIST power varian
 The top's worst drop lies over ``u_lane4`` on ``VDD`` and over ``u_lane6`` on
 ``VSS``. Added to the lane's worst drop, it comes to 2.12% on ``VDD`` and 2.02%
 on ``VSS`` in ``func``, within the 3%. The block draws 470.4 mW at TT on the
-bench's workload in ``func`` (top sign-off run 9). The top's own cells take
-9.1 mW of it, and each lane counts with the 57.7 mW of lane sign-off run 10.
+bench's workload in ``func`` (top sign-off run 11). The top's own cells take
+9.1 mW of it, and each lane counts with the 57.7 mW of lane sign-off run 11.
 The MBIST variant has not been run on top build 5. On top build 4 it gave
 469.6 mW, counting every lane at that functional power as well, although a
 lane draws 52.3 mW over the march (MBIST variant on lane build 8).
@@ -343,25 +345,25 @@ count from the mean arrival at the top's registers.
      - FF
      - Run
    * - Mean arrival at the top's 5,193 registers
-     - 804.7 ps
-     - 610.2 ps
-     - 494.4 ps
-     - top sign-off run 9
+     - 805.0 ps
+     - 610.6 ps
+     - 494.7 ps
+     - top sign-off run 11
    * - Skew of the top's registers
-     - 109.1 ps
+     - 109.8 ps
      -
      -
-     - top sign-off run 9
+     - top sign-off run 11
    * - Port registers from that mean (limit 58.8 ps)
-     - 37.2 ps
-     - 28.0 ps
-     - 22.5 ps
-     - top sign-off run 9
+     - 37.3 ps
+     - 28.1 ps
+     - 22.6 ps
+     - top sign-off run 11
    * - Clock slew (limit 60 ps)
      -
-     - 38.5 ps
+     - 38.2 ps
      -
-     - top sign-off run 9
+     - top sign-off run 11
    * - Lane clock pins (tap outputs)
      - 599.7 to 622.2 ps
      -
@@ -376,29 +378,31 @@ count from the mean arrival at the top's registers.
      - 351.4 ps
      - 255.7 ps
      - 204.1 ps
-     - lane sign-off run 10
+     - lane sign-off run 11
    * - Skew of a lane's registers
      - 58.1 ps
      -
      -
-     - lane sign-off run 10
+     - lane sign-off run 11
    * - Lane clock slew (limit 60 ps)
      -
      - 52.6 ps
      -
-     - lane sign-off run 10
+     - lane sign-off run 11
 
 The lane's own sign-off drives its clock pin from a ``BUFx2``. The lane's views
 leave that driver out, and the top's tree is balanced to the views' arrival
 after each lane pin.
 
 Across both levels, flat timing (``make flat-timing``) on the netlists and
-parasitics of top sign-off run 7 (top build 4) and lane sign-off run 10
+parasitics of top sign-off run 7 (top build 4) and lane sign-off run 11
 measured the arrival at every register and SRAM clock pin in ``func``, and
 the table below describes build 4. On top build 5 (sign-off run 9) the same
 measurement gave the arrivals from 724.7 to 926.3 ps at SS (mean 860.1 ps,
 lane groups up to 84.1 ps from the top's mean) and from 441.4 to 617.8 ps at
-FF (mean 545.5 ps, up to 99.1 ps).
+FF (mean 545.5 ps, up to 99.1 ps). On top sign-off run 11 it gave 724.6 to
+925.8 ps at SS (mean 859.9 ps, up to 83.3 ps) and 441.4 to 618.3 ps at FF
+(mean 545.4 ps, up to 99.3 ps).
 
 ================================== ====================== ======================
 Group                              SS                     FF
@@ -594,7 +598,7 @@ Top level
 
 The top's input and output delays are set by interface and mode in
 ``constraints/cmd_top_common.sdc``. They count from the mean clock arrival at
-the top's own registers (804.7 ps at SS in top sign-off run 9). A budget is the
+the top's own registers (805.0 ps at SS in top sign-off run 11). A budget is the
 time the path outside the block may take, so a stream input must reach its pin
 within 530 ps of the clock edge at that mean, and a stream output leaves the
 block 530 ps for the wire and the receiving register's setup. The minimum delay
@@ -637,8 +641,10 @@ The worst slack on each interface, from the worst path of each endpoint in
 top sign-off run 9, shows how much of each budget is left. Setup is given for
 ``func`` and ``mbist``, which agree, and for ``shift`` on the scan pins, whose
 setup is a false path in the other two modes. Hold is the worst of all three
-modes. The hold of six ``scan_in`` bits fails at FF (see `Known misses`_), and
-the thin hold margins on ``bist_sel`` and ``m_axis_tready`` mean that your
+modes. The table was not read again for run 11. There the top's worst setup
+is +20.0 ps and its worst hold +2.7 ps, so no interface is under those, and
+the hold cells of ECO 9 lifted the six ``scan_in`` bits that failed in run 9.
+The thin hold margins on ``bist_sel`` and ``m_axis_tready`` mean that your
 outside minimum delay must stay at or above 0 ps.
 
 ================== ================== ====================== ==================== =====================
@@ -651,7 +657,7 @@ Interface          Setup at SS        Setup path             Hold (worst corner)
 ``rst_n``          +18.5 ps           into the output slice  +29.6 ps (FF)        ``hub_rst_n``
 BIST inputs        +181.9 ps          ``bist_start``         +12.9 ps (FF)        ``bist_sel[5]``
 BIST outputs       +171.5 ps          ``bist_done``          +130.4 ps (FF)       ``bist_fail_addr[2]``
-``scan_in``        +5,413.4 ps        ``scan_in[23]``        -21.7 ps (FF)        ``scan_in[2]``
+``scan_in``        +5,413.4 ps        ``scan_in[23]``        -21.7 ps (FF), run 9 ``scan_in[2]``
                    (shift)
 ``scan_out``       +5,365.8 ps        ``scan_out[12]``       +40.1 ps (FF)        ``scan_out[35]``
                    (shift)
@@ -674,7 +680,7 @@ func, mbist 300 ps            0 ps              300 ps            0 ps
 shift       4,000 ps          0 ps              4,000 ps          0 ps
 =========== ================= ================= ================= =================
 
-In lane sign-off run 10, the lane's port registers lay within 6.9 ps of the
+In lane sign-off run 11, the lane's port registers lay within 6.9 ps of the
 lane's mean at SS. The worst port slacks were +399.1 ps for input setup
 (``feed_valid``, SS), +8.6 ps for input hold (``scan_in``, FF), +607.9 ps for
 output setup (``scan_out``, SS) and +43.5 ps for output hold (``bist_res``,
@@ -698,10 +704,10 @@ specification's macro power and are estimates as well.
 Known misses
 ------------
 
-The top is not signed off. Top sign-off run 9, on top build 5 with lane
-build 8, fails on hold at FF, and lane sign-off run 10 ended ``SIGNOFF PASS``.
-Run 9 had not ended when these notes were written, so it has no final
-verdict yet, and the figures here are read from its reports.
+Both levels are signed off: top sign-off run 11 and lane sign-off run 11
+ended ``SIGNOFF PASS``, and flat timing across both levels passes in every
+mode (setup +4.3 ps at SS inside the lanes, hold +2.7 ps at FF). What remains
+is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -711,44 +717,24 @@ verdict yet, and the figures here are read from its reports.
      - Figure
      - Run
      - What it means for you
-   * - Top hold at FF
-     - -21.7 ps in ``func``, ``mbist`` and ``shift`` on 6 endpoints (-61.7 ps
-       in all), every one a path from a ``scan_in`` port straight to a lane's
-       ``scan_in`` pin: ``scan_in[0]``, ``[2]`` and ``[3]`` into ``u_lane0``
-       (worst -21.7 ps on bit 2), ``scan_in[6]`` and ``[7]`` into ``u_lane1``
-       and ``scan_in[29]`` into ``u_lane7``. Every other endpoint passes hold,
-       the worst by +0.1 ps at FF (inside ``g_link[5].u_bist_pipe``), +8.9 ps
-       at TT and +18.7 ps at SS.
-     - top sign-off run 9
-     - Only shift uses these paths, since ``scan_en`` is 0 in the other modes.
-       Until the top is rebuilt with a hold margin on the scan inputs at
-       global route, drive those six pins with at least 21.7 ps of minimum
-       delay after the reference edge.
-   * - Flat timing
-     - Setup passes at SS in every mode (+4.3 ps, inside the lanes). Hold at
-       FF fails in every mode by -30.4 ps on 9 endpoints: the SI pins behind
-       the same six scan inputs, and three BIST command registers of lane 2
-       (-2.4 ps at most), which the top's sign-off passes with the abstract.
-     - flat timing on top sign-off run 9 and lane sign-off run 10
-     - Allow the same minimum delay on the scan inputs as above. The lane 2
-       misses are open, and listed with the flat timing row of the pending
-       list.
-   * - Top verdict
-     - Hold at FF fails as above. Setup passes at +5.8 ps at SS in ``func``
-       and ``mbist`` and at +5.37 ns in ``shift``. Signal slew, clocks,
-       crossings, power, macros, placement, the bench, gate-level simulation
-       and equivalence pass, and so do routing, DRC, LVS and IR drop. The run
-       ended ``SIGNOFF FAIL`` with 28 checks passed.
-     - top sign-off run 9
-     - Plan the chip on these figures as provisional.
+   * - Release
+     - No release has been made. A release needs one whole ``make signoff``
+       from a clean checkout, which has not been run.
+     - none
+     - Treat the views in ``build/handoff`` as signed off but not released.
+   * - Thin hold margins
+     - The worst hold at FF is +2.7 ps, inside the top's BIST pipe to lane 5,
+       and +2.7 ps flat at ``u_lane4/bist_res_sel_q[1]``.
+     - top sign-off run 11, flat timing on it
+     - Keep your minimum input delays at or above the budgets.
    * - Size check
      - The locked limits plan 52,000 lane cells and 28,000 top cells, twice
        the requirements' estimates, so the size check is looser than the
        requirement.
-     - lane run 10, top run 9
+     - lane run 11, top run 11
      - None for placement. The outline is fixed.
    * - MBIST power of the top
      - The top's MBIST variant counts each lane at its functional 57.7 mW, not
-       its 52.3 mW over the march. It has not been run on top build 5.
-     - MBIST variant on top build 4 (ECO 5)
+       its 52.3 mW over the march.
+     - MBIST variant on top build 5
      - The MBIST drop is overstated, not understated.
