@@ -303,9 +303,8 @@ figures rest on the specification's SRAM power (4 mW per 256x128 and 3 mW per
 Level        Mode   VDD               VSS               Limit Run
 ============ ====== ================= ================= ===== ======================
 top          func   1.85% (13.0 mV)   1.73% (12.1 mV)   2.0%  top sign-off run 11
-top          mbist  1.85% (13.0 mV)   1.73% (12.1 mV)   2.0%  MBIST power variant
-                                                              on top build 4
-                                                              (ECO 5)
+top          mbist  1.85% (13.0 mV)   not read          2.0%  MBIST power variant
+                                                              on top ECO 9
 lane         func   0.27% (1.9 mV)    0.29% (2.06 mV)   1.0%  lane sign-off run 11
 lane         mbist  0.25% (1.78 mV)   0.30% (2.11 mV)   1.0%  MBIST power variant
                                                               on lane build 8
@@ -316,9 +315,9 @@ The top's worst drop lies over ``u_lane4`` on ``VDD`` and over ``u_lane6`` on
 on ``VSS`` in ``func``, within the 3%. The block draws 470.4 mW at TT on the
 bench's workload in ``func`` (top sign-off run 11). The top's own cells take
 9.1 mW of it, and each lane counts with the 57.7 mW of lane sign-off run 11.
-The MBIST variant has not been run on top build 5. On top build 4 it gave
-469.6 mW, counting every lane at that functional power as well, although a
-lane draws 52.3 mW over the march (MBIST variant on lane build 8).
+The MBIST variant on top ECO 9 gave 469.7 mW, counting every lane at that
+functional power as well, although a lane draws 52.3 mW over the march (MBIST
+variant on lane build 8).
 
 Clock
 -----
@@ -736,5 +735,5 @@ is listed below.
    * - MBIST power of the top
      - The top's MBIST variant counts each lane at its functional 57.7 mW, not
        its 52.3 mW over the march.
-     - MBIST variant on top build 5
+     - MBIST variant on top ECO 9
      - The MBIST drop is overstated, not understated.

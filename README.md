@@ -71,7 +71,7 @@ commit `b68c36a`; every other figure names its run.
 | Static IR drop, lane, func | at most 1% | 0.29% | lane sign-off run 11 |
 | Static IR drop, lane, mbist | at most 1% | 0.30% (2.11 mV), 52.3 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir`, lane build 8 |
 | Static IR drop, top, func | at most 2% | 1.85% (12.96 mV) on the worst rail, 470.4 mW | top sign-off run 11 |
-| Static IR drop, top, mbist | at most 2% | 1.85% on the worst rail (12.96 mV), 469.7 mW | `signoff/cmd_top_mbist.toml --only power,ir`, top build 5 |
+| Static IR drop, top, mbist | at most 2% | 1.85% on the worst rail (12.96 mV), 469.7 mW | `signoff/cmd_top_mbist.toml --only power,ir`, top ECO 9 |
 | Flat timing across both levels | no negative slack | pass in func, mbist and shift: setup +4.3 ps at SS (inside the lanes), hold +2.7 ps at FF and +20.3 ps at SS (-30.4 ps at FF on 9 endpoints before the hold cells, run 9) | `make flat-timing`, top sign-off run 11 with lane sign-off run 11 |
 
 The timing figures are the sign-off runs': OpenSTA on the extracted layout at
