@@ -303,7 +303,7 @@ figures rest on the specification's SRAM power (4 mW per 256x128 and 3 mW per
 Level        Mode   VDD               VSS               Limit Run
 ============ ====== ================= ================= ===== ======================
 top          func   1.85% (13.0 mV)   1.73% (12.1 mV)   2.0%  top sign-off run 11
-top          mbist  1.85% (13.0 mV)   not read          2.0%  MBIST power variant
+top          mbist  1.85% (13.0 mV)   1.73% (12.1 mV)   2.0%  MBIST power variant
                                                               on top ECO 9
 lane         func   0.27% (1.9 mV)    0.29% (2.06 mV)   1.0%  lane sign-off run 11
 lane         mbist  0.25% (1.78 mV)   0.30% (2.11 mV)   1.0%  MBIST power variant
