@@ -169,6 +169,22 @@ their expected first failing addresses, and every other macro read 0 on
 ``bist_fail`` and ``bist_fail_addr``. The compile took 49 s and peaked at
 7,489 MB.
 
+Top ECO 9
+---------
+
+The five runs were repeated on the netlist of top sign-off run 11 (``make
+bist-gatesim BIST_BUILD=build/bist_gatesim6``, which reads
+``build/signoff/cmd_top/layout/final.v``, SHA-256 beginning
+``bb6bdedaa099db0b``, with lane sign-off run 11's). That netlist holds ECO 9's
+27 hold cells, several of them on the BIST command inputs of lanes 2 and 5.
+All five passed with the same figures as before: ``bist_done`` after 5,214
+cycles from the pin and 5,215 from a packet, the planted faults read back at
+their expected first failing addresses, and every other macro read 0 on
+``bist_fail`` and ``bist_fail_addr``::
+
+    BIST GATESIM PASS: 5 runs, every macro as expected
+The compile took 46 s and peaked at 6,425 MB.
+
 Timing
 ------
 
@@ -179,18 +195,16 @@ timing rests on the ``mbist`` mode of both levels' sign-off:
 ========== ============================================ ============ ========== ==========
 Level      Run                                          Setup at SS  Hold at FF Hold at SS
 ========== ============================================ ============ ========== ==========
-lane       lane sign-off run 10                         +4.3 ps      +8.2 ps    +23.2 ps
-top        top sign-off run 7                           +11.5 ps     +2.1 ps    +2.4 ps
-both, flat ``make flat-timing`` on the same two runs    -34.7 ps     +2.1 ps    +13.0 ps
+lane       lane sign-off run 11                         +4.3 ps      +8.2 ps    +23.2 ps
+top        top sign-off run 11                          +20.0 ps     +2.7 ps    +20.3 ps
+both, flat ``make flat-timing`` on the same two runs    +4.3 ps      +2.7 ps    +20.3 ps
 ========== ============================================ ============ ========== ==========
 
-Top sign-off run 7 ended ``SIGNOFF FAIL`` on routing and signal slew, although
-its ``mbist`` setup and hold passed. Flat timing fails setup in ``mbist`` on 20
-endpoints. Of the ten that its report lists, eight are the top's ``m_axis``
-output slice (which carries the report packet of a test started by packet),
-one is ``s_axis_tready`` and one is a ``scan_in`` path into lane 4. None of the
-ten is in the controller, the stations or the collars, but the other ten were
-not read. The at-speed test is therefore not closed across both levels.
+Both runs ended ``SIGNOFF PASS``, and flat timing passes in ``mbist`` at SS
+and FF. Each figure above is the worst over every mode, and the ``mbist`` mode
+alone gives the same values. With top sign-off run 7 and the old flat session,
+flat setup in ``mbist`` had failed on 20 endpoints, none of the listed ten in
+the controller, the stations or the collars.
 
 SDF annotation was tried. ``tests/bist_gatesim/write_sdf.tcl`` reads both
 netlists, the top's parasitics and each lane's under its instance, and writes

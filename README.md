@@ -63,7 +63,7 @@ commit `b68c36a`; every other figure names its run.
 | Top DRC | no marker beyond a stock block's | pass, 0 markers beyond a stock block's (922 of 4,608 windows) | top sign-off run 11 |
 | SLVT share | at most 28% per level | lane 14.6% (12,056 of 82,359), top under 0.1% (2 of 28,709) | lane ECO of build 8, top ECO 9 |
 | Scan chains | 36, each within 10% of its level's mean | lane 4 of 1,743 to 1,744; top 4 of 1,298 to 1,299 | floorplan checks |
-| At-speed MBIST on the final netlists | bist_done within 8,000 cycles, every macro's result | 5,214 cycles from the pin, 5,215 from a packet; 48 macros as expected in 5 runs with planted faults (zero delay) | `make bist-gatesim`, `runs/bist-gatesim.rst` |
+| At-speed MBIST on the final netlists | bist_done within 8,000 cycles, every macro's result | 5,214 cycles from the pin, 5,215 from a packet; 48 macros as expected in 5 runs with planted faults (zero delay), on top sign-off run 11's netlist | `make bist-gatesim`, `runs/bist-gatesim.rst` |
 | Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass (lane build 8); top final netlist: 36 chains pass (top ECO 9) | `make scan-flush` |
 | Coverage (lines, branches) | 90% each | lane 99.0%, 99.2%; top 99.0%, 99.0% | `signoff --only coverage` |
 | Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
