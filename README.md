@@ -21,7 +21,7 @@ hub. The routed lane (152 x 227 um) is in `doc/img/cmd_lane_routed.png`.
 Both levels are signed off, but release 1.0 has not been made, because a
 release needs one whole `make signoff` from a clean checkout, which has not
 been run. Lane build 8, built by the flow of commit `c2e6da1`, is signed off:
-lane sign-off run 11, with the three extra bench runs in its configuration,
+lane sign-off run 11, with the two extra bench runs in its configuration,
 ended `SIGNOFF PASS` with 28 checks passed (`runs/lane-signoff.rst`). Top
 build 5 (flow of commit `ad981f7`) was built from synthesis on lane build 8's
 abstract, with BUFx12f channel repeaters at most 100 um apart and a 25% slew
@@ -32,8 +32,8 @@ lane build 8 under the top, ended `SIGNOFF PASS` with 29 checks passed, and
 `--record` wrote its figures to `runs/signoff.csv` (`runs/top-closure.rst`).
 Flat timing across both levels, the scan flush, the bump and floorplan checks
 and `make handoff` pass on it. The RTL is frozen at commit `989c6db` (see RTL
-freeze below). Top sign-off run 11 and the checks on its netlists ran at
-commit `b68c36a`; every other figure names its run.
+freeze below). Top sign-off run 11, flat timing, the scan flush and `make handoff` ran at
+commit `b68c36a`, and the gate-level MBIST runs at `0135ffe` with the same scripts; every other figure names its run.
 
 ## Targets and results
 
