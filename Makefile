@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all test ci ci-test tables cases model-test units elaborate-models xcheck \
+.PHONY: all test ci ci-test signoff-lane signoff-top tables cases model-test units elaborate-models xcheck \
         function-lane function-top mutants-lane early-lane early-top check-lane check-top signoff clean \
         scan-flush scan-flush-lane scan-flush-top scan-flush-broken top-bumps flat-timing
 
@@ -79,14 +79,20 @@ top-bumps: $(TOP_BUILD)/final.odb
 
 # Whole sign-off of both levels
 # The lane is signed off first, since the top's levels check reads the lane's run. The memory
-# test's power and IR drop are judged in variants whose workload is the BIST run.
-signoff: lane-final lane-views top-gds
+# test's power and IR drop are judged in variants whose workload is the BIST run. Two jobs: the
+# lane's sign-off runs beside the top's build, which only reads the lane's views and GDS.
+signoff:
+	$(MAKE) -j2 signoff-lane signoff-top
+	$(MAKE) lane-check top-check top-bumps scan-flush flat-timing
+
+signoff-lane: lane-final lane-views
 	$(MAKE) xcheck
 	signoff run signoff/cmd_lane.toml
 	signoff run signoff/cmd_lane_mbist.toml --only power,ir --out build/signoff/cmd_lane_mbist
+
+signoff-top: signoff-lane top-gds
 	signoff run signoff/cmd_top.toml
 	signoff run signoff/cmd_top_mbist.toml --only power,ir --out build/signoff/cmd_top_mbist
-	$(MAKE) lane-check top-check top-bumps scan-flush flat-timing
 
 # Continuous integration
 # The function checks, the lane through global placement with its floorplan and scan checks, and
