@@ -79,9 +79,11 @@ top-bumps: $(TOP_BUILD)/final.odb
 
 # Whole sign-off of both levels
 # The lane is signed off first, since the top's levels check reads the lane's run. The memory
-# test's power and IR drop are judged in variants whose workload is the BIST run. Two jobs: the
-# lane's sign-off runs beside the top's build, which only reads the lane's views and GDS.
+# test's power and IR drop are judged in variants whose workload is the BIST run. The lane is
+# built first; then its sign-off runs beside the top's build (two jobs), which only reads the
+# lane's views and GDS.
 signoff:
+	$(MAKE) lane-final lane-views
 	$(MAKE) -j2 signoff-lane signoff-top
 	$(MAKE) lane-check top-check top-bumps scan-flush flat-timing
 
