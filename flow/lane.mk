@@ -43,10 +43,11 @@ $(LANE_BUILD)/stamps/synth: lane-force
 	@$(LANE_STAMP) $@ flow/lane/config.mk constraints/cmd_lane_func.sdc $(LANE_VERILOG_FILES) \
 	  --text "DONT_USE_CELLS $(LANE_DONT_USE)"
 
+# The flow's two synthesis goals run one after the other (-j1), also under a parallel make
 $(LANE_BUILD)/synth.v: $(LANE_BUILD)/stamps/synth
 	@echo "lane: synthesis"
 	rm -rf $(LANE_BUILD)/orfs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/lane/config.mk) WORK_HOME=$(abspath $(LANE_BUILD)/orfs) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/lane/config.mk) WORK_HOME=$(abspath $(LANE_BUILD)/orfs) \
 	  NUM_CORES=4 'DONT_USE_CELLS=$(LANE_DONT_USE)' 'LANE_VERILOG_FILES=$(abspath $(LANE_VERILOG_FILES))' \
 	  do-yosys-canonicalize do-yosys
 	cp $(LANE_BUILD)/orfs/reports/asap7/cmd_lane/base/synth_stat.txt $(LANE_BUILD)/synth_stat.txt

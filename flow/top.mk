@@ -44,10 +44,11 @@ $(TOP_BUILD)/stamps/synth: top-force
 	@$(TOP_STAMP) $@ flow/top/config.mk constraints/cmd_top_func.sdc $(TOP_VERILOG_FILES) \
 	  $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) --text "DONT_USE_CELLS $(TOP_DONT_USE)"
 
+# The flow's two synthesis goals run one after the other (-j1), also under a parallel make
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
 	@echo "top: synthesis"
 	rm -rf $(TOP_BUILD)/orfs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(TOP_BUILD)/orfs) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(TOP_BUILD)/orfs) \
 	  NUM_CORES=4 'DONT_USE_CELLS=$(TOP_DONT_USE)' 'TOP_VERILOG_FILES=$(abspath $(TOP_VERILOG_FILES))' \
 	  TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_LANE_LIB_SLOW=$(abspath $(TOP_LANE_LIB_SLOW)) \
 	  do-yosys-canonicalize do-yosys
