@@ -718,8 +718,10 @@ is listed below.
      - What it means for you
    * - Release
      - No release has been made. A release needs one whole ``make signoff``
-       from a clean checkout, which has not been run.
-     - none
+       from a clean checkout. The release run has rebuilt both levels, with
+       the same final netlists as the signed-off builds, and passed the lane's
+       sign-off; the top's sign-off and the release runs remain.
+     - release run (``runs/release-1.0.rst``)
      - Treat the views in ``build/handoff`` as signed off but not released.
    * - Thin hold margins
      - The worst hold at FF is +2.7 ps, inside the top's BIST pipe to lane 5,

@@ -89,4 +89,6 @@ top ECO 8         top   hold cells, not kept     +5.6       0          +2.4     
 top ECO 9         top   hold cells, rerouted     +20.0      0          +2.7       0        0       not read   top-closure.rst
 top sign-off 10   top   stopped, pending row     not read   not read   pass       0        not run not read   top-closure.rst
 top sign-off 11   top   SIGNOFF PASS, ECO 9      +20.0      0          +2.7       0        0       4,538      top-closure.rst
+release lane 1    lane  SIGNOFF PASS, release    +4.3       0          +8.2       0        0       10,104     release-1.0.rst
+release top 1     top   ECO and GDS, stopped     +20.0      0          +2.7       0        0       not read   release-1.0.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

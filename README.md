@@ -19,8 +19,16 @@ in the bottom channel, the middle channel and the widened column beside the
 hub. The routed lane (152 x 227 um) is in `doc/img/cmd_lane_routed.png`.
 
 Both levels are signed off, but release 1.0 has not been made, because a
-release needs one whole `make signoff` from a clean checkout, which has not
-been run. Lane build 8, built by the flow of commit `c2e6da1`, is signed off:
+release needs one whole `make signoff` from a clean checkout, which has been
+started but has not reached its end. The release run (`runs/release-1.0.rst`,
+commit `e1ae2fc`, an empty build folder) built the lane again and signed it off
+(`SIGNOFF PASS`, 28 checks, every figure equal to lane sign-off run 11's), and
+rebuilt the top through its ECO stage and GDS with the same final netlist and
+the same extracted timing as top ECO 9 (setup +20.0 ps at SS, hold +2.7 ps at
+FF). It was stopped in the top's `signoff run`, before a verdict, and goes on
+from there in the same build folder.
+
+Lane build 8, built by the flow of commit `c2e6da1`, is signed off:
 lane sign-off run 11, with the two extra bench runs in its configuration,
 ended `SIGNOFF PASS` with 28 checks passed (`runs/lane-signoff.rst`). Top
 build 5 (flow of commit `ad981f7`) was built from synthesis on lane build 8's
@@ -152,10 +160,14 @@ Open (`signoff/pending` is empty):
 
 - Release 1.0. A release needs one whole `make signoff` from a clean checkout
   and an empty build folder, then `signoff run --release` on each level and
-  `make handoff`. That has not been run: it takes about six hours of machine
-  time (a lane build, a top build, both sign-offs and the own checks). The
-  signed-off databases were built stage by stage, and the top's ECO stage was
-  run alone on build 5's routed database.
+  `make handoff`. It takes about seven hours of machine time (lane build 2 h,
+  top build with its ECO about 3 h 20 min, the top's sign-off about 1 h, the
+  own checks, and both release runs). The release run (`runs/release-1.0.rst`)
+  has built both levels and passed the lane's sign-off; the top's sign-off, the
+  MBIST variants of the top, the own checks, both `--release` runs and `make
+  handoff` of that run remain. It spans two starts (the first, at `5487f77`,
+  failed in the top's synthesis under the two-job `signoff` target) and was
+  stopped in the top's `signoff run`, so it is not one unbroken `make`.
 - In the build folder of these runs, the lane's synthesis and floorplan stamps
   no longer match lane build 8's (a later `make` rewrote them, with the same
   synthesized netlist), so `make` there would build the lane again from its
@@ -212,6 +224,6 @@ what it needs. Other targets:
 | `make bist-map`, `make scan-map` | the MBIST address map (`doc/bist_map.rst`) and the scan chain map (`doc/scan_chains.rst`), generated from and checked against the final netlists and chain reports |
 | `make maps-broken`, `make handoff-broken` | the maps and the hand-off shown failing on bad inputs |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with the maps' full outputs and a manifest of source runs and hashes, in `build/handoff` |
-| `make signoff` | both levels to GDS, then `signoff run` on each and the own scripts |
+| `make signoff` | the lane to GDS and views; then the lane's `signoff run` and MBIST variant beside the top's build to GDS; then the top's `signoff run` and MBIST variant, and the own scripts |
 
 `build/` is a link to a folder under `/var/cache`, made by hand.
