@@ -101,15 +101,15 @@ Where the run stands
 --------------------
 
 The GDS was written at 15:43, and the top's ``signoff run`` started at once.
-The run was stopped in that ``signoff run``, before any verdict, because the
-machine's working window was ending; the top of this run has not been judged
-yet. It was stopped at 15:48, when these checks had ended, all passed: size,
-equiv, structure, design, crossings, bench, coverage, placement and gatesim
-(24 of 24 items); the layout, timing, power and IR checks had not ended, and
-a ``signoff run`` that is stopped gives no verdict. The release build folder
-keeps every stage; ``make signoff`` in the same clone at ``e1ae2fc`` finds every stage's inputs
-unchanged and goes on with the lane's sign-off (a phony target, so it runs
-again), the top's sign-off, both MBIST variants and the own checks.
+The run was stopped in that ``signoff run`` at 15:48, because the machine's
+working window was ending, so the top of this run has no verdict yet. The
+checks that had ended had all passed: size, equiv, structure, design,
+crossings, bench, coverage, placement and gatesim (24 of 24 items); the
+layout, timing, power and IR checks had not ended. The release build folder
+keeps every stage; ``make signoff`` in the same clone at ``e1ae2fc`` finds
+every stage's inputs unchanged and goes on with the lane's sign-off (a phony
+target, so it runs again), the top's sign-off, both MBIST variants and the own
+checks.
 
 Open
 ----
