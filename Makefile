@@ -5,6 +5,7 @@ PYTHON ?= python3
 
 .PHONY: all test ci ci-test signoff-lane signoff-top tables cases model-test units elaborate-models xcheck \
         function-lane function-top mutants-lane early-lane early-top check-lane check-top signoff clean \
+        signoff-top-mbist release \
         scan-flush scan-flush-lane scan-flush-top scan-flush-broken top-bumps flat-timing
 
 all: lane-place top-place
@@ -78,28 +79,39 @@ top-bumps: $(TOP_BUILD)/final.odb
 	openroad -python -exit scripts/power_sources.py --odb $(TOP_BUILD)/final.odb --check signoff/cmd_top_bumps.toml
 
 # Whole sign-off of both levels
-# The lane is signed off first, since the top's levels check reads the lane's run. The memory
-# test's power and IR drop are judged in variants whose workload is the BIST run. The lane is
-# built first; then its sign-off runs beside the top's build (two jobs), which only reads the
-# lane's views and GDS.
+# The top is built from the lane's committed views (views/), so the lane's build and sign-off run
+# beside the top's build. The top's layout stream waits for the lane's GDS, and the top's sign-off
+# for the lane's, since its levels check reads the lane's run; the lane's sign-off compares the
+# committed views with the ones just built. The memory test's power and IR drop are judged in
+# variants whose workload is the BIST run; the top's runs beside its main sign-off. The scan flush
+# and flat timing read the sign-off runs' netlists and parasitics, so they come last.
+# SIGNOFF_FLAGS=--release judges both levels by the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff:
-	$(MAKE) lane-final lane-views
-	$(MAKE) -j2 signoff-lane signoff-top
-	$(MAKE) lane-check top-check top-bumps scan-flush flat-timing
+	$(MAKE) -j4 signoff-lane signoff-top signoff-top-mbist lane-check top-check
+	$(MAKE) -j3 top-bumps scan-flush flat-timing
 
 signoff-lane: lane-final lane-views
 	$(MAKE) xcheck
-	signoff run signoff/cmd_lane.toml
+	signoff run signoff/cmd_lane.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/cmd_lane_mbist.toml --only power,ir --out build/signoff/cmd_lane_mbist
 
 signoff-top: signoff-lane top-gds
-	signoff run signoff/cmd_top.toml
+	signoff run signoff/cmd_top.toml $(SIGNOFF_FLAGS)
+
+signoff-top-mbist: signoff-lane top-gds
 	signoff run signoff/cmd_top_mbist.toml --only power,ir --out build/signoff/cmd_top_mbist
+
+# Release: the whole sign-off of both levels by the release bars, then the hand-off views
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff
 
 # Continuous integration
 # The function checks, the lane through global placement with its floorplan and scan checks, and
-# the early constraint checks of both levels. The top is synthesized against views of the
-# globally placed lane, which is enough for its constraints.
+# the early constraint checks of both levels. The top is synthesized against the lane's committed
+# views.
 ci-test:
 	@echo "ci: reference model"
 	$(MAKE) model-test
@@ -115,7 +127,6 @@ ci-test:
 	$(MAKE) lane-ci
 	signoff run signoff/cmd_lane.toml --early $(LANE_BUILD)/gplace.odb --out build/signoff/ci-early-lane
 	@echo "ci: top synthesis and early checks"
-	$(MAKE) lane-views LANE_VIEW_STAGE=gplace
 	$(MAKE) top-synth
 	signoff run signoff/cmd_top.toml --early $(TOP_BUILD)/synth.v --out build/signoff/ci-early-top
 	@echo "ci: done"

@@ -19,7 +19,8 @@ LANE_COMMON = flow/lane/open.tcl flow/lane/settings.tcl \
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
 .PHONY: lane lane-synth lane-floorplan lane-taps lane-grid lane-scan lane-gplace lane-place \
-        lane-cts lane-groute lane-route lane-eco lane-final lane-image lane-timing lane-check lane-ci lane-force
+        lane-cts lane-groute lane-route lane-eco lane-final lane-image lane-timing lane-check lane-ci lane-force \
+        lane-views lane-views-save
 
 lane: lane-timing lane-check
 lane-synth: $(LANE_BUILD)/synth.v
@@ -133,3 +134,15 @@ $(LANE_BUILD)/final.png: $(LANE_BUILD)/final.odb flow/lane/image.py $(LANE_LEFS)
 	klayout -zz -r flow/lane/image.py -rd design=$(LANE_BUILD)/final.def -rd image=$@ -rd lefs="$(LANE_LEFS)"
 
 lane-views: $(LANE_BUILD)/views/cmd_lane_slow.lib $(LANE_BUILD)/views/cmd_lane_typical.lib $(LANE_BUILD)/views/cmd_lane_fast.lib
+
+# Committed lane views
+# The top builds from the copies of the final views under views/, so that its build need not wait
+# for the lane's. After a lane build that changes them, save them here and commit them: the lane's
+# sign-off compares the committed views with the ones just built (its rebuilt check), so a stale
+# copy fails the lane's sign-off, and a new copy redoes the top from the first stage that reads it.
+LANE_SAVED_VIEWS = cmd_lane.lef cmd_lane_slow.lib cmd_lane_typical.lib cmd_lane_fast.lib \
+                   cmd_lane_slow_clock.txt cmd_lane_typical_clock.txt cmd_lane_fast_clock.txt
+
+lane-views-save: lane-views
+	@test "$(LANE_VIEW_STAGE)" = final || { echo "lane: only the final stage's views are saved"; exit 1; }
+	cp $(addprefix $(LANE_BUILD)/views/,$(LANE_SAVED_VIEWS)) views/

@@ -2,11 +2,13 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= build/cmd_top
-TOP_LANE_LEF ?= build/cmd_lane/views/cmd_lane.lef
-TOP_LANE_LIB_SLOW ?= build/cmd_lane/views/cmd_lane_slow.lib
-TOP_LANE_LIB_FAST ?= build/cmd_lane/views/cmd_lane_fast.lib
-TOP_LANE_CLOCK_SLOW ?= build/cmd_lane/views/cmd_lane_slow_clock.txt
-TOP_LANE_CLOCK_FAST ?= build/cmd_lane/views/cmd_lane_fast_clock.txt
+# The lane's committed views (flow/lane.mk, lane-views-save); only the layout stream reads the
+# lane's build, for its GDS.
+TOP_LANE_LEF ?= views/cmd_lane.lef
+TOP_LANE_LIB_SLOW ?= views/cmd_lane_slow.lib
+TOP_LANE_LIB_FAST ?= views/cmd_lane_fast.lib
+TOP_LANE_CLOCK_SLOW ?= views/cmd_lane_slow_clock.txt
+TOP_LANE_CLOCK_FAST ?= views/cmd_lane_fast_clock.txt
 TOP_LANE_GDS ?= build/cmd_lane/final.gds
 PYTHON_EXE ?= python3
 TOP_VERILOG_FILES ?= rtl/cmd_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))

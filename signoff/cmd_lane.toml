@@ -51,6 +51,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the four chains stitched by location after synthesis"
 
+# The committed views that the top is built from equal this build's
+# flow/lane/views.tcl writes them from the final database, a session a corner, and make
+# lane-views-save copies them to views/.
+[[rebuilt]]
+committed = "views/cmd_lane.lef"
+built = "build/cmd_lane/views/cmd_lane.lef"
+
+[[rebuilt]]
+committed = "views/cmd_lane_*.lib"
+built = "build/cmd_lane/views/cmd_lane_*.lib"
+
+[[rebuilt]]
+committed = "views/cmd_lane_*_clock.txt"
+built = "build/cmd_lane/views/cmd_lane_*_clock.txt"
+
 [[goal]]
 figure = "bench_out_bits_per_kcycle"
 min = 7980

@@ -19,11 +19,13 @@ sdc = ["constraints/cmd_top_mbist.sdc"]
 name = "shift"
 sdc = ["constraints/cmd_top_shift.sdc"]
 
+# The lane's committed views, which the top is built from; the lane's sign-off compares them with
+# the views of the lane's build (its rebuilt check).
 [[macro]]
 name = "cmd_lane"
-lef = "build/cmd_lane/views/cmd_lane.lef"
+lef = "views/cmd_lane.lef"
 gds = "build/cmd_lane/final.gds"
-lib = { slow = "build/cmd_lane/views/cmd_lane_slow.lib", fast = "build/cmd_lane/views/cmd_lane_fast.lib", typical = "build/cmd_lane/views/cmd_lane_typical.lib" }
+lib = { slow = "views/cmd_lane_slow.lib", fast = "views/cmd_lane_fast.lib", typical = "views/cmd_lane_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

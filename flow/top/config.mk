@@ -17,9 +17,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(TOP_ROOT)/constraints/cmd_top_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
-# Lane abstract
-TOP_LANE_LEF ?= $(TOP_ROOT)/build/cmd_lane/cmd_lane.lef
-TOP_LANE_LIB_SLOW ?= $(TOP_ROOT)/build/cmd_lane/cmd_lane_slow.lib
+# Lane abstract (the committed views)
+TOP_LANE_LEF ?= $(TOP_ROOT)/views/cmd_lane.lef
+TOP_LANE_LIB_SLOW ?= $(TOP_ROOT)/views/cmd_lane_slow.lib
 export ADDITIONAL_LEFS = $(TOP_LANE_LEF)
 export ADDITIONAL_LIBS = $(TOP_LANE_LIB_SLOW)
 
