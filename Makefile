@@ -84,12 +84,13 @@ top-bumps: $(TOP_BUILD)/final.odb
 # for the lane's, since its levels check reads the lane's run; the lane's sign-off compares the
 # committed views with the ones just built. The memory test's power and IR drop are judged in
 # variants whose workload is the BIST run; the top's runs beside its main sign-off. The scan flush
-# and flat timing read the sign-off runs' netlists and parasitics, so they come last.
+# and flat timing read the sign-off runs' netlists and parasitics, so they come last. The top's
+# detailed routing starts only once the lane's has ended (flow/top.mk, TOP_ROUTE_AFTER).
 # SIGNOFF_FLAGS=--release judges both levels by the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) -j4 signoff-lane signoff-top signoff-top-mbist lane-check top-check
+	$(MAKE) -j4 signoff-lane signoff-top signoff-top-mbist lane-check top-check TOP_ROUTE_AFTER=$(LANE_BUILD)/route.odb
 	$(MAKE) -j3 top-bumps scan-flush flat-timing
 
 signoff-lane: lane-final lane-views

@@ -77,7 +77,12 @@ $(eval $(call top_stage,cts,$(TOP_BUILD)/placed.odb,$(TOP_LANE_LIB_FAST) $(TOP_L
 $(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb,$(TOP_LANE_LIB_FAST)))
 
 # Detailed routing and fill
-$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/groute.odb top-force
+# TOP_ROUTE_AFTER names a file that must exist before the top's detailed routing starts. make
+# signoff sets it to the lane's routed database, since the lane's detailed routing (22 GB at eight
+# threads) and the top's (26 GB) together need more memory than the machine has.
+TOP_ROUTE_AFTER ?=
+
+$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/groute.odb top-force | $(TOP_ROUTE_AFTER)
 	@$(TOP_STAMP) $@ flow/top/route.tcl $(TOP_COMMON) $(TOP_LANE_LIB_FAST) $(TOP_BUILD)/groute.odb
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/stamps/route
