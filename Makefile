@@ -86,8 +86,10 @@ top-bumps: $(TOP_BUILD)/final.odb
 # variants whose workload is the BIST run; the top's runs beside its main sign-off. The scan flush
 # and flat timing read the sign-off runs' netlists and parasitics, so they come last. The top's
 # detailed routing starts only once the lane's has ended (flow/top.mk, TOP_ROUTE_AFTER).
-# SIGNOFF_FLAGS=--release judges both levels by the release bars.
+# SIGNOFF_FLAGS=--release judges both levels by the release bars. The lane's runs take
+# SIGNOFF_LANE_JOBS cores, so that they fit in memory beside the top's detailed routing.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LANE_JOBS ?= 4
 
 signoff:
 	$(MAKE) -j4 signoff-lane signoff-top signoff-top-mbist lane-check top-check TOP_ROUTE_AFTER=$(LANE_BUILD)/route.odb
@@ -95,8 +97,8 @@ signoff:
 
 signoff-lane: lane-final lane-views
 	$(MAKE) xcheck
-	signoff run signoff/cmd_lane.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/cmd_lane_mbist.toml --only power,ir --out build/signoff/cmd_lane_mbist
+	signoff run signoff/cmd_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cmd_lane_mbist.toml -j $(SIGNOFF_LANE_JOBS) --only power,ir --out build/signoff/cmd_lane_mbist
 
 signoff-top: signoff-lane top-gds
 	signoff run signoff/cmd_top.toml $(SIGNOFF_FLAGS)
