@@ -86,14 +86,16 @@ top-bumps: $(TOP_BUILD)/final.odb
 # variants whose workload is the BIST run; the top's runs beside its main sign-off. The scan flush
 # and flat timing read the sign-off runs' netlists and parasitics, so they come last. The top's
 # detailed routing starts only once the lane's has ended (flow/top.mk, TOP_ROUTE_AFTER).
-# SIGNOFF_FLAGS=--release judges both levels by the release bars. The lane's runs take
-# SIGNOFF_LANE_JOBS cores, so that they fit in memory beside the top's detailed routing.
+# SIGNOFF_FLAGS=--release judges both levels by the release bars, and SIGNOFF_LAST names targets
+# that run beside the last own checks. The lane's runs take SIGNOFF_LANE_JOBS cores, so that they
+# fit in memory beside the top's detailed routing.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LAST ?=
 SIGNOFF_LANE_JOBS ?= 4
 
 signoff:
 	$(MAKE) -j4 signoff-lane signoff-top signoff-top-mbist lane-check top-check TOP_ROUTE_AFTER=$(LANE_BUILD)/route.odb
-	$(MAKE) -j3 top-bumps scan-flush flat-timing
+	$(MAKE) -j4 top-bumps scan-flush flat-timing $(SIGNOFF_LAST)
 
 signoff-lane: lane-final lane-views
 	$(MAKE) xcheck
@@ -106,10 +108,10 @@ signoff-top: signoff-lane top-gds
 signoff-top-mbist: signoff-lane top-gds
 	signoff run signoff/cmd_top_mbist.toml --only power,ir --out build/signoff/cmd_top_mbist
 
-# Release: the whole sign-off of both levels by the release bars, then the hand-off views
+# Release: the whole sign-off of both levels by the release bars, with the hand-off views written
+# beside the own checks that close it (SIGNOFF_LAST)
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) handoff
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_LAST=handoff
 
 # Continuous integration
 # The function checks, the lane through global placement with its floorplan and scan checks, and

@@ -584,6 +584,11 @@ routing band near the edge is promised. Instead every top stage from synthesis
 on depends on the content of the lane's LEF and Liberty, so a new lane build
 redoes the top from synthesis, and the top's ECO stage stops when the lane
 abstract in its database differs from the LEF that the top's sign-off names.
+The top reads these views from their committed copies under ``views/``, so the
+two levels build side by side; the lane's sign-off compares the committed
+copies with the views of the lane just built, and a lane change that moves them
+fails there until the new views are saved (``make lane-views-save``) and
+committed.
 A fixed keep-out band on M2 to M6 inside the lane's edge would let the top
 outlive a lane rebuild, but it needs a lane rebuild of its own and has not been
 made.

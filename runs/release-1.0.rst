@@ -1,12 +1,15 @@
-Release 1.0 run
-===============
+Release 1.0 runs
+================
 
 Release 1.0 needs one whole ``make signoff`` from a clean checkout with an
-empty build folder, then ``signoff run --release`` on each level, each with its
-own ``--out``, and ``make handoff``. This record follows that run.
+empty build folder, the release bars (``signoff run --release``) on each level,
+and ``make handoff``. This record follows the runs made for it.
+
+Run 1: one level after the other
+--------------------------------
 
 Set-up
-------
+~~~~~~
 
 A fresh clone of the repository, with ``build/`` a link to a new, empty folder
 under ``/var/cache``, and ``make signoff`` started in the background at
@@ -15,7 +18,7 @@ lane's sign-off beside the top's build (two jobs), then the top's sign-off and
 the own checks.
 
 First start: commit ``5487f77``
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane built from synthesis to its views in 2 h 02 min (synthesis started
 10:20:59, the fast view was written 12:22:32). Then the top's synthesis failed
@@ -35,7 +38,7 @@ no stage input: every lane stage's stamp reported ``inputs unchanged``, so the
 lane was not built again.
 
 The lane build against lane build 8
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane of this run is the same design as lane build 8, which lane sign-off
 run 11 signed off:
@@ -48,7 +51,7 @@ run 11 signed off:
 - the final netlist is the same line for line, apart from the source paths.
 
 Lane sign-off
--------------
+~~~~~~~~~~~~~
 
 ``signoff run signoff/cmd_lane.toml`` in this run (lane release sign-off 1)::
 
@@ -65,7 +68,7 @@ then passed power and IR: 52.31 mW over the march, IR drop 0.30% (2.109 mV),
 as on lane build 8.
 
 The top build
--------------
+~~~~~~~~~~~~~
 
 The top's synthesized netlist is the same as top build 5's, apart from source
 paths, and so is its scan chain report. Global routing printed the same
@@ -98,7 +101,7 @@ from source paths. The top's detailed route took 68 min and the ECO stage's
 reroute 69 min (58 min in ECO 9).
 
 Where the run stands
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The GDS was written at 15:43, and the top's ``signoff run`` started at once.
 The run was stopped in that ``signoff run`` at 15:48, because the machine's
@@ -110,6 +113,8 @@ keeps every stage; ``make signoff`` in the same clone at ``e1ae2fc`` finds
 every stage's inputs unchanged and goes on with the lane's sign-off (a phony
 target, so it runs again), the top's sign-off, both MBIST variants and the own
 checks.
+
+@@RUN2@@
 
 Open
 ----
