@@ -109,9 +109,10 @@ signoff-top-mbist: signoff-lane top-gds
 	signoff run signoff/cmd_top_mbist.toml --only power,ir --out build/signoff/cmd_top_mbist
 
 # Release: the whole sign-off of both levels by the release bars, with the hand-off views written
-# beside the own checks that close it (SIGNOFF_LAST)
+# beside the own checks that close it (SIGNOFF_LAST). The hand-off then takes one session at a
+# time, since flat timing's two sessions take about 10 GB each.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_LAST=handoff
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_LAST=handoff HANDOFF_JOBS=1
 
 # Continuous integration
 # The function checks, the lane through global placement with its floorplan and scan checks, and
