@@ -717,11 +717,14 @@ is listed below.
      - Run
      - What it means for you
    * - Release
-     - No release has been made. A release needs one whole ``make signoff``
-       from a clean checkout. The release run has rebuilt both levels, with
-       the same final netlists as the signed-off builds, and passed the lane's
-       sign-off; the top's sign-off and the release runs remain.
-     - release run (``runs/release-1.0.rst``)
+     - No release has been made. A release needs one whole ``make release``
+       from a clean checkout. Release run 1 rebuilt both levels with the same
+       final netlists as the signed-off builds and passed the lane's sign-off;
+       release run 2 passed the lane's release sign-off and rebuilt the top
+       from the committed lane views through its ECO stage and GDS, with top
+       ECO 9's timing. The top's release sign-off, the own checks and the
+       hand-off of a release run remain.
+     - release runs 1 and 2 (``runs/release-1.0.rst``)
      - Treat the views in ``build/handoff`` as signed off but not released.
    * - Thin hold margins
      - The worst hold at FF is +2.7 ps, inside the top's BIST pipe to lane 5,

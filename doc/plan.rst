@@ -213,29 +213,29 @@ Every unit is held by one slot for at most four consecutive cycles, and the next
 slot follows four cycles later. Cycle C\ *k* of a nibble uses bank phase
 ``k mod 4``. With N = 3:
 
-===== ================ ============================================================
-Cycle Unit             Work for one nibble of one slot
-===== ================ ============================================================
-C1    hash             Form the N hashes and the weight-set index from the slot
-                       history, and load the bank address registers.
-C2    banks, phase 2   The counter and weight macros read.
-C3    select, stretch  Compare check bytes, replace a missed word by neutral
-                       counters, hold the counters and weights, stretch model 0,
-                       and preload each node's sum with ``256 w[n][N]``.
-C4-C6 mixer            Add one model's product per cycle to all fifteen sums
-                       (fifteen 12 x 12 multiply-add units), stretching the next
-                       model meanwhile.
-C7    squash           Convert the fifteen sums to 12-bit probabilities.
-C8-C11 decoder         Resolve one bit per cycle and select the next node.
-C8    re-read address  Load the re-read address registers.
-C9    banks, phase 1   The macros re-read the same words.
-C10   hold             Load the hold register with the re-read words, with a
-                       neutral counter word and the new check on a miss.
-C11-C14 node update    Train visited node ``d`` in cycle C11+d from the hold
-                       register, and write the new fields back into it.
-C14   merge            Load the write-data registers with the merged words.
-C15   banks, phase 3   The macros write the merged words.
-===== ================ ============================================================
+======= ================ ============================================================
+Cycle   Unit             Work for one nibble of one slot
+======= ================ ============================================================
+C1      hash             Form the N hashes and the weight-set index from the slot
+                         history, and load the bank address registers.
+C2      banks, phase 2   The counter and weight macros read.
+C3      select, stretch  Compare check bytes, replace a missed word by neutral
+                         counters, hold the counters and weights, stretch model 0,
+                         and preload each node's sum with ``256 w[n][N]``.
+C4-C6   mixer            Add one model's product per cycle to all fifteen sums
+                         (fifteen 12 x 12 multiply-add units), stretching the next
+                         model meanwhile.
+C7      squash           Convert the fifteen sums to 12-bit probabilities.
+C8-C11  decoder          Resolve one bit per cycle and select the next node.
+C8      re-read address  Load the re-read address registers.
+C9      banks, phase 1   The macros re-read the same words.
+C10     hold             Load the hold register with the re-read words, with a
+                         neutral counter word and the new check on a miss.
+C11-C14 node update      Train visited node ``d`` in cycle C11+d from the hold
+                         register, and write the new fields back into it.
+C14     merge            Load the write-data registers with the merged words.
+C15     banks, phase 3   The macros write the merged words.
+======= ================ ============================================================
 
 Phase 0 of every bank is free for the clear engine and, in test, for MBIST. The
 write of nibble ``n`` (C15) lands before the read of nibble ``n+1`` of the same

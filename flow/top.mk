@@ -78,8 +78,8 @@ $(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb,$(TOP_LANE_LIB_FAST)))
 
 # Detailed routing and fill
 # TOP_ROUTE_AFTER names a file that must exist before the top's detailed routing starts. make
-# signoff sets it to the lane's routed database, since the lane's detailed routing (22 GB at eight
-# threads) and the top's (26 GB) together need more memory than the machine has.
+# signoff sets it to the lane's routed database, since the lane's detailed routing (25.3 GB at eight
+# threads) and the top's (23.2 GB at twelve) together need more memory than the machine's 47 GB.
 TOP_ROUTE_AFTER ?=
 
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/groute.odb top-force | $(TOP_ROUTE_AFTER)

@@ -91,4 +91,8 @@ top sign-off 10   top   stopped, pending row     not read   not read   pass     
 top sign-off 11   top   SIGNOFF PASS, ECO 9      +20.0      0          +2.7       0        0       4,538      top-closure.rst
 release lane 1    lane  SIGNOFF PASS, release    +4.3       0          +8.2       0        0       10,104     release-1.0.rst
 release top 1     top   ECO and GDS, stopped     +20.0      0          +2.7       0        0       not read   release-1.0.rst
+lane route test   lane  killed for memory        not read   not read   not read   0        not run not read   release-1.0.rst
+release lane 2    lane  SIGNOFF PASS, release    +4.3       0          +8.2       0        0       10,104     release-1.0.rst
+release lane 3    lane  SIGNOFF PASS, -j 4       +4.3       0          +8.2       0        0       10,104     release-1.0.rst
+release top 2     top   ECO and GDS, stopped     +20.0      0          +2.7       0        0       not read   release-1.0.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

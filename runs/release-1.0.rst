@@ -112,18 +112,182 @@ layout, timing, power and IR checks had not ended. The release build folder
 keeps every stage; ``make signoff`` in the same clone at ``e1ae2fc`` finds
 every stage's inputs unchanged and goes on with the lane's sign-off (a phony
 target, so it runs again), the top's sign-off, both MBIST variants and the own
-checks.
+checks. That build folder did not outlive the working window: the next window
+began on a new machine with an empty ``/var/cache``, which is where run 2
+starts.
 
-@@RUN2@@
+Run 2: the levels side by side
+------------------------------
+
+Why
+~~~
+
+Run 1 gave the chain's length one level after the other: lane build 2 h 02
+min, top build with its ECO 3 h 12 min, the top's sign-off about 55 min, the
+own checks about 35 min, and a second sign-off of each level for the release
+bars, about seven hours in all. That is longer than a working window on this
+machine, and this window began on a new machine with an empty ``/var/cache``,
+so the build folder does not outlive a window either. The top needs only the
+lane's views until its layout stream, so the flow now builds the top from the
+lane's committed views and runs both levels side by side:
+
+- ``flow/lane/views.tcl`` puts two fixed header lines on the LEF and each
+  Liberty file it writes, ``make lane-views-save`` copies the final views to
+  ``views/`` (commit ``e45317a``), and the views of this run are committed
+  there (``ecabd15``);
+- the top's stages read ``views/`` (``flow/top.mk``, ``flow/top/config.mk``,
+  the top's sign-off configuration), and only its layout stream reads the
+  lane's build, for the GDS;
+- the lane's sign-off compares the committed views with the ones just built
+  (``[[rebuilt]]`` for the LEF, the three Liberty files and the three clock
+  arrival files);
+- ``make signoff`` runs the lane's build and sign-off beside the top's build,
+  the top's MBIST variant beside its main sign-off, and then the bump check,
+  the scan flush and flat timing side by side; ``SIGNOFF_FLAGS=--release``
+  applies the release bars to both levels, so the release needs no second
+  sign-off; ``make release`` runs that with ``make handoff`` beside the last
+  own checks (``5f4c511``), the hand-off one session at a time, since flat
+  timing's two sessions take about 10 GB each (``a908dfb``).
+
+Memory decided two more settings. The lane's detailed routing peaked at
+25.3 GB (8 threads, the router's own figure) and the top's at 23.2 GB (12
+threads, in this run), against the machine's 47 GB, so the top's detailed
+routing now waits for the lane's
+(``TOP_ROUTE_AFTER``, an order-only prerequisite that ``make signoff`` sets,
+commit ``4e79af6``). A test of the lane's detailed routing at 14 threads, in a
+folder of its own, to see whether the router's result depends on its thread
+count, reached 27 GB and was killed by the kernel for memory at 19:56, when
+the lane's sign-off at the tool's default core count ran beside it (48.3 GB in
+use). So that question is not settled, and the thread counts stay pinned. The
+lane's sign-off runs under ``make signoff`` now take four cores
+(``SIGNOFF_LANE_JOBS``, commit ``750e0d4``).
+
+The run
+~~~~~~~
+
+A fresh clone at ``e1beeeb`` with ``build/`` a link to a new, empty folder, and
+the old ``make signoff`` started at 17:48 UTC, to build the lane. Stage start
+times from the stamps:
+
+============== ======== ===================================================
+Lane stage     Started  Against lane build 8
+============== ======== ===================================================
+synthesis      17:48
+floorplan      17:52
+placement      17:54    global placement, then 17:58 detailed placement
+clock tree     18:06
+global route   18:23    after repair: setup -37.8 ps at SS, hold +7.6 ps
+                        at FF
+detailed route 18:48    ended 19:29 with no violation
+ECO            19:30    2 cells swapped to SLVT; SLVT share 14.6% (12,056 of
+                        82,359 cells), setup +4.3 ps at SS, as build 8
+final, GDS     19:35
+views          19:38    written by 19:42; mean register clock arrival
+                        281.9 ps at SS, 217.8 ps at TT, 180.9 ps at FF, as
+                        build 8's
+============== ======== ===================================================
+
+The lane built in 1 h 54 min. The old make was stopped at 19:42, once its
+views were written, the clone moved to ``4e79af6``, and ``make -j3
+lane-views`` wrote the views again with the new header: the LEF and Liberty
+files differ from the first ones by the two header lines alone, and the clock
+arrival files are the same. ``make lane-views-save`` copied them, they were
+committed as ``ecabd15``, and ``make release`` started at 19:49 in the same
+build folder. Every lane stage's stamp read ``inputs unchanged``.
+
+Lane release sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cmd_lane.toml --release`` (lane release sign-off 2, at
+the tool's default core count)::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    ...
+    figures: bench_out_bits_per_kcycle=8000 bench_bist_cycles=5243 synth_cells=72170
+    die_area_um2=34496 core_area_um2=33682 cell_area_um2=10104 wire_length_um=4.249e+05
+    power_mw=57.659 period_ns=1.176 setup_slack_ns=0.004272 hold_slack_ns=0.008193
+    timed_endpoints=45593 exceptions=5 excepted_endpoints=0
+    SIGNOFF PASS cmd_lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Every figure is lane sign-off run 11's, and the release bars add nothing open:
+line and branch coverage by the design's own bench alone are 99.0% and 99.2%.
+The run took 20 min. The lane's MBIST variant then passed power and IR:
+52.31 mW over the march, IR drop 0.30% (2.109 mV), as before.
+
+The same release sign-off with four cores (``-j 4``, in its own ``--out``,
+lane release sign-off 3) ended ``SIGNOFF PASS`` with the same 29 checks and
+figures in 43 min, beside the top's global routing, the lane's MBIST variant
+and a CI run; the machine's use stayed at or under 34.6 GB.
+
+The top from the committed views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's stages ran from ``views/`` (start times from the stamps, UTC):
+
+=============== ======== ===================================================
+Top stage       Started  Against top build 5 and top ECO 9
+=============== ======== ===================================================
+synthesis       19:48
+floorplan       19:49    then the grid and scan stages, also 19:49
+placement       19:49
+clock tree      20:06
+global route    20:09    setup at SS -87.5 ps before repair and -1.3 ps
+                         after, hold +10.6 ps at FF, as build 5
+detailed route  20:47    12,263 markers after the first pass, as build 5;
+                         no marker left at 21:59 (72 min, 12 threads, 23.2 GB
+                         at the router's peak); extracted setup -0.2 ps at
+                         SS and hold -32.4 ps at FF, as top route 4
+ECO stage       22:01    swaps, 27 hold cells (hold +0.4 ps at FF and setup
+                         +8.2 ps at SS on the estimate, as top ECO 7 and 9),
+                         the whole top routed again on its guides from 22:03
+                         to 23:13 (70 min, 0 markers left, 26.1 GB at the
+                         router's peak); extracted setup +20.0 ps at SS,
+                         hold +2.7 ps at FF and +20.3 ps at SS, as top ECO 9
+GDS             23:15    written 23:15
+=============== ======== ===================================================
+
+So the committed views give the top the same design as the lane's build
+folder gave it in run 1, stage for stage as far as the run went.
+
+Where the run stands
+~~~~~~~~~~~~~~~~~~~~
+
+The top's GDS was written at 23:15, and ``make`` started the top's release
+sign-off and its MBIST variant at once. The run was stopped at 23:29,
+because the working window's six hours were ending, so the top of this run
+has no verdict, and the own checks and ``make handoff`` did not run. No check of
+either run had failed by then. Of the top's release sign-off, size, equiv,
+structure, crossings, design, bench, coverage, gatesim, grid, parasitics,
+electrical, slack, corners, placement and macros had passed (with lock, frozen,
+antenna and rebuilt not applicable); the routing, DRC, LVS, clocks, IR and
+remaining checks had not ended. Both runs print a power line, and both of
+those had passed.
+The build folder does not outlive the window.
 
 Open
 ----
 
-- The top's ``signoff run`` and MBIST variant, the own checks, ``signoff run
-  --release`` on each level and ``make handoff`` of this run. Until they pass,
-  release 1.0 is not made, and the README's figures stay those of lane
-  sign-off run 11 and top sign-off run 11.
-- The run spans two starts and two commits (``5487f77``, then ``e1ae2fc``),
-  which differ only in the ``-j1`` of the synthesis recipes, not in any stage
-  input; and it is stopped and resumed,
-  not one unbroken ``make``.
+- The top's release sign-off and MBIST variant, the own checks and ``make
+  handoff`` of one whole ``make release`` from a clean checkout. Until they
+  pass, release 1.0 is not made, and the README's figures stay those of lane
+  sign-off run 11 and top sign-off run 11 (lane release sign-offs 2 and 3 gave
+  the same lane figures).
+- Neither run is one unbroken ``make``: run 1 spans two starts and was stopped
+  in the top's sign-off; run 2 built the lane under the old ``make signoff``,
+  moved to the new flow once the lane's views were written, and was stopped in
+  the top's sign-off.
+- The chain's length with the levels side by side is an estimate from the two
+  runs' stage times, about five and a half hours: the lane's detailed routing
+  ends about 1 h 42 min in, the top's detailed routing (72 min in run 2) and
+  ECO stage (72 min in run 1, 74 min in run 2) follow it, then the top's sign-off (about
+  55 min in run 1) and the own checks (about 35 min in run 1), with the
+  hand-off beside them. Whether the lane's sign-off at four cores stays within
+  memory beside the top's detailed routing rests on figures from separate
+  runs (the lane's four-core release sign-off kept the machine at or under
+  34.6 GB beside other work; the top's router peaked at 23.2 GB, and at
+  26.1 GB in the ECO stage), and the last
+  phase's (flat timing's two sessions, about 10 GB each as its script states,
+  beside the hand-off, the scan flush and the bump check) has not been
+  measured together.
+- Whether the detailed router's result depends on its thread count is not
+  known: the test was killed for memory.
