@@ -56,7 +56,10 @@ progress "swapped $swapped of [llength $ranked] failing cells to SLVT"
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: it picks among flips of equal wire length in an order that changes
+# from run to run, so two builds from the same database came out with different cell
+# orientations (25,835 and 25,833 cells flipped at the clock tree stage), and the lane's
+# views then differed from the committed ones. It gained 1.4% of placement wire length.
 check_placement -verbose
 
 # Check the result
