@@ -21,9 +21,7 @@ still open is listed under `Known misses`_.
 .. image:: img/cmd_top_routed.png
    :width: 100%
 
-The routed top of build 4. Build 5 was placed and routed again on the same
-floorplan, with the same pins and lane positions, so the picture still shows
-its layout. The notch is the empty upper-right quarter, the hub sits right of
+The routed top of build 5 after its ECO 9, drawn from that database. The notch is the empty upper-right quarter, the hub sits right of
 the inner corner, and the station buses run in the bottom channel, the middle
 channel and the column beside the hub.
 
@@ -718,14 +716,15 @@ is listed below.
      - What it means for you
    * - Release
      - No release has been made. A release needs one whole ``make release``
-       from a clean checkout. Release run 1 rebuilt both levels with the same
-       final netlists as the signed-off builds and passed the lane's sign-off;
-       release run 2 passed the lane's release sign-off and rebuilt the top
-       from the committed lane views through its ECO stage and GDS, with top
-       ECO 9's timing. The top's release sign-off, the own checks and the
-       hand-off of a release run remain.
-     - release runs 1 and 2 (``runs/release-1.0.rst``)
-     - Treat the views in ``build/handoff`` as signed off but not released.
+       from a clean checkout. Release runs 1 and 2 were stopped in the top's
+       sign-off at the end of their working windows; release run 3 failed the
+       lane's ``rebuilt`` check, because the lane's flow did not repeat
+       exactly (its ``optimize_mirroring`` step, since taken out). The lane
+       of the present flow and a top built on it have not been signed off.
+     - release runs 1 to 3 (``runs/release-1.0.rst``)
+     - Views written by ``make handoff`` from lane build 8 and top ECO 9 are
+       signed off but not released; views of a build of the present flow
+       are neither.
    * - Thin hold margins
      - The worst hold at FF is +2.7 ps, inside the top's BIST pipe to lane 5,
        and +2.7 ps flat at ``u_lane4/bist_res_sel_q[1]``.

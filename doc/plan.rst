@@ -588,7 +588,10 @@ The top reads these views from their committed copies under ``views/``, so the
 two levels build side by side; the lane's sign-off compares the committed
 copies with the views of the lane just built, and a lane change that moves them
 fails there until the new views are saved (``make lane-views-save``) and
-committed.
+committed. This rests on the lane's build repeating exactly from an empty build
+folder, so the lane's flow leaves out ``optimize_mirroring``, which chose
+among flips of equal wire length differently from run to run (release run 3,
+``runs/release-1.0.rst``).
 A fixed keep-out band on M2 to M6 inside the lane's edge would let the top
 outlive a lane rebuild, but it needs a lane rebuild of its own and has not been
 made.

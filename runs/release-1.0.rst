@@ -264,30 +264,184 @@ remaining checks had not ended. Both runs print a power line, and both of
 those had passed.
 The build folder does not outlive the window.
 
+Run 3: one ``make release``
+---------------------------
+
+Set-up
+~~~~~~
+
+A fresh clone at ``943aac5``, with ``build/`` a link to a new, empty folder
+under ``/var/cache``, and ``make release`` started at 00:07 UTC on
+2026-12-26, in the first minute of the working window, so that the whole
+chain (about five and a half hours by the estimate of run 2) could end in it.
+
+The lane and the top side by side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage start times from the stamps and the databases, UTC:
+
+=============== ======== ======== ===========================================
+Stage           Lane     Top      Against the earlier builds
+=============== ======== ======== ===========================================
+synthesis       00:07    00:07
+floorplan       00:10    00:07
+placement       00:12    00:07    lane: global 00:12, detailed 00:15
+clock tree      00:23    00:18
+global route    00:41    00:22    lane after repair: setup -37.8 ps at SS,
+                                  hold +7.6 ps at FF, as lane build 8; top:
+                                  -1.3 ps and +10.6 ps, as top build 5
+detailed route  01:13    01:56    lane: 17,471 markers after the first pass,
+                                  none left at 01:56 (43 min); top: waited
+                                  for the lane's, then the same marker count
+                                  as release run 2 at all 28 iterations, none
+                                  left at 03:12 (76 min)
+ECO             01:57    03:15    lane: setup -2.1 ps at SS and hold +3.1 ps
+                                  at FF on the extraction, 2 cells swapped to
+                                  SLVT (14.6%, 12,056 of 82,359 cells), setup
+                                  +5.9 ps after them; top: the same extracted
+                                  timing as release run 2 (setup -0.2 ps at
+                                  SS, hold -32.4 ps at FF), the same 27 hold
+                                  cells, and the same marker count at all 29
+                                  iterations of the reroute (03:17 to 04:39);
+                                  extracted setup +20.0 ps at SS, hold
+                                  +2.7 ps at FF and +20.3 ps at SS, as top
+                                  ECO 9
+views           02:05             written by 02:07
+=============== ======== ======== ===========================================
+
+The lane's release sign-off started at 02:08, on four cores beside the top's
+detailed routing. With the diagnosis runs below beside them the machine's use
+peaked at 43.1 GB, of which about 5 GB were those runs.
+
+Lane release sign-off: the views differ
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cmd_lane.toml -j 4 --release`` (lane release sign-off
+4) ended at 03:01::
+
+    FAIL  rebuilt      1 of 7 items passed, 0 s
+            fail views/cmd_lane_fast.lib: 9 entries differ from build/cmd_lane/views/cmd_lane_fast.lib: cmd_lane/feed_valid/timing/rise_constraint/values (27.91251 against 28.57129), ...
+            fail views/cmd_lane_slow.lib: 25 entries differ from build/cmd_lane/views/cmd_lane_slow.lib: cmd_lane/clk/timing/cell_rise/values (177.01385 against 175.10088), ...
+            fail views/cmd_lane_typical.lib: 17 entries differ from build/cmd_lane/views/cmd_lane_typical.lib: ...
+            fail views/cmd_lane_fast_clock.txt: differs from build/cmd_lane/views/cmd_lane_fast_clock.txt
+            fail views/cmd_lane_slow_clock.txt: differs from build/cmd_lane/views/cmd_lane_slow_clock.txt
+            fail views/cmd_lane_typical_clock.txt: differs from build/cmd_lane/views/cmd_lane_typical_clock.txt
+    figures: bench_out_bits_per_kcycle=8000 bench_bist_cycles=5243 synth_cells=72170
+    die_area_um2=34496 core_area_um2=33682 cell_area_um2=10104 wire_length_um=4.2489e+05
+    power_mw=57.659 period_ns=1.176 setup_slack_ns=0.005904 hold_slack_ns=0.006759
+    timed_endpoints=45593 exceptions=5 excepted_endpoints=0
+    SIGNOFF FAIL cmd_lane (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults
+
+Every other check passed, with setup +5.9 ps at SS and hold +6.8 ps at FF
+(lane sign-off run 11: +4.3 ps and +8.2 ps). The LEF was the same; the
+Liberty files differed by more than the check's 1% in up to 25 entries, and
+the registers' mean clock arrival by 0.1 ps at every corner (282.0 ps against
+281.9 ps at SS). So the lane of this run is not the lane of the committed
+views, which came from release run 2's build, and the top built from those
+views would have been signed off against a lane that is not in its GDS. The
+check did what it is there for. ``make`` then stopped starting new jobs, and
+ended at 03:14 once the top's detailed routing had ended.
+
+Cause: the lane's clock tree stage does not repeat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's stages had repeated exactly from run to run (runs 1, 2 and 3), the
+lane's had not, so the lane's stages were run again in a folder of their
+own, from this run's databases, four threads as in the flow:
+
+========================= ================================ ==================
+Run                       What                             Clock tree database
+========================= ================================ ==================
+release run 3             the flow's own stage             variant A
+repeat 1                  same input                       variant B
+repeat 2                  same input, ASLR off             variant C
+repeat 3                  same input, ASLR off             variant B
+repeat 4                  database written before and      variant B
+                          after ``optimize_mirroring``
+repeat 5                  as repeat 4                      variant C
+========================= ================================ ==================
+
+Between variants the progress lines of the stage are the same line for line
+(clock tree, repair, placement), and a dump of every instance and net differs
+only in the orientation of two or three cells (``MX`` against ``R180``, ``MY``
+against ``R0``) at the same places. In repeats 4 and 5 the database written
+just before ``optimize_mirroring`` was the same byte for byte and the one
+written after it was not: it flipped 25,835 cells in one run and 25,833 in the
+other, for the same wire length (367,611 um to 362,380 um, -1.4%). So
+``optimize_mirroring`` chooses among flips of equal gain in an order that
+changes from run to run, whatever the address-space layout. Three flipped
+cells are enough to change the detailed routing, and with it the lane's
+timing by a few picoseconds. Release runs 1 and 2 happened to come out as
+lane build 8; this run did not.
+
+The placement stage calls ``optimize_mirroring`` too. The top's flow does not
+call it, and the top repeated.
+
+Fix (commit ``c45cd60``): the lane's placement and clock tree stages no longer
+call ``optimize_mirroring``. The lane gives up the 1.4% of wire length that it
+gained. That changes the lane, so its views change, and the top must be built
+again on them and signed off.
+
+What the run did not reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's release sign-off, both MBIST variants, the own checks and ``make
+handoff`` did not run. The top's ECO stage was let run to its end in the
+same build folder, by ``make top-gds``, to see whether the top repeats
+through it: it did (see the table), and the GDS was written at 04:43. The top's sign-off was not started, because the lane
+of the new flow needed the machine's memory (the top's sign-off with its
+MBIST variant takes up to 30 GB and the lane's detailed routing 25 GB) and
+the rest of the working window.
+
+Lane build 9: the lane without optimize_mirroring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane build 9 is the lane of commit ``c45cd60``, built from synthesis in the
+working copy's build folder from 03:24. Its detailed routing waited for the
+top's ECO stage of run 3 to end, for memory. The placement and clock tree
+stages were each run a second time in a folder of their own, from the same
+input, and came out the same byte for byte:
+
+=========================== ======================= =========================
+Stage                       Lane build 9            Against release run 3
+=========================== ======================= =========================
+placement, repeated         same database           
+clock tree, repeated        same database           
+clock tree, after repair    setup -5.3 ps at SS,    -0.4 ps and -6.6 ps
+                            hold +11.8 ps at FF     
+global route, after repair  setup -30.9 ps at SS,   -37.8 ps and +7.6 ps
+                            hold +2.2 ps at FF      
+detailed route              15,664 markers after    17,471 after the first
+                            the first pass, 1,665   pass, none left
+                            after the second
+ECO                         not reached when this   
+                            record was written      
+=========================== ======================= =========================
+
+Its views are not committed. Lane build 9 has not been signed off, and no top has been built on it;
+the next release run does both, and its lane's ``rebuilt`` check shows
+whether the lane's later stages repeat too.
+
 Open
 ----
 
-- The top's release sign-off and MBIST variant, the own checks and ``make
-  handoff`` of one whole ``make release`` from a clean checkout. Until they
-  pass, release 1.0 is not made, and the README's figures stay those of lane
-  sign-off run 11 and top sign-off run 11 (lane release sign-offs 2 and 3 gave
-  the same lane figures).
-- Neither run is one unbroken ``make``: run 1 spans two starts and was stopped
-  in the top's sign-off; run 2 built the lane under the old ``make signoff``,
-  moved to the new flow once the lane's views were written, and was stopped in
-  the top's sign-off.
-- The chain's length with the levels side by side is an estimate from the two
-  runs' stage times, about five and a half hours: the lane's detailed routing
-  ends about 1 h 42 min in, the top's detailed routing (72 min in run 2) and
-  ECO stage (72 min in run 1, 74 min in run 2) follow it, then the top's sign-off (about
-  55 min in run 1) and the own checks (about 35 min in run 1), with the
-  hand-off beside them. Whether the lane's sign-off at four cores stays within
-  memory beside the top's detailed routing rests on figures from separate
-  runs (the lane's four-core release sign-off kept the machine at or under
-  34.6 GB beside other work; the top's router peaked at 23.2 GB, and at
-  26.1 GB in the ECO stage), and the last
-  phase's (flat timing's two sessions, about 10 GB each as its script states,
-  beside the hand-off, the scan flush and the bump check) has not been
-  measured together.
+- One whole ``make release`` from a clean checkout. None of the three runs has
+  reached its end: runs 1 and 2 were stopped in the top's sign-off at the end
+  of their working windows, and run 3 failed the lane's ``rebuilt`` check. So
+  the top has no release verdict, and the MBIST variants, the own checks and
+  ``make handoff`` have not run on a release build.
+- Lane build 9, the lane of the present flow, has not been signed off, and no
+  top has been built on it.
+- The stages after the clock tree (global and detailed routing, the ECO stage,
+  the views) have been seen to repeat only as far as the top shows it: the
+  top's marker counts, hold cells and extracted timing came out the same in
+  runs 1, 2 and 3. For the lane, run 1 gave lane build 8's marker counts and
+  final netlist, but the lane's routing stages have not been run twice from
+  one database.
+- The chain's memory: the lane's release sign-off on four cores beside the
+  top's detailed routing kept the machine at or under 43.1 GB in run 3, with
+  about 5 GB of diagnosis runs beside them; the last phase (flat timing's two
+  sessions, about 10 GB each as its script states, beside the hand-off, the
+  scan flush and the bump check) has not been measured together.
 - Whether the detailed router's result depends on its thread count is not
-  known: the test was killed for memory.
+  known: the test was killed for memory. The thread counts stay pinned.
