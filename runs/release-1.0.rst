@@ -412,15 +412,25 @@ clock tree, after repair    setup -5.3 ps at SS,    -0.4 ps and -6.6 ps
 global route, after repair  setup -30.9 ps at SS,   -37.8 ps and +7.6 ps
                             hold +2.2 ps at FF      
 detailed route              15,664 markers after    17,471 after the first
-                            the first pass, 1,665   pass, none left
-                            after the second
-ECO                         not reached when this   
-                            record was written      
+                            the first pass, none    pass, none left
+                            left at 05:30 (47 min)
+ECO                         setup -14.3 ps at SS    setup -2.1 ps, hold
+                            and hold +3.2 ps at FF  +3.1 ps; 2 cells swapped,
+                            on the extraction; 9    setup +5.9 ps after them
+                            cells swapped to SLVT
+                            (15.1%, 12,233 of
+                            80,999 cells), setup
+                            +3.3 ps after them
 =========================== ======================= =========================
 
-Its views are not committed. Lane build 9 has not been signed off, and no top has been built on it;
-the next release run does both, and its lane's ``rebuilt`` check shows
-whether the lane's later stages repeat too.
+The ECO stage's slew pass also printed, for the buffer ``place20151``
+(BUFx10), 34 load pins over their slew limit, the worst 328.8 ps at FF
+before its swap to SLVT and 325.9 ps after it, against the 0.32 ns limit. So
+lane build 9 would likely fail the sign-off's slew check, and the slew pass's
+swap alone cannot clear a net of that size: the lane's flow needs a fix for
+it (a repair of that net's buffering before detailed routing) before its
+views are worth committing. Its views are therefore not committed. Lane
+build 9 has not been signed off, and no top has been built on it.
 
 Open
 ----
@@ -431,7 +441,9 @@ Open
   the top has no release verdict, and the MBIST variants, the own checks and
   ``make handoff`` have not run on a release build.
 - Lane build 9, the lane of the present flow, has not been signed off, and no
-  top has been built on it.
+  top has been built on it. Its ECO stage left 34 pins of one BUFx10 over
+  their slew limit, so the flow needs a repair of that net before routing,
+  and then a lane build, its sign-off and views, and a top built on them.
 - The stages after the clock tree (global and detailed routing, the ECO stage,
   the views) have been seen to repeat only as far as the top shows it: the
   top's marker counts, hold cells and extracted timing came out the same in

@@ -35,9 +35,12 @@ the step that made them differ is `optimize_mirroring`, which chose among
 cell flips of equal wire length differently from run to run. The top's flow
 does not use it, and the top repeated stage for stage in all three release
 runs. Commit `c45cd60` takes the step out of the lane's flow.
-Lane build 9, the lane of this flow, was built through global routing and its
-detailed routing was running when this was written; it has not been signed
-off, its views are not committed, and no top has been built on it.
+Lane build 9, the lane of this flow, was built through its ECO stage (setup
++3.3 ps at SS and hold +3.2 ps at FF by the stage's own extraction), but the
+stage's slew pass left 34 load pins of one BUFx10 over the 0.32 ns limit
+(325.9 ps at FF), so the flow needs a fix for that net before the lane's views
+are saved again. Lane build 9 has not been signed off, its views are not
+committed, and no top has been built on it.
 The release runs are in `runs/release-1.0.rst`; release runs 1 and 2 were stopped
 at the end of their working windows, in the top's sign-off.
 
@@ -188,7 +191,9 @@ Open (`signoff/pending` is empty):
   The top has no release verdict, and the own checks and `make handoff` have
   not run on a release build.
 - The lane of this commit's flow (lane build 9) has not been signed off, and no
-  top has been built on it. Its placement and clock tree stages were each run
+  top has been built on it. Its ECO stage left 34 pins of the buffer
+  `place20151` over their slew limit (325.9 ps at FF), which the flow must
+  repair before routing. Its placement and clock tree stages were each run
   twice from one input and came out the same byte for byte; its routing, ECO
   and view stages have not been run twice.
 - The chain's memory plan rests in part on figures measured one run at a
