@@ -21,8 +21,14 @@ progress [format "global route: setup at ss %.1f ps (total %.1f ps), hold at ff 
   [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
 
 # Repair on the routed estimate
+# Slew is repaired 30% under the 0.32 ns limit (0.224 ns). In lane build 9 a BUFx10 driving 78
+# loads over a 12 x 10 um box (place20151) read 241 ps at SS and 249 ps at FF on this estimate, and
+# 302 ps at SS and 329 ps at FF after detailed routing and extraction: the estimate fell short by
+# up to 32%, and a 30% margin (1 / 0.7 = 1.43) covers it. On the estimate 24 pins at SS stood above
+# 80% of the limit and none above 90%, so the margin buffers a few dozen nets.
+set lane_slew_margin 30
 progress "repairing the design, setup and hold"
-repair_design
+repair_design -slew_margin $lane_slew_margin
 repair_timing -setup -setup_margin $lane_setup_margin -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $lane_hold_margin -repair_tns 100
 
