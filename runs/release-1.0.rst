@@ -432,6 +432,98 @@ it (a repair of that net's buffering before detailed routing) before its
 views are worth committing. Its views are therefore not committed. Lane
 build 9 has not been signed off, and no top has been built on it.
 
+The slew miss: global routing's estimate against the extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``place20151`` drives net ``net20151``: 78 ``A2`` pins of OAI21 cells in a box
+of 12 x 10 um. A session of its own read lane build 9's ``groute.odb`` with
+the func constraints and measured the slew at its worst load pin,
+``_091201_/A2``, three ways:
+
+================================ ============ ============ ===================
+Parasitics                       SS           FF           Pins over 80% of
+                                                           the limit at SS
+================================ ============ ============ ===================
+placement estimate               153.4 ps     135.0 ps     6
+global route estimate            241.4 ps     249.3 ps     24 (none over 90%)
+extracted after detailed         301.7 ps     328.8 ps     97 (37 over 90%)
+routing (ECO stage at FF)
+================================ ============ ============ ===================
+
+Global routing's repair ran ``repair_design`` with no slew margin, so the net
+stood at 78% of the limit there and was left alone; after detailed routing
+the extraction put it 25% higher at SS and 32% higher at FF. (The SS column
+of the last row comes from ``read_spef`` of ``route.spef``; the FF figure is
+the ECO stage's own, since that session annotated the extraction at SS only.)
+
+Fix (commit ``44ef370``): global routing's ``repair_design`` aims 30% under the
+0.32 ns limit (1 / 0.7 = 1.43, over the 1.32 seen). Only the global routing
+stage changed, so lane build 10 started from lane build 9's clock tree
+database.
+
+The lane's stages after the clock tree, run twice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before lane build 10 wrote over them, lane build 9's ``groute.odb`` was copied
+to a folder of its own and its detailed routing run again there (eight
+threads, as in the flow), beside lane build 10's global routing. Then the
+extraction, ECO, final and view stages were run twice from the repeated
+``route.odb``, each time in a new folder:
+
+=============================== ==============================================
+Stage                           Result
+=============================== ==============================================
+detailed route, repeated        same marker counts at all five iterations
+                                (15,664, 1,665, 924, 11, 0), and the same
+                                ``route.odb`` byte for byte as lane build 9's
+extraction, twice               same ``route.spef`` but for its date line
+ECO, twice                      same ``eco.odb``; setup +3.3 ps at SS and hold
+                                +3.2 ps at FF, as lane build 9
+final, twice                    same ``final.odb``
+views, twice                    same LEF, the same three Liberty files and the
+                                same three clock files
+=============================== ==============================================
+
+With the earlier repeats of the placement and clock tree stages, every lane
+stage from placement to the views has now been seen to repeat from one input
+at the flow's thread counts. Synthesis, floorplan and global placement gave
+the same results in all three release runs.
+
+Lane build 10
+~~~~~~~~~~~~~
+
+Lane build 10 is the lane of commit ``44ef370``, built in the working copy's
+build folder from global routing at 06:12 (the stage was restarted at 06:13,
+so that its detailed routing could wait for the repeat above, for memory):
+
+=========================== ======================= =========================
+Stage                       Lane build 10           Lane build 9
+=========================== ======================= =========================
+global route, after repair  setup -31.1 ps at SS,   -30.9 ps and +2.2 ps;
+                            hold -2.4 ps at FF (one 272 hold buffers
+                            endpoint); 28 buffers
+                            in 20 nets for slew,
+                            660 hold buffers
+detailed route              15,612 markers after    15,664, none left
+                            the first pass, none
+                            left at 07:44 (44 min)
+ECO                         setup -13.8 ps at SS    -14.3 ps and +3.2 ps;
+                            and hold +0.3 ps at FF  9 cells swapped, slew
+                            on the extraction; 4    pass left 34 pins over
+                            cells swapped to SLVT
+                            (15.5%, 12,570 of
+                            80,972 cells), setup
+                            +3.2 ps after them; no
+                            pin over its slew limit
+views                       mean register clock     (not written)
+                            arrival 281.4 ps at SS,
+                            216.9 ps at TT and
+                            179.6 ps at FF
+=========================== ======================= =========================
+
+In lane build 10's ``groute.odb``, ``place20151`` drives 29 loads (78 in lane
+build 9).
+
 Open
 ----
 
