@@ -99,4 +99,6 @@ release lane 4    lane  SIGNOFF FAIL, rebuilt    +5.9       0          +6.8     
 release top 3     top   ECO and GDS, stopped     +20.0      0          +2.7       0        0       not read   release-1.0.rst
 lane CTS repeats  lane  clock tree, 6 runs       not read   not read   not read   not run  not run not read   release-1.0.rst
 lane build 9      lane  ECO, no mirroring        +3.3 est.  0 est.     +3.2 est.  0        0       not read   release-1.0.rst
+lane 9 repeat     lane  route to views, twice    +3.3 est.  0 est.     +3.2 est.  0        0       not read   release-1.0.rst
+lane build 10     lane  ECO, slew margin 30%     +3.2 est.  0 est.     +0.3 est.  0        0       not read   release-1.0.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

@@ -527,21 +527,10 @@ build 9).
 Open
 ----
 
-- One whole ``make release`` from a clean checkout. None of the three runs has
-  reached its end: runs 1 and 2 were stopped in the top's sign-off at the end
-  of their working windows, and run 3 failed the lane's ``rebuilt`` check. So
-  the top has no release verdict, and the MBIST variants, the own checks and
-  ``make handoff`` have not run on a release build.
-- Lane build 9, the lane of the present flow, has not been signed off, and no
-  top has been built on it. Its ECO stage left 34 pins of one BUFx10 over
-  their slew limit, so the flow needs a repair of that net before routing,
-  and then a lane build, its sign-off and views, and a top built on them.
-- The stages after the clock tree (global and detailed routing, the ECO stage,
-  the views) have been seen to repeat only as far as the top shows it: the
-  top's marker counts, hold cells and extracted timing came out the same in
-  runs 1, 2 and 3. For the lane, run 1 gave lane build 8's marker counts and
-  final netlist, but the lane's routing stages have not been run twice from
-  one database.
+- One whole ``make release`` from a clean checkout. None of runs 1 to 3 reached
+  its end: runs 1 and 2 were stopped in the top's sign-off at the end of their
+  working windows, and run 3 failed the lane's ``rebuilt`` check. Run 4 is
+  below.
 - The chain's memory: the lane's release sign-off on four cores beside the
   top's detailed routing kept the machine at or under 43.1 GB in run 3, with
   about 5 GB of diagnosis runs beside them; the last phase (flat timing's two
@@ -549,3 +538,50 @@ Open
   scan flush and the bump check) has not been measured together.
 - Whether the detailed router's result depends on its thread count is not
   known: the test was killed for memory. The thread counts stay pinned.
+
+Run 4: one ``make release`` on lane build 10's views
+-----------------------------------------------------
+
+Set-up
+~~~~~~
+
+A new machine, with an empty ``/var/cache``. Lane build 10's views were
+committed (commit ``0dbad0c``), and a fresh clone of it, with ``build/`` a link
+to a new, empty folder under ``/var/cache``, started ``make release`` at
+08:10:59 UTC on 2026-12-26, in the first minute of the working window. The
+CI run of ``.ci/run`` on the same commit, from a clean clone and an empty
+``HOME``, ran beside it and ended ``ci: done`` at 08:40.
+
+The lane on a new machine
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane build 10 had been built on another machine, from lane build 9's clock
+tree database. This run built the lane from synthesis on this machine, and its
+stage figures came out as lane build 10's:
+
+=========================== ======================= =========================
+Stage                       Release run 4           Lane build 10
+=========================== ======================= =========================
+clock tree, after repair    setup -5.3 ps at SS,    as lane build 9: -5.3 ps
+                            hold +11.8 ps at FF     and +11.8 ps
+global route, after repair  setup -31.1 ps at SS,   -31.1 ps and -2.4 ps; 28
+                            hold -2.4 ps at FF; 28  and 660 buffers
+                            buffers for slew, 660
+                            hold buffers
+detailed route              15,612, 1,652, 885, 23, the same counts
+                            5, 5 and 0 markers at
+                            its seven iterations
+ECO                         setup -13.8 ps at SS    the same figures and the
+                            and hold +0.3 ps at FF  same 4 cells
+                            on the extraction; 4
+                            cells swapped to SLVT
+                            (15.5%, 12,570 of
+                            80,972 cells), setup
+                            +3.2 ps after them
+=========================== ======================= =========================
+
+The views were written at 09:45. The LEF, the three Liberty files and the
+three clock files came out the same byte for byte as the committed ones from
+lane build 10 (compared with ``cmp``). So the lane's flow repeats from
+synthesis to its views on a second machine at the flow's thread counts, and
+lane build 10 and this run's lane are one lane.
