@@ -585,3 +585,46 @@ three clock files came out the same byte for byte as the committed ones from
 lane build 10 (compared with ``cmp``). So the lane's flow repeats from
 synthesis to its views on a second machine at the flow's thread counts, and
 lane build 10 and this run's lane are one lane.
+
+Lane release sign-off 5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cmd_lane.toml -j 4 --release`` started at 09:46, beside
+the top's detailed routing, and ended at 10:24::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    ...
+    PASS  slack        54 of 54 items passed, 1104 s
+    PASS  electrical   19 of 19 items passed, 1098 s
+    PASS  clocks       15 of 15 items passed, 1448 s
+    PASS  drc          3 of 3 items passed, 2167 s
+    PASS  mutants      2 of 2 items passed, 2265 s
+    figures: bench_out_bits_per_kcycle=8000 bench_bist_cycles=5243 synth_cells=72170
+    die_area_um2=34496 core_area_um2=33682 cell_area_um2=10006 wire_length_um=4.2262e+05
+    power_mw=57.509 period_ns=1.176 setup_slack_ns=0.003201 hold_slack_ns=0.000339
+    timed_endpoints=45593 exceptions=5 excepted_endpoints=0
+    SIGNOFF PASS cmd_lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+So lane build 10 is signed off by the release bars. Its figures against lane
+build 8's (lane sign-off run 11):
+
+=============================== ==================== ====================
+Figure                          Lane build 10        Lane build 8
+=============================== ==================== ====================
+setup at SS, func and mbist     +3.2 ps              +4.3 ps
+setup at SS, shift              +5,538 ps            +5,523 ps
+hold at FF / TT / SS            +0.3 / +9.2 /        +8.2 ps at FF,
+                                +19.0 ps             +23.2 ps at SS
+signal slew and load            pass                 pass
+clock latency, skew             350 ps, 72 ps        351 ps, 58 ps
+clock slew at TT                58.4 ps (limit 60)   52.6 ps
+power, func workload            57.5 mW (36.0 mW in  57.7 mW
+                                the SRAMs)
+IR drop, func                   0.28% (1.96 mV)      0.29%
+cells, utilization              80,972, 56.4%        82,359, 56.7%
+wire length                     422,616 um           424,890 um
+=============================== ==================== ====================
+
+Hold at FF is thin: +0.3 ps, against the +4 to +6 ps that a block loses in
+flat timing by the kit notes. Flat timing across both levels, run in this
+release's last phase, is the check of it.

@@ -1,18 +1,18 @@
 name,figure,value
 cmd_lane,bench_bist_cycles,5243
 cmd_lane,bench_out_bits_per_kcycle,8000
-cmd_lane,cell_area_um2,10104.1
+cmd_lane,cell_area_um2,10006.5
 cmd_lane,core_area_um2,33682.4
 cmd_lane,die_area_um2,34496
 cmd_lane,excepted_endpoints,0
 cmd_lane,exceptions,5
-cmd_lane,hold_slack_ns,0.008193
+cmd_lane,hold_slack_ns,0.000339
 cmd_lane,period_ns,1.176
-cmd_lane,power_mw,57.6591
-cmd_lane,setup_slack_ns,0.004272
+cmd_lane,power_mw,57.5086
+cmd_lane,setup_slack_ns,0.003201
 cmd_lane,synth_cells,72170
 cmd_lane,timed_endpoints,45593
-cmd_lane,wire_length_um,424900
+cmd_lane,wire_length_um,422616
 cmd_top,bench_bist_cycles,5243
 cmd_top,bench_out_bits_per_kcycle,8000
 cmd_top,cell_area_um2,4537.6

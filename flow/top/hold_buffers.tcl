@@ -80,8 +80,13 @@ proc place_in_fill {inst x y} {
   return 1
 }
 
-# Find the endpoints under their floor at ff
+# Find the endpoints under their floor at ff and at ss
 # Inside the top, endpoints under 0 ps; at a lane's input pin, endpoints under the lane pin floor.
+# Both corners are searched. Top build 6, on lane build 10's views, came out of this stage with hold
+# at +0.1 ps at FF and -19.8 ps at SS: the scan stitch from g_link[1].u_return_pipe.out_data[3] to
+# out_data[7] crosses from one clock tap's tree to another's, 93 ps later at SS, and the search at
+# FF alone did not see it. slack_min, which decides how many cells an endpoint gets, is the worst
+# over both corners.
 proc is_lane_pin {pin} {
   lassign [sta::sta_to_db_pin $pin] iterm bterm
   if {$iterm eq "NULL" || $iterm eq ""} {
@@ -92,9 +97,17 @@ proc is_lane_pin {pin} {
 unset_case_analysis [get_ports scan_en]
 set paths {}
 set lane_pins 0
-foreach path [copy_paths [find_timing_paths -path_delay min -scenes ff -group_path_count 5000 \
-    -endpoint_path_count 1 -slack_max $hold_floor_lane_pin]] {
-  set endpoint [lindex $path 0]
+set endpoints {}
+foreach scene {ff ss} {
+  foreach path [copy_paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max $hold_floor_lane_pin]] {
+    set endpoint [lindex $path 0]
+    if {![dict exists $endpoints [get_full_name $endpoint]]} {
+      dict set endpoints [get_full_name $endpoint] $endpoint
+    }
+  }
+}
+foreach endpoint [dict values $endpoints] {
   if {[is_lane_pin $endpoint]} {
     lappend paths [list $endpoint $hold_floor_lane_pin]
     incr lane_pins
@@ -102,7 +115,7 @@ foreach path [copy_paths [find_timing_paths -path_delay min -scenes ff -group_pa
     lappend paths [list $endpoint $hold_floor_top]
   }
 }
-progress "hold buffers: [llength $paths] endpoints at ff, $lane_pins of them lane pins under\
+progress "hold buffers: [llength $paths] endpoints at ff or ss, $lane_pins of them lane pins under\
   $hold_floor_lane_pin ps, the others under 0 ps"
 set changed_nets {}
 set added 0
@@ -143,7 +156,7 @@ if {[llength $paths]} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $new_net
       lappend changed_nets $net $new_net
-      progress [format "hold buffers:   %s before %s: %.1f to %.1f ps at ff" $buffer_name $name $before \
+      progress [format "hold buffers:   %s before %s: %.1f to %.1f ps at the worse corner" $buffer_name $name $before \
         [get_property $endpoint slack_min]]
     }
   }
