@@ -36,7 +36,7 @@ top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/route.odb
-top-eco: $(TOP_BUILD)/final.odb
+top-eco: $(TOP_BUILD)/reports/hold_swaps.txt
 top-gds: $(TOP_BUILD)/final.gds
 
 top-force:
@@ -111,6 +111,18 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/eco
 	@mkdir -p $(TOP_BUILD)/logs
 	TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) TOP_ECO_HOLD_BUFFERS=$(TOP_ECO_HOLD_BUFFERS) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/top/eco.tcl
 
+# Hold swaps on the saved database
+# flow/top/hold_swaps.tcl times final.odb on the ECO's own extraction at SS and FF, and swaps
+# cells in place (flavours and hold buffers, no routing) to lift the endpoints that the ECO's
+# routing left under their hold floor. It rewrites final.odb only when it kept a swap, and writes
+# reports/hold_swaps.txt last. Its stamp follows the ECO stage's.
+$(TOP_BUILD)/stamps/hold_swaps: $(TOP_BUILD)/stamps/eco top-force
+	@$(TOP_STAMP) $@ flow/top/hold_swaps.tcl flow/top/vt.tcl $(TOP_COMMON) $(TOP_LANE_LIB_FAST) $(TOP_BUILD)/stamps/eco
+
+$(TOP_BUILD)/reports/hold_swaps.txt: $(TOP_BUILD)/stamps/hold_swaps $(TOP_BUILD)/final.odb
+	@echo "top: hold swaps"
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/hold_swaps.log flow/top/hold_swaps.tcl
+
 # Layout stream
 # The lanes' fakeram macros have no layout, so they stay black boxes in the GDS.
 # The SL cells come from the threshold voltage ECO (TOP_ECO_REPAIR = vt).
@@ -119,7 +131,7 @@ TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.le
 TOP_CELL_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
                asap7sc7p5t_28_SL_220121a.gds) $(TOP_LANE_GDS)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/common/stream.py $(TOP_LANE_GDS)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/reports/hold_swaps.txt flow/common/stream.py $(TOP_LANE_GDS)
 	@echo "top: gds"
 	$(PYTHON_EXE) flow/common/stream.py --def $(TOP_BUILD)/final.def --top cmd_top --out $@.part \
 	  --lef $(TOP_LEFS) --gds $(TOP_CELL_GDS) --allow-empty 'fakeram.*'

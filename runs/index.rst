@@ -101,4 +101,8 @@ lane CTS repeats  lane  clock tree, 6 runs       not read   not read   not read 
 lane build 9      lane  ECO, no mirroring        +3.3 est.  0 est.     +3.2 est.  0        0       not read   release-1.0.rst
 lane 9 repeat     lane  route to views, twice    +3.3 est.  0 est.     +3.2 est.  0        0       not read   release-1.0.rst
 lane build 10     lane  ECO, slew margin 30%     +3.2 est.  0 est.     +0.3 est.  0        0       not read   release-1.0.rst
+release lane 5    lane  SIGNOFF PASS, build 10   +3.2       0          +0.3       0        0       10,006     release-1.0.rst
+lane sign-off 12  lane  SIGNOFF PASS, --record   +3.2       0          +0.3       0        0       10,006     release-1.0.rst
+release top 4     top   route, 1 notch marker    -6.8       -10.7      -26.5      0        1       not read   release-1.0.rst
+top ECO 10        top   hold cells at FF only    +14.9      0          +0.1       0        0       not read   release-1.0.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

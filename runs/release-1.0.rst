@@ -628,3 +628,93 @@ wire length                     422,616 um           424,890 um
 Hold at FF is thin: +0.3 ps, against the +4 to +6 ps that a block loses in
 flat timing by the kit notes. Flat timing across both levels, run in this
 release's last phase, is the check of it.
+
+The lane's sign-off was run a second time, with ``--record``, on the same
+build (``signoff run signoff/cmd_lane.toml -j 3 --record``, 10:25 to 11:16):
+``SIGNOFF PASS`` with 28 checks passed and the same figures, which it wrote to
+``runs/signoff.csv``. The lane's MBIST variant of the release passed power and
+IR: 51.9 mW over the march, 0.32% of drop.
+
+Top build 6: the top on lane build 10's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built from synthesis on the committed views, beside the lane:
+
+=============================== ==============================================
+Stage                           Top build 6 (release run 4)
+=============================== ==============================================
+synthesis to placement          08:11 to 08:21
+clock tree                      08:24
+global route, after repair      setup +4.0 ps at SS, hold +11.3 ps at FF and
+                                +12.5 ps at SS, no overflow (08:33)
+detailed route                  09:34 (after the lane's) to 10:40, 66 min:
+                                11,676, 2,575, 1,757, 184, 53, 23, 20, 19,
+                                19 and 2 markers, then 1 marker at each of the
+                                other 40 iterations; extracted setup -6.8 ps
+                                at SS, hold -26.5 ps at FF and -12.7 ps at SS
+ECO (first)                     24 hold cells, then the whole top routed
+                                again on its guides (10:44 to 11:38): 11,778,
+                                2,482, 1,801, 124, 38, 19, 17, 17, then 1
+                                marker for 11 iterations and none at the 20th;
+                                extracted setup +14.9 ps at SS, hold +0.1 ps
+                                at FF and -19.8 ps at SS
+=============================== ==============================================
+
+The route stage's last marker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage's report named one marker::
+
+    violation type: Metal Spacing
+        srcs: obstruction: (9 times) net:net18334
+        bbox = (479.1230, 246.0000) - (479.1880, 246.0240) on Layer M4
+
+``net18334`` joins two hold buffers of global routing's repair beside the
+notch. It runs up the M5 track at x = 479.100 um, the last M5 track before the
+notch's obstruction (which starts 0.1 um inside the notch, at 479.188 um, so
+that the s_axis pins on M4 keep their spacing to it), and ends there on a via
+to a horizontal M4 wire whose end stands 65 nm from the M4 obstruction. Two
+repairs were tried on a copy of the route stage's database while the ECO ran,
+and neither was kept:
+
+- Taking the net's wires off and running the detailed router on the routed
+  top, with the strips along the notch's edges blocked on the layers that
+  cross neither edge's pins (M3 and M5 on the left edge, M2, M4 and M6 on the
+  bottom edge): its first pass had found 157 markers by 30% of the die and
+  was still rising, as an earlier ECO over routed wires had kept 343, and the
+  machine's memory stood at 41.5 GB with the ECO beside it, so it was
+  stopped.
+- Moving the net's M5 segment by script to one of the eight M5 tracks left of
+  it, each checked by the router's checker in a box around the net: every
+  track was taken by other nets over part of the segment's 6.6 um (3 to 8 new
+  short markers a track).
+
+The ECO stage's routing of the whole top then left no marker, so neither
+repair is in the flow. The marker's cause stays: the route stage may use the
+M5 track in the 0.1 um strip, and only the ECO's second routing has been seen
+to clear it. It is listed under Open.
+
+Hold at SS after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ECO's extraction read hold at SS of -19.8 ps. A session of its own
+on the ECO's database and SPEF found the path::
+
+    Startpoint: g_link[1].u_return_pipe.out_data[3]$_DFF_P_
+    Endpoint: g_link[1].u_return_pipe.out_data[7]$_DFF_P_
+    767.65 ^ g_link[1].u_return_pipe.out_data[3]$_DFF_P_/CLK  (clk_tap_0's tree)
+    844.12 v g_link[1].u_return_pipe.out_data[7]$_DFF_P_/SI
+    860.70 ^ g_link[1].u_return_pipe.out_data[7]$_DFF_P_/CLK  (clk_tap_18's tree)
+     -19.82   slack (VIOLATED)
+
+and a second, ``scan_in[34]`` to ``out_data[8]/SI``, at -7.1 ps. The scan
+stitch crosses from one clock tap's tree to another's, 93 ps later at SS, and
+the SI pin's hold check holds in every mode. The ECO's hold cells were placed
+for endpoints under their floor at FF only, and at FF this path had slack
+to spare. Top sign-off would have failed its slack check, so the release was
+stopped at 11:44, in the top's sign-off.
+
+Fix (commit ``28ffc23``): the hold cell search takes the endpoints under their
+floor at FF or at SS. Three endpoints were under 12 ps at SS. The ECO stage
+was then run again in the same build folder (``make top-gds`` at that commit),
+from the same ``route.odb``.
