@@ -18,6 +18,14 @@ the whole top again on the same global routes. Figures that name top sign-off
 run 9 describe build 5 before that ECO. No release has been made. What is
 still open is listed under `Known misses`_.
 
+The lane views committed at this commit are lane build 10's, not
+lane build 8's. Lane build 10 passed its release sign-off (lane release
+sign-off 5 in ``runs/release-1.0.rst``: setup +3.2 ps at SS, hold +0.3 ps at
+FF, clock latency 350 ps with 72 ps of skew, 57.5 mW, 0.28% of IR drop), and
+the top built on it is top build 6, whose figures are in the same record.
+Where this guide's figures and that record differ, the record's are the ones
+of the present views.
+
 .. image:: img/cmd_top_routed.png
    :width: 100%
 

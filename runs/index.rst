@@ -105,4 +105,6 @@ release lane 5    lane  SIGNOFF PASS, build 10   +3.2       0          +0.3     
 lane sign-off 12  lane  SIGNOFF PASS, --record   +3.2       0          +0.3       0        0       10,006     release-1.0.rst
 release top 4     top   route, 1 notch marker    -6.8       -10.7      -26.5      0        1       not read   release-1.0.rst
 top ECO 10        top   hold cells at FF only    +14.9      0          +0.1       0        0       not read   release-1.0.rst
+top ECO 11        top   hold cells at FF and SS  +16.5      0          +0.8       0        0       not read   release-1.0.rst
+top hold swaps 1  top   6 swaps, fresh timing    +16.5      0          +0.8       0        not run not read   release-1.0.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

@@ -718,3 +718,52 @@ Fix (commit ``28ffc23``): the hold cell search takes the endpoints under their
 floor at FF or at SS. Three endpoints were under 12 ps at SS. The ECO stage
 was then run again in the same build folder (``make top-gds`` at that commit),
 from the same ``route.odb``.
+
+Top ECO 11: hold cells at both corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage at commit ``28ffc23``, from the same ``route.odb`` (11:45 to
+12:47). The swaps came out as in the first ECO; the hold cell search then took
+13 endpoints at FF or SS (12 lane pins under 12 ps, and
+``g_link[1].u_return_pipe.out_data[7]/SI`` under 0 ps at SS) and put in 25
+cells, the 25th before ``out_data[7]``::
+
+    eco 11:47:08 hold buffers:   hold_eco_25 before g_link[1].u_return_pipe.out_data[7]$_DFF_P_/SI: -12.7 to 18.6 ps at the worse corner
+    eco 11:47:08 hold buffers: 25 inserted, hold at ff 0.6 ps, setup at ss 19.8 ps
+
+The whole top was routed again on its guides: 11,835, 2,485, 1,771, 137, 46,
+19, 18, 17, 17, 7, 6, 6, 4, 4, 3, 3, 3, 2, 2, 1, 1, 1 and 0 markers at its 23
+iterations. The stage's extraction read setup +16.5 ps at SS, hold +0.8 ps at
+FF and +4.4 ps at SS.
+
+Hold swaps on the saved database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO places its hold cells on the route stage's extraction and then routes
+the whole top again, so sign-off reads hold from wires that the cells'
+placement never saw: in the first ECO ``scan_in[34]`` to ``out_data[8]/SI``
+went from above 0 ps to -7.1 ps at SS that way. A new stage,
+``flow/top/hold_swaps.tcl`` (commit ``3d0a05e``), times ``final.odb`` on the
+ECO's own extraction at SS and FF and lifts the endpoints under their floor
+(0 ps, a lane pin 12 ps) by the threshold voltage ECO's swaps, in place and
+without routing. Tried on a copy of the first ECO's database, it lifted six
+endpoints and left ``out_data[7]/SI`` at -19.8 ps, whose only cell on the data
+path is the launching flop; a second run on its own output kept no swap. On
+top ECO 11's database, through ``make top-gds`` (``reports/hold_swaps.txt``)::
+
+    saved by the ECO, on final.spef: setup at ss 16.5 ps, hold at ff -1.1 ps, hold at ss -7.7 ps
+    swaps hold 5 hold_buffer 1
+    after the swaps: setup at ss 16.5 ps, hold at ff 0.8 ps, hold at ss 1.7 ps
+    left under its floor of 12 ps: u_lane0/scan_in[1] 7.3 ps
+    left under its floor of 12 ps: u_lane7/scan_in[1] 7.7 ps
+    left under its floor of 12 ps: u_lane1/scan_in[3] 9.1 ps
+    left under its floor of 12 ps: u_lane0/scan_in[0] 9.8 ps
+    left under its floor of 12 ps: u_lane7/scan_in[3] 11.9 ps
+
+A fresh session on the saved database and its SPEF reads hold 1.9 ps worse at
+FF and 12.1 ps worse at SS than the ECO's own last line, which comes from the
+session that made the changes (on the first ECO: -0.6 against +0.1 ps at FF,
+and -19.8 ps at SS in both). The cause of the difference has not been found;
+the stage acts on the fresh session's figures, as sign-off reads the database
+afresh too. The bump check passed on the database (``make top-bumps``: 2,610 VDD
+and 2,178 VSS feed points on M9, matching ``signoff/cmd_top_bumps.toml``).
