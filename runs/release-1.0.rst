@@ -767,3 +767,58 @@ and -19.8 ps at SS in both). The cause of the difference has not been found;
 the stage acts on the fresh session's figures, as sign-off reads the database
 afresh too. The bump check passed on the database (``make top-bumps``: 2,610 VDD
 and 2,178 VSS feed points on M9, matching ``signoff/cmd_top_bumps.toml``).
+
+Top release sign-off 5 on top ECO 11
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cmd_top.toml --release`` on top ECO 11 after the hold
+swaps, from 12:52, in the same build folder (commit ``3d0a05e``), with the
+MBIST variant beside it. Every check that had ended by 13:38 passed but
+``clocks``::
+
+    PASS  slack        45 of 45 items passed, 656 s
+    PASS  electrical   19 of 19 items passed, 655 s
+    FAIL  clocks       12 of 15 items passed, 904 s
+            fail slew/func/TT: 104.65 ps (at most 60), g_link[6].u_return_pipe.out_data[4]$_DFF_P_/CLK; 1 of 5193 pins over
+            fail slew/mbist/TT: 104.65 ps (at most 60), g_link[6].u_return_pipe.out_data[4]$_DFF_P_/CLK; 1 of 5193 pins over
+            fail slew/shift/TT: 104.65 ps (at most 60), g_link[6].u_return_pipe.out_data[4]$_DFF_P_/CLK; 1 of 5193 pins over
+    PASS  lvs          7 of 7 items passed, 1190 s
+    PASS  ir           2 of 2 items passed, 1285 s
+    PASS  routing      6 of 6 items passed, 1655 s
+
+The MBIST variant passed power and IR. A session of its own on the database
+found the clock pin on ``clknet_3_6_0_clk_tap_0``, the output of
+``clkbuf_3_6_0_clk_tap_0`` (BUFx8) at (584.5, 159.8) um, whose other eight
+loads are one clock load cell and seven leaf buffers from y = 19.2 to
+230.3 um; the register stands at (572.2, 78.0) um. The tree builder left this
+one sink on a level-3 net instead of under a leaf buffer. Top build 5's tree
+had no such sink (clock slew 38.2 ps at TT in top sign-off run 11). The fix
+belongs in the clock tree stage (``flow/top/cts.tcl``): after the tree is
+built, a register whose clock net also drives clock buffers gets a leaf
+buffer of its own beside it. That changes the top from its clock tree on, so
+it needs a top build and its sign-off, which did not fit in this window.
+
+Own checks on top ECO 11 and lane build 10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run on the two sign-off runs' netlists and parasitics while the top's
+sign-off went on:
+
+- ``make scan-flush``: the lane's 4 chains and the top's 36 chains passed the
+  pattern; the broken-chain case failed chain 1 alone, as it must.
+- ``make flat-timing``: PASS in every mode::
+
+     session  setup WNS  setup TNS  fails  hold WNS  hold TNS  fails  clk min  clk mean  clk max   skew  offset  time s  verdict
+     func_SS        3.2        0.0      0       4.2       0.0      0    702.2     836.2    921.4  219.2    82.2     331     PASS
+     func_FF      248.6        0.0      0       0.3       0.0      0    434.1     528.1    596.7  162.6    76.8     339     PASS
+    mbist_SS        3.2        0.0      0       4.2       0.0      0    702.2     836.2    921.4  219.2    82.2     327     PASS
+    mbist_FF      248.6        0.0      0       0.3       0.0      0    434.1     528.1    596.7  162.6    76.8     337     PASS
+    shift_SS     3394.2        0.0      0       4.2       0.0      0    702.2     836.2    921.4  219.2    82.2     313     PASS
+    shift_FF     4446.5        0.0      0       0.3       0.0      0    434.1     528.1    596.7  162.6    76.8     321     PASS
+
+  Hold at FF by level: top to top +0.8 ps, top to lane +6.3 ps, lane to top
+  +8.4 ps, lane to lane +0.3 ps (the lane's own worst path, in every lane, as
+  the lane alone reads it).
+- ``make top-bumps``: passed (above).
+
+``make handoff`` was not run in this working window.
