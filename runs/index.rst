@@ -108,5 +108,5 @@ top ECO 10        top   hold cells at FF only    +14.9      0          +0.1     
 top ECO 11        top   hold cells at FF and SS  +16.5      0          +0.8       0        0       not read   release-1.0.rst
 top hold swaps 1  top   6 swaps, fresh timing    +16.5      0          +0.8       0        not run not read   release-1.0.rst
 release top 5     top   FAIL, clock slew 1 pin   pass       0          pass       0        0       not read   release-1.0.rst
-flat timing 4     both  PASS, ECO 11, build 10   +3.2       0          +0.3       not run not run not read   release-1.0.rst
+flat timing 4     both  PASS, ECO 11, build 10   +3.2       0          +0.3       not run  not run not read   release-1.0.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================
