@@ -68,6 +68,15 @@ commit `b68c36a`, and the gate-level MBIST runs at `0135ffe` with the same scrip
 
 ## Targets and results
 
+The table holds the signed-off state of commit `b68c36a` (lane build 8 under
+top build 5 after its ECO 9) unless a row names another run. Lane build 10,
+whose views are committed now, and top build 6 on it have their figures in
+`runs/release-1.0.rst` (release run 4): lane setup +3.2 ps at SS and hold
++0.3 ps at FF, 57.5 mW, 0.28% of IR drop, clock slew 58.4 ps at TT (lane
+release sign-off 5, `SIGNOFF PASS`); flat timing with top ECO 11 setup +3.2 ps
+at SS and hold +0.3 ps at FF, `PASS` (flat timing 4); top ECO 11's release
+sign-off fails its clock slew on one pin (release top 5).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Decoded output | at least 7,980 bits per 1,000 cycles | 8,000 | bench `test=workload` |
