@@ -107,6 +107,6 @@ release top 4     top   route, 1 notch marker    -6.8       -10.7      -26.5    
 top ECO 10        top   hold cells at FF only    +14.9      0          +0.1       0        0       not read   release-1.0.rst
 top ECO 11        top   hold cells at FF and SS  +16.5      0          +0.8       0        0       not read   release-1.0.rst
 top hold swaps 1  top   6 swaps, fresh timing    +16.5      0          +0.8       0        not run not read   release-1.0.rst
-release top 5     top   FAIL, clock slew 1 pin   pass       0          pass       0        0       not read   release-1.0.rst
+release top 5     top   FAIL, clock slew 1 pin   +16.5      0          +0.8       0        0       4,532      release-1.0.rst
 flat timing 4     both  PASS, ECO 11, build 10   +3.2       0          +0.3       not run  not run not read   release-1.0.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

@@ -773,8 +773,7 @@ Top release sign-off 5 on top ECO 11
 
 ``signoff run signoff/cmd_top.toml --release`` on top ECO 11 after the hold
 swaps, from 12:52, in the same build folder (commit ``3d0a05e``), with the
-MBIST variant beside it. Every check that had ended by 13:38 passed but
-``clocks``::
+MBIST variant beside it. Every check passed but ``clocks``::
 
     PASS  slack        45 of 45 items passed, 656 s
     PASS  electrical   19 of 19 items passed, 655 s
@@ -786,7 +785,20 @@ MBIST variant beside it. Every check that had ended by 13:38 passed but
     PASS  ir           2 of 2 items passed, 1285 s
     PASS  routing      6 of 6 items passed, 1655 s
 
-The MBIST variant passed power and IR. A session of its own on the database
+The run ended at 13:52::
+
+    PASS  drc          3 of 3 items passed, 3291 s
+    figures: bench_out_bits_per_kcycle=8000 bench_bist_cycles=5243 synth_cells=19775
+    die_area_um2=4.5905e+05 core_area_um2=4.5817e+05 cell_area_um2=4532.3 wire_length_um=7.4186e+05
+    power_mw=469.12 period_ns=1.176 setup_slack_ns=0.016458 hold_slack_ns=0.000842
+    timed_endpoints=33020 exceptions=7 excepted_endpoints=144
+    SIGNOFF FAIL cmd_top (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+So setup is +16.5 ps at SS (+5,343 ps in shift), hold +0.8 ps at FF, +4.8 ps
+at TT and +11.0 ps at SS, IR drop 1.85% (12.9 mV), clock latency 791 ps with
+94 ps of skew, port skew 53.0 ps (limit 58.8 ps), 28,847 placed cells, no DRC
+marker beyond a stock block's, and 469.1 mW. The MBIST variant passed power
+and IR. A session of its own on the database
 found the clock pin on ``clknet_3_6_0_clk_tap_0``, the output of
 ``clkbuf_3_6_0_clk_tap_0`` (BUFx8) at (584.5, 159.8) um, whose other eight
 loads are one clock load cell and seven leaf buffers from y = 19.2 to

@@ -36,8 +36,9 @@ signed off. Its ECO left hold at SS at -19.8 ps on a scan stitch across two
 clock taps, so the release was stopped; with the ECO's hold cells taken at SS
 too (commit `28ffc23`) and a new hold swaps stage after it (commit `3d0a05e`),
 the top's release sign-off on top ECO 11 (run in the same build folder, not
-from a clean checkout) passed slack, electrical, routing, LVS and IR, and
-failed `clocks` on one pin: the clock tree stage hung
+from a clean checkout) ended `SIGNOFF FAIL` with 28 checks passed (setup
++16.5 ps at SS, hold +0.8 ps at FF, IR drop 1.85%, 469.1 mW, DRC, LVS and
+routing clean) and `clocks` failed on one pin: the clock tree stage hung
 `g_link[6].u_return_pipe.out_data[4]` directly on a level-3 net of tap 0's
 tree, 211 um tall with 8 leaf buffers on it, and its clock pin reads 104.65 ps
 of slew at TT against the 60 ps limit. The flat timing of top ECO 11 with
