@@ -53,8 +53,18 @@ switch $top_mode {
     set_case_analysis [expr {$top_collar_inverted ? 0 : 1}] $top_collar_select
   }
   shift {
-    # Hold scan shift on
-    set_case_analysis 1 [get_ports scan_en]
+    # Hold scan shift on at the scan flops
+    # Every clock gate's test enable is scan_en too, and OpenSTA passes no clock edge through a
+    # gate whose test enable is held at 1. So the constant goes on the scan flops' SE pins, not on
+    # the port, and the gates stay free, so that the registers behind them are clocked and timed.
+    # A netlist from before scan insertion has no scan flop, and there the port is held.
+    set top_scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+      -filter "lib_pin_name == SE"]
+    if {[llength $top_scan_enables]} {
+      set_case_analysis 1 $top_scan_enables
+    } else {
+      set_case_analysis 1 [get_ports scan_en]
+    }
   }
   default {
     error "unknown top mode $top_mode"

@@ -314,53 +314,8 @@ if {$mode ne "shift"} {
     lappend collar_pins [get_full_name $select]
   }
 }
-# Hold scan_en at the scan flops but not at the clock gates in shift
-# OpenSTA passes no rising edge through an ICG whose test enable is held at 1, which would leave
-# every register behind a gate untimed. So the constant moves from the port to every pin that
-# the port's buffer tree reaches, except the gates' SE pins, which stay free and pass the clock.
-set held_pins {0 {} 1 {}}
-set free_gates 0
-if {$mode eq "shift"} {
-  progress "moving the scan_en constant off the clock gates"
-  unset_case_analysis [get_ports scan_en]
-  set drivers [list [list [get_ports scan_en] 1]]
-  set seen {}
-  while {[llength $drivers]} {
-    lassign [lindex $drivers end] driver value
-    set drivers [lrange $drivers 0 end-1]
-    foreach load [get_fanout -from $driver -flat -pin_levels 1 -trace_arcs all] {
-      if {$load eq $driver || [dict exists $seen $load] || [get_property $load direction] ne "input"} {
-        continue
-      }
-      dict set seen $load 1
-      set cell [get_cells -of_objects $load]
-      set master [get_property $cell ref_name]
-      if {[regexp {^(BUF|HB|INV)} $master]} {
-        set output [get_pins -of_objects $cell -filter "direction == output"]
-        lappend drivers [list $output [expr {[string match INV* $master] ? !$value : $value}]]
-      } elseif {[string match ICG* $master] && [get_property $load lib_pin_name] eq "SE"} {
-        incr free_gates
-      } else {
-        dict lappend held_pins $value $load
-      }
-    }
-  }
-  foreach value {0 1} {
-    if {[llength [dict get $held_pins $value]]} {
-      set_case_analysis $value [dict get $held_pins $value]
-    }
-  }
-  set held_pins [expr {[llength [dict get $held_pins 0]] + [llength [dict get $held_pins 1]]}]
-  if {!$held_pins || !$free_gates} {
-    stop "scan_en reaches $held_pins pins to hold and $free_gates clock gates"
-  }
-}
-
 note "== Constraints" "read $sdc_file with ::clock_tree_built $propagated" \
   "port budgets count from $reference_note"
-if {$mode eq "shift"} {
-  note "scan_en held at $held_pins pins behind its buffers, and left free at $free_gates clock gate test enables"
-}
 foreach clock [all_clocks] {
   note "clock [get_name $clock], period [get_property $clock period] ps, [expr {[get_property $clock is_propagated] ? {propagated} : {ideal}}]"
 }

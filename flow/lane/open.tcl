@@ -82,81 +82,15 @@ proc free_lane_modes {} {
   unset_case_analysis $::lane_collar_select
 }
 
-# Follow a net back through buffers and inverters to the cell that drives it
-proc source_cell {net} {
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return ""
-}
-
-# Name the endpoints that a clock gate stops in scan shift
-# With scan_en held at 1, OpenSTA passes no clock edge through a gate whose test enable is
-# scan_en. The registers behind the gates, and the scan inputs and outputs that they feed, then
-# show up as unconstrained in shift mode, though sign-off times them.
-proc stopped_by_gates {block} {
-  set gated {}
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    lappend flops $inst
-    set source [source_cell [[$inst findITerm CLK] getNet]]
-    if {$source ne "" && [string match ICG* [[$source getMaster] getName]]} {
-      dict set gated $inst 1
-    }
-  }
-  set stopped {}
-  foreach inst $flops {
-    set name [string map {\\ ""} [$inst getName]]
-    if {[dict exists $gated $inst]} {
-      dict set stopped $name/D 1
-      dict set stopped $name/SI 1
-    } elseif {[dict exists $gated [source_cell [[$inst findITerm SI] getNet]]]} {
-      dict set stopped $name/SI 1
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    if {[dict exists $gated [source_cell [$bterm getNet]]]} {
-      dict set stopped [$bterm getName] 1
-    }
-  }
-  return $stopped
-}
-
 # Check that every endpoint is constrained and every input and output has a delay
 proc check_lane_timing_setup {{mode func}} {
   utl::redirectStringBegin
   check_setup -verbose
   set report [utl::redirectStringEnd]
-  set stopped {}
-  if {$mode eq "shift"} {
-    set stopped [stopped_by_gates [ord::get_db_block]]
-  }
   set open {}
-  set passed 0
   foreach line [split $report "\n"] {
     if {[regexp {^\s+(\S+)$} $line -> name]} {
-      if {[dict exists $stopped $name]} {
-        incr passed
-      } else {
-        lappend open $name
-      }
+      lappend open $name
     } elseif {[string trim $line] ne "" && ![regexp {unconstrained endpoint} $line]} {
       puts $line
       lappend open $line
@@ -166,13 +100,9 @@ proc check_lane_timing_setup {{mode func}} {
     puts "  unconstrained: $name"
   }
   if {[llength $open]} {
-    error "check_setup found [llength $open] unconstrained or unclocked objects"
+    error "check_setup found [llength $open] unconstrained or unclocked objects in mode $mode"
   }
-  if {$passed} {
-    progress "check_setup is clean, with $passed endpoints behind clock gates passed over in shift mode"
-  } else {
-    progress "check_setup is clean"
-  }
+  progress "check_setup is clean in mode $mode"
 }
 
 # Check that every macro is fixed inside the core, on the grid, and clear of the others
