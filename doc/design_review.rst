@@ -38,7 +38,7 @@ First review
        middle of a nibble, while waiting for a fixed count hangs a block's
        last nibbles.
      - high
-     - A slot issues with eight bytes (the largest count of one nibble, derived
+     - A slot issues with six bytes (the largest count of one nibble, derived
        from the range decoder) or an unretired chunk end mark.
      - ``test=chunks`` with random input gaps and the adversarial block, and
        a block whose last nibbles take no byte.

@@ -52,7 +52,12 @@ Lane ports
 ================== ===== ===== ==============================================
 Port               Dir   Width Use
 ================== ===== ===== ==============================================
-clk, rst_n         in    1     clock and synchronous reset
+clk                in    1     clock
+rst_n              in    1     synchronous reset, active low, low for at
+                               least 16 cycles. The lane registers
+                               ``rst_n``, so its ports follow a reset one
+                               cycle later, and its driver holds
+                               ``feed_valid`` low while ``rst_n`` is low.
 feed_valid         in    1     feed word valid
 feed_data          in    32    feed word, by kind
 feed_slot          in    2     target slot (ignored for configuration words)
@@ -68,17 +73,27 @@ out_last           out   1     last byte of a block, or an abort entry
 out_abort          out   1     abort entry (data 0, with ``out_last``)
 out_ready          in    1     output ready
 bist_en            in    1     stop, abort every open block and hand over the
-                               SRAMs
+                               SRAMs. Once raised, hold it until
+                               ``bist_ready`` is high. From its fall until
+                               ``bist_ready`` has fallen, send only
+                               configuration words.
 bist_cmd_valid     in    1     MBIST command valid
 bist_cmd_we        in    1     MBIST write
 bist_cmd_addr      in    8     MBIST address
 bist_cmd_data      in    1     MBIST data bit
 bist_cmd_bg        in    1     checkerboard background
-bist_cmd_clr       in    1     clear the collars' fail flags
-bist_res_sel       in    3     result select: 0 to 2 counter banks, 3 to 5
-                               weight banks, 6 all banks
-bist_ready         out   1     lane idle with its SRAMs handed over
-bist_res           out   9     fail flag (bit 8) and first failing address
+bist_cmd_clr       in    1     clears every fail flag of the lane while
+                               ``bist_ready`` is high, with or without
+                               ``bist_cmd_valid``
+bist_res_sel       in    3     result select: 0 to N-1 the counter banks,
+                               then the weight banks. A higher code gives
+                               the OR of all fail flags with address 0.
+bist_ready         out   1     lane idle with its SRAMs handed over. It falls
+                               within three cycles of ``bist_en``.
+bist_res           out   9     fail flag (bit 8) and first failing address.
+                               It shows the selected bank three cycles after
+                               ``bist_res_sel``, and a read's miscompare at
+                               most eight cycles after its command.
 scan_en            in    1     scan shift enable
 scan_in            in    4     scan chain inputs
 scan_out           out   4     scan chain outputs
@@ -130,18 +145,25 @@ Requests that meet
        lane is free.
    * - An MBIST start against traffic
      - The start waits for the end of the current ``s_axis`` packet. Every
-       open block then ends with an empty ``tuser`` word, and every queued word
-       except configuration words is dropped.
+       queued word except configuration words is dropped. A block whose last
+       nibble has issued when its lane stops completes. Every other open block
+       ends with an empty ``tuser`` word, and a block whose open is still queued
+       produces no word.
    * - An MBIST start by pin while a test runs
-     - Ignored. A write to BIST_START while a test runs is also ignored.
+     - A start by pin or by BIST_START while another start is pending or a
+       test runs is ignored. Only a test that a BIST_START write started sends
+       a report word.
    * - A malformed chunk against its block
      - The block ends with an empty ``tuser`` word after any whole number of
-       its words. Its later chunks are dropped until the slot's next open.
+       its words, or completes, if its last nibble issued before the abort word
+       reached its lane. Its later chunks are dropped until the slot's next
+       open.
    * - Words of different slots on ``m_axis``
      - The order between streams is free. The words of one stream keep their
        order.
    * - A report word against block words
      - The order is free.
    * - A malformed chunk against a nibble issue of its slot
-     - The block still ends with one empty ``tuser`` word, in whichever cycle
-       of the lane schedule the abort word arrives.
+     - Unless its last nibble has issued, the block still ends with one empty
+       ``tuser`` word, in whichever cycle of the lane schedule the abort word
+       arrives.

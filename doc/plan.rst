@@ -173,7 +173,9 @@ bytes. The last chunk of a block covers the remaining one to eight bytes. A
 chunk may be empty, which is common in well-compressed data, and a chunk can
 hold up to 100 bytes (four priming bytes and six for each of 16 nibbles). A block
 open needs exactly ``ceil(length/8)`` chunks, and a source must send no chunk
-after a block's last one.
+after a block's last one. A block whose chunks do not hold exactly these bytes
+decodes to undefined bytes, still ends at its length, and leaves later blocks
+unaffected.
 
 Lane
 ----
@@ -300,7 +302,9 @@ the head of the queue in order:
 * A configuration word writes the slot's pending configuration at once.
 * An abort ends the open block: the slot stops issuing, waits for its nibble in
   flight, sends an abort entry (``out_abort`` and ``out_last``, data 0) and
-  empties its byte FIFO and marks. With no open block it does nothing.
+  empties its byte FIFO and marks. A block whose last nibble has issued when
+  the abort arrives completes, and the abort does nothing. With no open block
+  it does nothing.
 
 A block's own chunks all enter the stream before the next open on that slot,
 and the open waits at the packer, so the byte FIFO only ever holds the open
@@ -381,7 +385,9 @@ Bits    Header field
 The payload follows in ``ceil(length/8)`` beats, first byte in bits 7:0. A
 block open has no payload and a non-zero decoded length. A configuration packet
 carries one to four register writes, one per beat, with the address in bits 7:0
-and the value in bits 63:32.
+and the value in bits 63:32. Bits that the table does not name, the stream
+field of a configuration packet, bits 31:8 of a configuration beat and the
+bytes of a last beat past the length are ignored.
 
 A packet is malformed when its kind is unknown, when ``tlast`` does not come
 with the beat that the length gives, when a block open has a payload or a zero
@@ -433,8 +439,9 @@ the bytes still in its packing buffer are dropped. A report packet is one word
 with ``m_axis_tuser``, ``m_axis_tlast`` and ``m_axis_tkeep`` = 0xFF, with the
 report kind in bits 63:56: 1 for an MBIST report (fail flags of the 48 macros in
 bits 47:0, bit ``6 lane + bank``) and 2 for a status report (drop counter in bits
-15:0). Words of different slots may interleave in any order. The collector
-serves the slots round robin, one word per cycle.
+15:0). Its other bits and ``m_axis_tid`` are zero. Words of different slots
+may interleave in any order. The collector serves the slots round robin, one
+word per cycle.
 
 Pipeline stations
 ~~~~~~~~~~~~~~~~~
@@ -471,7 +478,8 @@ plus bank, banks 0 to 2 the counter banks and 3 to 5 the weight banks) selects
 the macro whose fail flag and first failing address appear on ``bist_fail`` and
 ``bist_fail_addr``. A macro that passed reads 0 on both pins. Both pins show the
 selected macro's result within 32 cycles of a change of ``bist_sel`` and hold it
-while ``bist_sel`` and ``bist_done`` stay unchanged.
+while ``bist_sel`` and ``bist_done`` stay unchanged. ``bist_fail`` and
+``bist_fail_addr`` are valid only while ``bist_done`` is high.
 
 Clocks, resets and modes
 ------------------------
