@@ -269,6 +269,43 @@ in lane build 8 than in build 5. The top must therefore be routed against the
 abstract of the lane build that you take, and the lane's LEF and GDS must come
 from the same build.
 
+Timing models
+~~~~~~~~~~~~~
+
+``make handoff`` delivers two Liberty models of each level at each corner,
+one for ``func`` and one for ``shift``. ``VIEW`` is ``slow`` (SS), ``typical``
+(TT) or ``fast`` (FF). The hand-off writes the top's models and the lane's shift
+models from the routed database and its sign-off run's parasitics, with one
+corner loaded and no driving cell on ``clk``. The lane's func models are its
+committed views.
+
+=========================== ===== ===========================================
+File                        Mode  Scan pins in the model
+=========================== ===== ===========================================
+``cmd_top_VIEW.lib``        func  hold on ``scan_in`` only, no arc on
+                                  ``scan_en``
+``cmd_top_shift_VIEW.lib``  shift setup and hold on ``scan_en`` and every
+                                  ``scan_in`` bit, clock to ``scan_out``
+``cmd_lane_VIEW.lib``       func  no arc on ``scan_en``
+``cmd_lane_shift_VIEW.lib`` shift as for the top
+=========================== ===== ===========================================
+
+In ``shift`` the constraints hold ``scan_en`` at 1 on the scan flops only. The
+clock gates, whose test enable is ``scan_en``, therefore pass the clock, and
+the arc on ``scan_en`` is its check at those gates. The top's shift models are
+written over the lane's shift models. The hand-off fails if a shift model lacks
+an arc on any scan pin.
+
+Load the models of the mode that you time, one corner in each session. The
+func and shift models of a level hold the same cell, so never load both. Time
+``func``, and a scan capture cycle, with the func models at 1.176 ns. Time
+``shift`` with the shift models and a 10 ns clock on ``clk``, which checks your
+paths to ``scan_en`` and ``scan_in`` and from ``scan_out`` against the block's
+arcs. Those paths must stay within the 4 ns shift budget of `Port budgets`_.
+There is no ``mbist`` model. An ``mbist`` run with the func models times the
+BIST pins as in ``func``, which has not been compared with the block's
+``mbist`` constraints.
+
 Power
 -----
 
@@ -732,7 +769,8 @@ is listed below.
      - release runs 1 to 3 (``runs/release-1.0.rst``)
      - Views written by ``make handoff`` from lane build 8 and top ECO 9 are
        signed off but not released; views of a build of the present flow
-       are neither.
+       are neither. No sign-off run judges the shift models, since the
+       top's sign-off times ``shift`` over the lane's func views.
    * - Thin hold margins
      - The worst hold at FF is +2.7 ps, inside the top's BIST pipe to lane 5,
        and +2.7 ps flat at ``u_lane4/bist_res_sel_q[1]``.

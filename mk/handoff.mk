@@ -54,19 +54,24 @@ maps-broken:
 # The top's database folder is TOP_BUILD (flow/top.mk); its sign-off run must have judged that
 # database, and the lane's run the lane's, or the target fails. The maps read the netlists that
 # the scan flush reads (SCAN_TOP_NETLIST, SCAN_LANE_NETLIST), which are the sign-off runs'.
+# Each level gets a func and a shift timing model at every corner, and a shift model without
+# arcs on scan_en, scan_in and scan_out fails the target.
 handoff: maps
 	$(PYTHON) scripts/handoff.py --top-build $(TOP_BUILD) --lane-build $(LANE_BUILD) \
 	  --top-run $(HANDOFF_TOP_RUN) --lane-run $(HANDOFF_LANE_RUN) --out $(HANDOFF_DIR) \
 	  --work $(HANDOFF_WORK)/sessions --jobs $(HANDOFF_JOBS) --flow-home $(FLOW_HOME) \
 	  --maps $(HANDOFF_DIR)/maps/bist_map.csv --maps $(HANDOFF_DIR)/maps/scan_order.txt
 
-# Show the hand-off failing on a missing database and on a lane build that no run judged
-# The second case needs a TOP_BUILD with final.odb and final.gds, as the hand-off does.
+# Show the hand-off failing on a func model given as a shift model, a missing database and a
+# lane build that no run judged
+# The third case needs a TOP_BUILD with final.odb and final.gds, as the hand-off does.
 # The unjudged lane build is written here: a database and a layout of one line each, and the
 # lane views with one line added.
 STALE_LANE = $(MAPS_BROKEN)/stale_lane_build
 
 handoff-broken:
+	$(call expect_fail_on,handoff_func_as_shift,$(PYTHON) scripts/handoff.py \
+	  --check-model shift views/cmd_lane_slow.lib,scan_en has no setup_rising or hold_rising arc)
 	@rm -rf $(STALE_LANE) && mkdir -p $(STALE_LANE)/views
 	@echo "not a database" > $(STALE_LANE)/final.odb
 	@echo "not a layout" > $(STALE_LANE)/final.gds

@@ -27,17 +27,16 @@ if {$level ni {cmd_top cmd_lane}} {
 }
 
 # Split the job into corner and mode
-# A job is views_ss, views_tt or views_ff (timing model, and the LEF with ss), or sdc_MODE (the
-# mode's constraints written out at SS).
-if {[regexp {^views_(ss|tt|ff)$} $job -> corner]} {
-  set mode func
-} elseif {[regexp {^sdc_(func|mbist|shift)$} $job -> mode]} {
+# A job is views_MODE_CORNER (the mode's timing model at one corner, and the top's LEF with func
+# at ss) or sdc_MODE (the mode's constraints written out at SS).
+if {[regexp {^sdc_(func|mbist|shift)$} $job -> mode]} {
   set corner ss
-} else {
+} elseif {![regexp {^views_(func|shift)_(ss|tt|ff)$} $job -> mode corner]} {
   stop "unknown job $job"
 }
 set tag [dict get {ss SS tt TT ff FF} $corner]
 set view [dict get {ss slow tt typical ff fast} $corner]
+set model_name [expr {$mode eq "func" ? "${level}_$view" : "${level}_${mode}_$view"}]
 progress "$level: job $job, corner $tag, mode $mode"
 
 # Check the inputs
@@ -81,7 +80,7 @@ if {[$block getName] ne $level} {
 }
 
 # Write the abstract LEF of the top once, from the slow session
-if {$job eq "views_ss" && $level eq "cmd_top"} {
+if {$job eq "views_func_ss" && $level eq "cmd_top"} {
   progress "writing the abstract LEF"
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }
@@ -131,10 +130,17 @@ if {[regexp {WARNING|ERROR} $report]} {
 }
 read_parasitics
 
+# Stop a shift model whose constraints hold scan_en at the port
+# The scan enable then reaches no clock gate, whose test enable it drives, so the model would
+# carry no arc on scan_en and the gates would pass no clock.
+if {$job eq "views_shift_$corner" && [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]] ne "X"} {
+  stop "constraints of mode shift hold scan_en at the port, so the model would have no arc on it"
+}
+
 # Write the outputs
 if {[string match views_* $job]} {
-  progress "writing the $view timing model"
-  write_timing_model -library_name ${level}_$view $out/${level}_$view.lib
+  progress "writing the $view timing model of mode $mode"
+  write_timing_model -library_name $model_name $out/$model_name.lib
 } else {
   progress "writing the $mode constraints"
   write_sdc -no_timestamp $out/${level}_$mode.sdc
