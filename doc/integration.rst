@@ -518,7 +518,7 @@ func  ``core_clk`` 1.176 ns  ``scan_en`` = 0, BIST controller idle        releas
 mbist ``core_clk`` 1.176 ns  ``scan_en`` = 0, SRAMs on the collars        a rising edge on ``bist_start``, or a
                                                                           configuration packet that writes
                                                                           BIST_START
-shift ``scan_clk`` 10.0 ns   ``scan_en`` = 1                              raise ``scan_en`` and run ``clk`` at
+shift ``scan_clk`` 10.0 ns   ``scan_en`` = 1 at the scan flops' SE pins   raise ``scan_en`` and run ``clk`` at
                                                                           100 MHz
 ===== ============ ========= ============================================ ========================================
 
@@ -666,7 +666,9 @@ setup from ``scan_in`` and to ``scan_out`` is a false path there. With
 the chains' first flops, and nothing outside reads ``scan_out`` in those modes.
 For the same reason the sign-off lists ``scan_in`` as a static crossing in
 ``func`` and ``mbist`` (``signoff/cmd_top.toml``). ``scan_en`` itself is a
-constant in each mode.
+constant in ``func`` and ``mbist``. In ``shift`` it is held at 1 on the scan
+flops alone, and its budget is checked at the clock gates' test enables and the
+SRAMs' chip enables.
 
 The sign-off tool names one register whose arrival is nearest the mean as the
 reference of every port delay. In top sign-off run 9 it was

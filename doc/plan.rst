@@ -501,7 +501,7 @@ Mode  SDC clock    Period    Held by case analysis
 ===== ============ ========= =================================
 func  core_clk     1.176 ns  ``scan_en`` = 0, BIST idle
 mbist core_clk     1.176 ns  ``scan_en`` = 0, collars selected
-shift scan_clk     10.0 ns   ``scan_en`` = 1
+shift scan_clk     10.0 ns   ``scan_en`` = 1 at the scan flops
 ===== ============ ========= =================================
 
 Every control flop resets synchronously from ``rst_n``, active low, because
