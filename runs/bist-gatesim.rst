@@ -183,6 +183,7 @@ their expected first failing addresses, and every other macro read 0 on
 ``bist_fail`` and ``bist_fail_addr``::
 
     BIST GATESIM PASS: 5 runs, every macro as expected
+
 The compile took 46 s and peaked at 6,425 MB.
 
 Timing
