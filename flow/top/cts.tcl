@@ -294,6 +294,50 @@ set_wire_rc -clock -layer $top_clock_layer
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets]] -root_buf $top_clock_root_buffer \
   -buf_list $top_clock_buffers -sink_clustering_enable -sink_clustering_size $top_clock_cluster_size \
   -sink_clustering_max_diameter $top_clock_cluster_diameter -repair_clock_nets
+
+# Give registers on inner tree nets a leaf buffer
+# The tree builder can hang a register straight on a net that also drives the next level's
+# buffers. Such a net can run across a whole tap's area, and one register on it saw 105 ps of
+# clock slew at TT. A buffer beside the register gives it a short net of its own. The builder's
+# dummy loads, buffers with nothing on their output, sit on leaf nets and don't count.
+set leaf_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || $net eq $clock_net} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+        incr buffers
+      }
+    } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers} {
+    continue
+  }
+  foreach iterm $registers {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell [lindex $top_clock_buffers 0] -load_pins [list [$inst getName]/CLK] \
+      -location [list [microns $x] [microns $y]] -buffer_name clk_leaf_ -net_name clk_leaf_
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    incr leaf_count
+  }
+}
+progress "gave $leaf_count registers on inner tree nets a leaf buffer"
+
 set_propagated_clock [all_clocks]
 detailed_placement -max_displacement $top_place_displacement
 estimate_parasitics -placement
