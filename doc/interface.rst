@@ -144,8 +144,15 @@ Requests that meet
        opens reach the front of their queues. The order between slots of one
        lane is free.
    * - An MBIST start against traffic
-     - The start waits for the end of the current ``s_axis`` packet. Every
-       queued word except configuration words is dropped. A block whose last
+     - ``bist_en`` rises as soon as the start is taken. ``s_axis_tready``
+       falls between packets and stays low until the test ends. Take edge n as
+       the first edge that samples ``bist_start`` high. ``bist_en`` rises at
+       every lane's port at edge n+3. ``s_axis_tready`` falls at edge n+1, so
+       edge n+1 can still take a beat, or, if a packet is open after edge n+1,
+       at the edge that takes its ``tlast``. For a BIST_START write it falls at
+       the edge that takes the ``tlast`` of that configuration packet. Every
+       queued word except configuration words is dropped, including the rest
+       of the packet in flight. A block whose last
        nibble has issued when its lane stops completes. Every other open block
        ends with an empty ``tuser`` word, and a block whose open is still queued
        produces no word.
@@ -163,6 +170,8 @@ Requests that meet
        order.
    * - A report word against block words
      - The order is free.
+   * - Several STATUS_REPORT writes in one packet
+     - Each write sends one status report word, in beat order.
    * - A malformed chunk against a nibble issue of its slot
      - Unless its last nibble has issued, the block still ends with one empty
        ``tuser`` word, in whichever cycle of the lane schedule the abort word

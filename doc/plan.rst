@@ -418,10 +418,10 @@ Address   Name              Default     Effect
 ========= ================= =========== ===========================================
 
 Writes to other addresses are ignored, and so are the values written to
-BIST_START and STATUS_REPORT. Writes apply in beat order, so STATUS_REPORT
-reports the count at that point, and BIST_START starts one test after the
-packet, however often it is written. Every shift value is legal, including 0.
-Slot registers take effect at the slot's next block open.
+BIST_START and STATUS_REPORT. Writes apply in beat order. Every STATUS_REPORT
+write sends one report word with the count at that point, and BIST_START starts
+one test after the packet, however often it is written. Every shift value is
+legal, including 0. Slot registers take effect at the slot's next block open.
 
 Dispatcher and output collector
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,10 +461,14 @@ down(r0,w1) down(r1,w0) up(r0)`` over addresses 0 to 255, one command per cycle,
 of the pattern at address ``a`` is ``data ^ (background & (i[0] ^ a[0]))``.
 
 ``bist_start`` (a rising edge) or a write to BIST_START starts the test. The
-start takes effect only between ``s_axis`` packets. ``s_axis_tready`` then falls
-and stays low for the whole test. Every lane stops issuing, aborts each open
-block with an abort entry, empties its queues and FIFOs, and accepts and drops
-every feed word except configuration words while MBIST runs. The collars take
+controller raises ``bist_en`` as soon as it takes the start, and a BIST_START
+write is taken when the dispatcher applies its packet. Every lane then stops
+issuing, aborts each open block with an abort entry, empties its queues and
+FIFOs, and accepts and drops every feed word except configuration words while
+MBIST runs. The input closes only between ``s_axis`` packets. After a pin start
+it closes at the end of the packet in flight, and after a BIST_START write at
+the ``tlast`` of the configuration packet that carries it, before the packet is
+applied. ``s_axis_tready`` then stays low until the test ends. The collars take
 the SRAMs only when every lane reports ready and the dispatcher and feed stations
 are empty. After the test every slot must be opened again.
 

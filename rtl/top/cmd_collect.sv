@@ -322,18 +322,21 @@ module cmd_collect #(
   end
 
   // Arm the checks once a reset has been seen
-  // Gate-level and random-start runs hold arbitrary state until the reset arrives.
+  // Gate-level and random-start runs hold arbitrary state until the reset arrives, and scan shift
+  // fills every flop with pattern data, so the checks stay off from scan_en until the next reset.
   logic checking = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checking <= 1'b0;
+    end else if (!rst_n) begin
       checking <= 1'b1;
     end
   end
 
   // Check no byte enters a full slot
   always_ff @(posedge clk) begin
-    if (rst_n && checking) begin
+    if (rst_n && checking && !scan_en) begin
       assert ((slot_take & slot_full) == '0);
       assert (!grant_valid || grant[REPORT] || (grant[SLOTS-1:0] & slot_full) != '0);
       assert ((grant & (grant - 1'b1)) == '0);

@@ -8,6 +8,7 @@ module cmd_dispatch #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              pin_rst_n,
+  input  logic              scan_en,
 
   input  logic [63:0]       s_axis_tdata,
   input  logic              s_axis_tvalid,
@@ -72,6 +73,12 @@ module cmd_dispatch #(
   logic                   beat_last;
   logic [WAKE_BITS-1:0]   wake_count;
   logic                   awake;
+  logic                   port_config;
+  logic                   port_bist;
+  logic                   port_bist_write;
+  logic                   bist_packet_end;
+  logic                   bist_hold;
+  logic                   bist_hold_next;
   logic                   stop;
   logic                   accept_next;
 
@@ -100,7 +107,7 @@ module cmd_dispatch #(
   logic                   mixer_shift_valid;
   logic [3:0]             mixer_shift;
   logic                   bist_requested;
-  logic                   status_requested;
+  logic [2:0]             status_writes;
   logic                   apply_done;
 
   // Feed word signals
@@ -139,8 +146,37 @@ module cmd_dispatch #(
     end
   end
 
+  // Find BIST_START writes at the port
+  assign port_bist_write = in_fire & in_packet & port_config & (s_axis_tdata[7:0] == REG_BIST_START);
+  assign bist_packet_end = in_fire & s_axis_tlast & (port_bist | port_bist_write);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_config <= 1'b0;
+      port_bist <= 1'b0;
+    end else if (in_fire) begin
+      if (!in_packet) begin
+        port_config <= s_axis_tdata[7:0] == PACKET_CONFIG;
+      end
+      port_bist <= (port_bist | port_bist_write) & ~s_axis_tlast;
+    end
+  end
+
+  // Hold the port closed after a BIST_START packet until the parser is done with it
+  // The start is known only once the packet is applied, and the port must not take the next packet
+  // before it. The controller's busy flag takes over in the cycle after the apply.
+  assign bist_hold_next = bist_packet_end | (bist_hold & ~(state == HEADER && !beat_valid));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_hold <= 1'b0;
+    end else begin
+      bist_hold <= bist_hold_next;
+    end
+  end
+
   // Close the port between packets for MBIST
-  assign stop = mbist_busy | mbist_pin_start | mbist_config_start;
+  assign stop = mbist_busy | mbist_pin_start | mbist_config_start | bist_hold_next;
   assign accept_next = awake & ~(stop & ~in_packet_next);
 
   // Register s_axis in a two-entry slice
@@ -215,6 +251,7 @@ module cmd_dispatch #(
     emit_last = 1'b0;
     emit_bytes = 3'd0;
     apply_done = 1'b0;
+    status_request = 1'b0;
 
     case (state)
       HEADER: begin
@@ -308,7 +345,10 @@ module cmd_dispatch #(
         end else if (mixer_shift_valid) begin
           emit = 1'b1;
           emit_data = {20'd0, mixer_shift, REG_MIXER_SHIFT};
-        end else if (!status_requested || !status_pending) begin
+        end else if (status_writes != 3'd0) begin
+          // Send one report per write, each once the one before has left
+          status_request = !status_pending;
+        end else begin
           apply_done = 1'b1;
           state_next = HEADER;
         end
@@ -370,17 +410,18 @@ module cmd_dispatch #(
 
   // Collect configuration writes until the packet ends
   // Repeated writes to one register keep the last value, which is what applying them in order gives.
+  // Every STATUS_REPORT write is counted, because each one sends a report.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counter_shift_valid <= 1'b0;
       mixer_shift_valid <= 1'b0;
       bist_requested <= 1'b0;
-      status_requested <= 1'b0;
+      status_writes <= 3'd0;
     end else if (state == HEADER) begin
       counter_shift_valid <= 1'b0;
       mixer_shift_valid <= 1'b0;
       bist_requested <= 1'b0;
-      status_requested <= 1'b0;
+      status_writes <= 3'd0;
     end else if (state == CONFIG && beat_valid) begin
       if (beat_data[7:0] == REG_COUNTER_SHIFT) begin
         counter_shift_valid <= 1'b1;
@@ -392,13 +433,16 @@ module cmd_dispatch #(
         bist_requested <= 1'b1;
       end
       if (beat_data[7:0] == REG_STATUS_REPORT) begin
-        status_requested <= 1'b1;
+        status_writes <= status_writes + 3'd1;
       end
-    end else if (state == APPLY && word_free) begin
-      if (counter_shift_valid) begin
+    end else if (state == APPLY) begin
+      if (word_free && counter_shift_valid) begin
         counter_shift_valid <= 1'b0;
-      end else begin
+      end else if (word_free) begin
         mixer_shift_valid <= 1'b0;
+      end
+      if (status_request) begin
+        status_writes <= status_writes - 3'd1;
       end
     end
   end
@@ -412,9 +456,8 @@ module cmd_dispatch #(
     end
   end
 
-  // Request MBIST and status report
+  // Request MBIST
   assign mbist_config_start = apply_done & bist_requested;
-  assign status_request = apply_done & status_requested;
 
   // Count dropped packets
   // Register the drop first, which keeps the counter off the feed handshake. A status request
@@ -482,11 +525,14 @@ module cmd_dispatch #(
   assign quiet = state == HEADER && !beat_valid && !in_packet && feed_valid == '0 && (&station_empty);
 
   // Arm the checks once a reset has been seen
-  // Gate-level and random-start runs hold arbitrary state until the reset arrives.
+  // Gate-level and random-start runs hold arbitrary state until the reset arrives, and scan shift
+  // fills every flop with pattern data, so the checks stay off from scan_en until the next reset.
   logic checking = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checking <= 1'b0;
+    end else if (!rst_n) begin
       checking <= 1'b1;
     end
   end
@@ -494,7 +540,7 @@ module cmd_dispatch #(
   // Check station counts never wrap
   for (genvar k = 0; k < LANES; k++) begin : g_check
     always_ff @(posedge clk) begin
-      if (rst_n && checking) begin
+      if (rst_n && checking && !scan_en) begin
         assert (!(feed_taken[k] && !feed_fire[k] && station_empty[k]));
         assert (!(feed_fire[k] && !feed_taken[k] && (&inflight[k])));
       end

@@ -36,7 +36,6 @@ module cmd_mbist_ctrl #(
 
   typedef enum logic [2:0] {
     IDLE,
-    WAIT_QUIET,
     HANDOVER,
     MARCH,
     DRAIN,
@@ -77,11 +76,6 @@ module cmd_mbist_ctrl #(
     case (state)
       IDLE: begin
         if (start) begin
-          state_next = WAIT_QUIET;
-        end
-      end
-      WAIT_QUIET: begin
-        if (quiet) begin
           state_next = HANDOVER;
         end
       end
@@ -155,14 +149,15 @@ module cmd_mbist_ctrl #(
       by_config <= 1'b0;
     end else begin
       report_req <= 1'b0;
+
+      // Raise bist_en with the start, before the dispatcher has drained. A block open that waits in a
+      // lane queue stops the dispatcher until the block ahead of it ends, and only a stopped lane frees it.
       if (state == IDLE && start) begin
         busy <= 1'b1;
+        bist_en <= 1'b1;
         bist_done <= 1'b0;
         bist_pass <= 1'b0;
         by_config <= start_by_config;
-      end
-      if (state == WAIT_QUIET && quiet) begin
-        bist_en <= 1'b1;
       end
       if (state == COLLECT && state_next == RELEASE) begin
         bist_en <= 1'b0;

@@ -152,6 +152,7 @@ module cmd_top (
     .clk                (clk),
     .rst_n              (hub_rst_n),
     .pin_rst_n          (rst_n),
+    .scan_en            (scan_en),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tlast       (s_axis_tlast),

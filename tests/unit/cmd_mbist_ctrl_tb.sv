@@ -201,10 +201,11 @@ module cmd_mbist_ctrl_tb;
     start_by_config = 1'b0;
     cycles = 1;
     check(busy && !bist_done, "busy not raised or done not cleared by start");
+    check(bist_en, "bist_en not raised with the start");
     repeat (quiet_delay) begin
       @(negedge clk);
       cycles++;
-      check(!bist_en, "bist_en raised before the dispatcher was quiet");
+      check(!cmd_valid && !cmd_clr, "march started before the dispatcher was quiet");
     end
     quiet = 1'b1;
     while (!bist_done && cycles < 2 * CYCLE_LIMIT) begin

@@ -64,6 +64,7 @@ module cmd_dispatch_tb;
     .clk                (clk),
     .rst_n              (rst_n),
     .pin_rst_n          (rst_n),
+    .scan_en            (1'b0),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tlast       (s_axis_tlast),
@@ -179,13 +180,13 @@ module cmd_dispatch_tb;
     int counter_shift;
     int mixer_shift;
     logic bist;
-    logic status;
+    int status;
 
     malformed = length % 8 != 0 || length == 0 || length > 32 || beats != length / 8;
     counter_shift = -1;
     mixer_shift = -1;
     bist = 1'b0;
-    status = 1'b0;
+    status = 0;
     stream.push_back({beats == 0, header(3, $urandom_range(0, 31), length, 0)});
     for (int b = 0; b < beats; b++) begin
       logic [7:0] address;
@@ -196,7 +197,7 @@ module cmd_dispatch_tb;
       if (address == 8'h01) counter_shift = int'(value[2:0]);
       if (address == 8'h02) mixer_shift = int'(value[3:0]);
       if (address == 8'h10) bist = 1'b1;
-      if (address == 8'h11) status = 1'b1;
+      if (address == 8'h11) status++;
     end
 
     if (malformed) begin
@@ -206,7 +207,7 @@ module cmd_dispatch_tb;
         if (counter_shift >= 0) expected[k].push_back(feed_word(2, 0, {21'd0, 3'(counter_shift), 8'h01}, 1'b0, 0));
         if (mixer_shift >= 0) expected[k].push_back(feed_word(2, 0, {20'd0, 4'(mixer_shift), 8'h02}, 1'b0, 0));
       end
-      if (status) expected_status.push_back(drops_so_far);
+      repeat (status) expected_status.push_back(drops_so_far);
       if (bist) expected_config_starts++;
     end
     packets++;
