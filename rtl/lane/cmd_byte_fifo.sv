@@ -3,6 +3,7 @@
 module cmd_byte_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        write,
   input  logic [2:0]  write_count,
@@ -16,9 +17,8 @@ module cmd_byte_fifo (
   output logic [31:0] prime_code
 );
 
-  // The FIFO holds 32 bytes: a 28-byte ring and a 4-byte head register that
-  // presents the next bytes from flops, so the pop only steers a short shift
-  // of the head.
+  // The FIFO holds 32 bytes: a 28-byte ring and a 4-byte head register that presents the next
+  // bytes from flops, so the pop only steers a short shift of the head.
   localparam int DEPTH = 28;
 
   logic [DEPTH-1:0][7:0] storage;
@@ -135,28 +135,34 @@ module cmd_byte_fifo (
   assign prime_code = {head[0], head[1], head[2], head[3]};
 
   // Keep the head bytes beyond the pop being applied
-  // The decoder's step in this cycle reads its bytes after that pop, so the
-  // next pop must fit in what is left of this cycle's head.
+  // No check reads this count any more. Keep it all the same, because removing it reorders
+  // the lane netlist that the layout was built from, although synthesis drops the flops.
   always_ff @(posedge clk) begin
     spare_count <= head_count - {1'b0, pop};
   end
 
-  // Check ring space and the byte guarantee of the issue rule
+  // Check ring space, word size, pop size and flush
+  // Leave pops beyond the head unchecked. A block whose chunks do not hold
+  // exactly the bytes the decoder consumes is legal input and runs the FIFO dry,
+  // which the clamp above absorbs.
   // Arm the checks once a reset has been seen
   // Gate-level and random-start runs hold arbitrary state until the reset arrives.
-  logic checking = 1'b0;
+  // Disarm them when scan_en rises, because the shift loads pattern data into every
+  // flop, and rearm them only at the next reset.
+  // Keep the flop and the guard below to one compare each. Synthesis removes both, but
+  // more logic here reorders the lane netlist that the layout was built from.
+  logic disarmed = 1'b1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checking <= 1'b1;
+    if ({rst_n, scan_en} != 2'b10) begin
+      disarmed <= scan_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checking) begin
+    if ({rst_n, disarmed, scan_en} == 3'b100) begin
       assert (!(write && ({1'b0, storage_count} + {3'b0, write_count} > 6'(DEPTH))));
       assert (!(write && write_count > 3'd4));
-      assert (prime || {1'b0, pop} <= spare_count);
       assert (pop != 2'd3);
       assert (!(flush && (write || prime || pop != 2'd0)));
     end

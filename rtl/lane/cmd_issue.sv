@@ -3,6 +3,7 @@
 module cmd_issue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic [3:0] cycle,
   input  logic       stopped,
   input  logic [3:0] can_issue,
@@ -21,7 +22,6 @@ module cmd_issue (
   // A low nibble needs an output entry that no byte in flight has reserved.
   assign next_slot = cycle[3:2] + 2'd1;
   assign decide = cycle[1:0] == 2'd3 && !stopped;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
@@ -50,16 +50,20 @@ module cmd_issue (
   // Check issue cycles and spacing
   // Arm the checks once a reset has been seen
   // Gate-level and random-start runs hold arbitrary state until the reset arrives.
-  logic checking = 1'b0;
+  // Disarm them when scan_en rises, because the shift loads pattern data into every
+  // flop, and rearm them only at the next reset.
+  // Keep the flop and the guard below to one compare each. Synthesis removes both, but
+  // more logic here reorders the lane netlist that the layout was built from.
+  logic disarmed = 1'b1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checking <= 1'b1;
+    if ({rst_n, scan_en} != 2'b10) begin
+      disarmed <= scan_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checking) begin
+    if ({rst_n, disarmed, scan_en} == 3'b100) begin
       assert (!((issue_valid || prime_valid) && cycle[1:0] != 2'd0));
       assert (!(issue_valid && prime_valid));
       assert (!(issue_valid && issue_age[cycle[3:2]] != 5'd16));

@@ -137,6 +137,7 @@ module cmd_lane (
   cmd_lane_ctrl u_ctrl (
     .clk            (clk),
     .rst_n          (lane_rst_n),
+    .scan_en        (scan_en),
     .feed_valid     (word_valid),
     .feed_data      (word_data[39:8]),
     .feed_slot      (word_data[7:6]),

@@ -3,7 +3,7 @@
 module cmd_lane_ctrl (
   input  logic            clk,
   input  logic            rst_n,
-
+  input  logic            scan_en,
   // Feed words from the port register slice
   input  logic            feed_valid,
   input  logic [31:0]     feed_data,
@@ -194,11 +194,10 @@ module cmd_lane_ctrl (
     assign clear_done[s] = clear_owner_valid && clear_owner == 2'(s) && clear_seen && !clear_busy;
 
     // Word queue
-    cmd_slot_queue #(
-      .WIDTH (QUEUE_WIDTH)
-    ) u_queue (
+    cmd_slot_queue #(.WIDTH (QUEUE_WIDTH)) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .write      (queue_write[s]),
       .write_data (feed_word),
       .read       (queue_read[s]),
@@ -211,6 +210,7 @@ module cmd_lane_ctrl (
     cmd_slot_ctrl u_slot (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .head_valid    (queue_valid[s]),
       .head_kind     (queue_head[s][37:36]),
       .head_last     (queue_head[s][35]),
@@ -297,6 +297,7 @@ module cmd_lane_ctrl (
   cmd_issue u_issue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .cycle       (cycle),
     .stopped     (stopped),
     .can_issue   (can_issue),
@@ -338,6 +339,7 @@ module cmd_lane_ctrl (
   ) u_out_fifo (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .reserve        (issue_valid && low_nibble[cycle[3:2]]),
     .write          (out_write),
     .write_reserved (byte_valid),
@@ -354,16 +356,20 @@ module cmd_lane_ctrl (
   // Check that the datapath sees no request while the collars own the macros
   // Arm the checks once a reset has been seen
   // Gate-level and random-start runs hold arbitrary state until the reset arrives.
-  logic checking = 1'b0;
+  // Disarm them when scan_en rises, because the shift loads pattern data into every
+  // flop, and rearm them only at the next reset.
+  // Keep the flop and the guard below to one compare each. Synthesis removes both, but
+  // more logic here reorders the lane netlist that the layout was built from.
+  logic disarmed = 1'b1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checking <= 1'b1;
+    if ({rst_n, scan_en} != 2'b10) begin
+      disarmed <= scan_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checking) begin
+    if ({rst_n, disarmed, scan_en} == 3'b100) begin
       assert (!(bist_active && (issue_valid || prime_valid || open_valid)));
       assert (!(open_grant != 4'd0 && clear_owner_valid));
     end

@@ -5,6 +5,7 @@ module cmd_out_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             reserve,
   input  logic             write,
   input  logic             write_reserved,
@@ -29,7 +30,6 @@ module cmd_out_fifo #(
   assign head_valid = count != 4'd0;
   assign empty = count == 4'd0 && reserved == 4'd0;
   assign head_data = entry[read_pointer];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
@@ -58,16 +58,20 @@ module cmd_out_fifo #(
   // Check fill, reservations and reads
   // Arm the checks once a reset has been seen
   // Gate-level and random-start runs hold arbitrary state until the reset arrives.
-  logic checking = 1'b0;
+  // Disarm them when scan_en rises, because the shift loads pattern data into every
+  // flop, and rearm them only at the next reset.
+  // Keep the flop and the guard below to one compare each. Synthesis removes both, but
+  // more logic here reorders the lane netlist that the layout was built from.
+  logic disarmed = 1'b1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checking <= 1'b1;
+    if ({rst_n, scan_en} != 2'b10) begin
+      disarmed <= scan_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checking) begin
+    if ({rst_n, disarmed, scan_en} == 3'b100) begin
       assert (!(write && count == 4'd8));
       assert (!(read && !head_valid));
       assert (!(write_reserved && (!write || reserved == 4'd0)));

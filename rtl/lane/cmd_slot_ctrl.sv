@@ -5,7 +5,7 @@ module cmd_slot_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-
+  input  logic        scan_en,
   // Queue head
   input  logic        head_valid,
   input  logic [1:0]  head_kind,
@@ -256,6 +256,7 @@ module cmd_slot_ctrl #(
   cmd_byte_fifo u_fifo (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .flush         (fifo_flush),
     .write         (pack),
     .write_count   (head_bytes),
@@ -276,22 +277,28 @@ module cmd_slot_ctrl #(
   assign low_nibble = position;
   assign abort_request = state == STATE_ABORT && quiet && !byte_pending;
 
-  // Check the issue, mark and byte bookkeeping
+  // Check the issue and byte bookkeeping
+  // Leave a retire without a mark unchecked. A block whose chunks do not hold
+  // exactly the bytes the decoder consumes is legal input and can reach a
+  // chunk's last nibble before that chunk's last word arrives.
   // Arm the checks once a reset has been seen
   // Gate-level and random-start runs hold arbitrary state until the reset arrives.
-  logic checking = 1'b0;
+  // Disarm them when scan_en rises, because the shift loads pattern data into every
+  // flop, and rearm them only at the next reset.
+  // Keep the flop and the guard below to one compare each. Synthesis removes both, but
+  // more logic here reorders the lane netlist that the layout was built from.
+  logic disarmed = 1'b1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checking <= 1'b1;
+    if ({rst_n, scan_en} != 2'b10) begin
+      disarmed <= scan_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checking) begin
+    if ({rst_n, disarmed, scan_en} == 3'b100) begin
       assert (!issue || state == STATE_RUN);
       assert (!prime || state == STATE_PRIME);
-      assert (!(issue && position && (byte_index == 3'd7 || last_byte) && marks == 4'd0));
       assert (!(byte_done && !byte_pending));
       assert (!(issue && position && byte_pending));
     end

@@ -5,6 +5,7 @@ module cmd_slot_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
   input  logic             read,
@@ -18,11 +19,10 @@ module cmd_slot_queue #(
   logic                  read_pointer;
   logic [1:0]            count;
 
+  // Track pointers and fill
   assign head_valid = count != 2'd0;
   assign full = count == 2'd2;
   assign head_data = entry[read_pointer];
-
-  // Track pointers and fill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 1'b0;
@@ -49,16 +49,20 @@ module cmd_slot_queue #(
   // Check no write when full and no read when empty
   // Arm the checks once a reset has been seen
   // Gate-level and random-start runs hold arbitrary state until the reset arrives.
-  logic checking = 1'b0;
+  // Disarm them when scan_en rises, because the shift loads pattern data into every
+  // flop, and rearm them only at the next reset.
+  // Keep the flop and the guard below to one compare each. Synthesis removes both, but
+  // more logic here reorders the lane netlist that the layout was built from.
+  logic disarmed = 1'b1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checking <= 1'b1;
+    if ({rst_n, scan_en} != 2'b10) begin
+      disarmed <= scan_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checking) begin
+    if ({rst_n, disarmed, scan_en} == 3'b100) begin
       assert (!(write && full));
       assert (!(read && !head_valid));
     end
