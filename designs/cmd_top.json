@@ -43,7 +43,7 @@
       "+test=mbist_pin +case=bist +seed=8 +gap_pct=20 +stall_pct=50 +fault_sel=36 +fault_bit=76 +fault_value=0",
       "+test=mbist_packet +case=bistcfg +seed=9 +stall_pct=20",
       "+test=reset_mid +case=reset +seed=10 +gap_pct=10 +stall_pct=20",
-      "+test=reset_mid +case=reset +seed=11 +stall_pct=90",
+      "+test=scan_shift +case=reset +seed=20 +gap_pct=10 +stall_pct=20 +shift_cycles=400 +shift_period_ns=10 +scan_random",
       "+test=reset_start +case=chunks +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "timescale": "1ns/1ps"

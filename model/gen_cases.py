@@ -11,6 +11,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from cmd_algo import (  # noqa: E402
     DEFAULT_COUNTER_SHIFT,
     DEFAULT_MIXER_SHIFT,
+    PRIME_BYTES,
     Encoder,
     SlotCoder,
     code_nibble,
@@ -33,6 +34,7 @@ from cmd_model import (  # noqa: E402
     block_words,
     chunk_packet,
     config_packet,
+    format_word,
     frame,
     header,
     mbist_report_word,
@@ -42,12 +44,19 @@ from cmd_model import (  # noqa: E402
     status_report_word,
     stream_id,
     write_beats,
-    write_words,
 )
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 GENERATOR = "model/gen_cases.py"
+
+# Expected word marks
+# Two bits above the tid, which the model's word format leaves at zero, tell the testbench how far it
+# may depart from the listed words. ANY_DATA compares a word's tid, tuser, tlast and tkeep but not its
+# bytes. MBIST_MEETS marks a block that an MBIST start may meet: it may end as listed, end with an empty
+# tuser word after any whole number of its words, or send nothing when its open was still queued.
+ANY_DATA = 1 << 79
+MBIST_MEETS = 1 << 80
 
 # Data sources
 
@@ -141,9 +150,15 @@ class Block:
         self.label = label
         self.chunks = compress(data, stream & 3, 3, counter_shift, mixer_shift)
         self.aborted = False
+        self.mbist_meets = False
+        self.corrupt = False
 
     def summary(self):
         state = " aborted" if self.aborted else ""
+        if self.mbist_meets:
+            state += " met by MBIST"
+        if self.corrupt:
+            state += " corrupt"
         return (f"stream {self.stream:2d} ({self.label}) {len(self.data)} bytes in {len(self.chunks)} chunks "
                 f"of {sum(map(len, self.chunks))} bytes, counter_shift {self.counter_shift} "
                 f"mixer_shift {self.mixer_shift}{state}")
@@ -189,12 +204,24 @@ class Phase:
                 if index < len(block.chunks):
                     self.chunk(block, index)
 
+    def bist_start(self):
+        self.beats += config_packet([(REG_BIST_START, 1)])
+        self.reports.append(mbist_report_word(run_mbist()))
+
     def expected(self):
         words = []
         for block in self.blocks:
             maker = aborted_block_words if block.aborted else block_words
-            words += maker(block.stream, block.data)
-        return words + self.reports
+            mark = MBIST_MEETS if block.mbist_meets else 0
+            mark |= ANY_DATA if block.corrupt else 0
+            words += [(word, mark) for word in maker(block.stream, block.data)]
+        return words + [(word, 0) for word in self.reports]
+
+
+def write_expected(path, words):
+    """Write expected words with their marks."""
+    lines = [f"{int(format_word(word), 16) | mark:024X}" for word, mark in words] + ["F" + "0" * 23]
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
 
 
 class Case:
@@ -221,7 +248,7 @@ class Case:
         for number, phase in enumerate(self.phases):
             words = phase.expected()
             write_beats(folder / f"in{number}.hex", phase.beats)
-            write_words(folder / f"out{number}.hex", words)
+            write_expected(folder / f"out{number}.hex", words)
             decoded = sum(len(block.data) for block in phase.blocks)
             lines += [f"phase{number}_beats = {len(phase.beats)}",
                       f"phase{number}_words = {len(words)}",
@@ -552,8 +579,167 @@ def reopen_case():
     return case
 
 
+def bistclose_case():
+    seed = 1010
+    rng = random.Random(seed)
+    case = Case("bistclose", "BIST_START packets with more packets right behind them: a block open and its chunks, "
+                "a second BIST_START packet, and a configuration queued behind a block open that waits at the "
+                "packer", seed)
+
+    # Offer a block right behind the first packet after reset
+    phase = case.phase()
+    phase.bist_start()
+    block = phase.open(stream_id(0, 0), random_block(rng, 16), "random, offered right behind BIST_START")
+    phase.chunk(block, 0)
+    phase.chunk(block, 1)
+
+    # Send two BIST_START packets back to back
+    phase = case.phase()
+    phase.bist_start()
+    phase.bist_start()
+    phase.round_robin([phase.open(stream_id(5, 2), text_block(rng, 24), "text, after two tests")])
+
+    # Queue an open and the configuration behind a decoding block
+    # The open waits at the packer with a full queue, so the configuration words and both BIST_START
+    # packets wait in the dispatcher. The MBIST start may meet either block.
+    phase = case.phase()
+    stream = stream_id(2, 1)
+    decoding = phase.open(stream, random_block(rng, 400), "random, decoding")
+    decoding.mbist_meets = True
+    for index in range(len(decoding.chunks)):
+        phase.chunk(decoding, index)
+    waiting = phase.open(stream, text_block(rng, 64), "text, open waiting at the packer")
+    waiting.mbist_meets = True
+    phase.configure([(REG_COUNTER_SHIFT, 4)])
+    phase.configure([(REG_MIXER_SHIFT, 13)])
+    phase.bist_start()
+    phase.bist_start()
+    later = [phase.open(stream, text_block(rng, 40), "text, after two tests"),
+             phase.open(stream_id(6, 3), text_block(rng, 32), "text, after two tests")]
+    phase.round_robin(later)
+    case.notes += ["bist_packets = 1 in phase 0, 2 in phase 1, 2 in phase 2",
+                   "expected_tests = 5",
+                   "rule = s_axis_tready is low from the cycle after each BIST_START packet until bist_done"]
+    return case
+
+
+def bist_busy_case(name, description, seed, length, waiting_chunks, pin_when, pin_delay):
+    """Decode a long zero block with the next block's open and chunks queued behind it, for a pin start."""
+    rng = random.Random(seed)
+    case = Case(name, description, seed)
+    phase = case.phase()
+    stream = stream_id(1, 2)
+    decoding = phase.open(stream, zero_block(length), "zero, decoding at the start")
+    decoding.aborted = True
+    for index in range(len(decoding.chunks)):
+        phase.chunk(decoding, index)
+    open_beat = len(phase.beats)
+    waiting = phase.open(stream, random_block(rng, 300), "random, queued behind the zero block")
+    waiting.mbist_meets = True
+    count = len(waiting.chunks) if waiting_chunks is None else waiting_chunks
+    for index in range(count):
+        phase.chunk(waiting, index)
+
+    # Reopen after the test
+    phase = case.phase()
+    phase.round_robin([phase.open(stream, text_block(rng, 48), "text, reopened after MBIST"),
+                       phase.open(stream_id(4, 3), text_block(rng, 40), "text, after MBIST")])
+    case.notes += [f"pin_when = {pin_when}",
+                   f"pin_delay = {pin_delay}",
+                   f"pin_after_beat = {open_beat}",
+                   f"waiting_chunks_sent = {count} of {len(waiting.chunks)}",
+                   "rule = the zero block ends with an empty tuser word and bist_done comes within 8000 cycles "
+                   "of the pin"]
+    return case
+
+
+# Zero block length for the pin starts
+# The input takes a zero block's chunks only as fast as the slot decodes them, about 25 cycles a byte,
+# so by the time its last chunk is in, the lane holds the same few hundred cycles of work at any length.
+# 200 bytes is enough to fill the lane's queues, and a longer block only lengthens the run.
+BUSY_ZERO_BYTES = 200
+
+
+def bistidle_case():
+    return bist_busy_case("bistidle", "a zero block with every chunk taken, the next open and three of its "
+                          "chunks queued on the same stream, then bist_start with the input idle",
+                          1011, BUSY_ZERO_BYTES, 3, "idle", 50)
+
+
+def bistinflight_case():
+    return bist_busy_case("bistinflight", "a zero block, then a 300-byte block on the same stream whose chunks "
+                          "stall the input, then bist_start inside a packet once a stall has lasted longer "
+                          "than one chunk of the zero block takes to decode", 1012, BUSY_ZERO_BYTES, None,
+                          "stall", 300)
+
+
+def statuswrites_case():
+    seed = 1013
+    rng = random.Random(seed)
+    case = Case("statuswrites", "configuration packets that write STATUS_REPORT more than once, around a "
+                "malformed packet and a MIXER_SHIFT write", seed)
+    phase = case.phase()
+    phase.configure([(REG_STATUS_REPORT, 0), (REG_STATUS_REPORT, 0)])
+    first = phase.open(stream_id(2, 0), text_block(rng, 32), "text")
+    phase.malformed(frame([header(0x07, stream_id(0, 0), 8), 0xFFFFFFFFFFFFFFFF]))
+    phase.configure([(REG_STATUS_REPORT, 0), (REG_MIXER_SHIFT, 9), (REG_STATUS_REPORT, 0), (REG_STATUS_REPORT, 0)])
+    second = phase.open(stream_id(7, 1), text_block(rng, 40), "text, MIXER_SHIFT 9")
+    phase.round_robin([first, second])
+    phase.configure([(REG_STATUS_REPORT, 0)])
+    case.notes += [f"expected_reports = {len(phase.reports)} status reports, drop counts "
+                   f"{' '.join(str(word.data & 0xFFFF) for word in phase.reports)}"]
+    return case
+
+
+def corrupt_chunks(rng, block, chance, kind):
+    """Drop the last byte of some chunks, or replace some chunks by random bytes."""
+    chunks = []
+    changed = 0
+    for index, chunk in enumerate(block.chunks):
+        keep = PRIME_BYTES if index == 0 else 0
+        if rng.random() >= chance or len(chunk) <= keep:
+            chunks.append(chunk)
+            continue
+        changed += 1
+        if kind == "short":
+            chunks.append(chunk[:-1])
+        else:
+            chunks.append(random_block(rng, len(chunk)))
+    return chunks, changed
+
+
+def corrupt_case():
+    seed = 1014
+    rng = random.Random(seed)
+    case = Case("corrupt", "two blocks whose chunks lose their last byte or carry random bytes, each followed "
+                "by a good block on its stream, and a good block on a third stream", seed)
+    phase = case.phase()
+    short = phase.open(stream_id(0, 1), text_block(rng, rng.randrange(300, 601)), "text, chunks cut short")
+    noisy = phase.open(stream_id(3, 3), text_block(rng, rng.randrange(300, 601)), "text, random chunks")
+    short.corrupt = True
+    noisy.corrupt = True
+    short_chunks, short_changed = corrupt_chunks(rng, short, 0.3, "short")
+    noisy_chunks, noisy_changed = corrupt_chunks(rng, noisy, 0.3, "random")
+    for index in range(max(len(short_chunks), len(noisy_chunks))):
+        if index < len(short_chunks):
+            phase.beats += chunk_packet(short.stream, short_chunks[index])
+        if index < len(noisy_chunks):
+            phase.beats += chunk_packet(noisy.stream, noisy_chunks[index])
+    good = [phase.open(short.stream, text_block(rng, 40), "text, after the cut block"),
+            phase.open(noisy.stream, text_block(rng, 40), "text, after the random block"),
+            phase.open(stream_id(6, 0), text_block(rng, 40), "text, other stream")]
+    phase.round_robin(good)
+    case.notes += [f"short_chunks = stream {short.stream}: {short_changed} of {len(short_chunks)} chunks lost "
+                   "their last byte",
+                   f"random_chunks = stream {noisy.stream}: {noisy_changed} of {len(noisy_chunks)} chunks carry "
+                   "random bytes",
+                   "rule = a corrupt block sends undefined bytes but ends at its length with tlast"]
+    return case
+
+
 BUILDERS = [workload_case, chunks_case, malformed_case, backtoback_case, adversarial_case,
-            bist_case, bistcfg_case, reset_case, reopen_case]
+            bist_case, bistcfg_case, reset_case, reopen_case, bistclose_case, bistidle_case,
+            bistinflight_case, statuswrites_case, corrupt_case]
 
 
 def main():

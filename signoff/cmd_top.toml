@@ -53,12 +53,22 @@ modes = ["func", "mbist"]
 reason = "scan_in reaches only the SI legs of the chains' first flops, which scan_en held at 0 leaves unselected in func and mbist"
 
 # Runs beyond the design's twelve
-# The design's bench already has its twelve runs, so these three stand here. The first raises scan_en
+# The design's bench already has its twelve runs, so the rest stand here. The first raises scan_en
 # while the lanes still decode, and every SRAM model checks that its chip enable stays low. The
 # second holds m_axis_tready from MBIST cycle 520, while aborted words still fill the output, so
 # that a status report is requested behind the waiting MBIST report. The third aborts blocks on
 # lane 3 slot 2 just after a nibble issue, with the next open queued behind the abort, and runs
 # without gaps or stalls so that its delays keep their cycle.
+#
+# The mbist_inline run offers more packets right behind each BIST_START packet, so s_axis_tready
+# must already be low in the cycle after the packet's last beat. The two mbist_busy runs pulse
+# bist_start while a zero block decodes with the next open queued behind it, once with the input
+# idle and once inside a stalled packet, and the test must end within 8,000 cycles of the pin. The
+# statuswrites case writes STATUS_REPORT twice and three times in one packet, and the corrupt case
+# decodes two blocks whose chunks lose bytes or carry random bytes before good blocks on the same
+# streams. The design's bench holds the long scan_shift run with random scan_in, because its scan_in
+# reaches registers only in a netlist, where the chains load it into the hub, and gate-level runs take
+# the design's bench alone. The second reset_mid run stands here in its place.
 [[extra_bench]]
 top = "cmd_top_tb"
 files = ["tb/models/cmd_sram_fault_pkg.sv", "tb/cmd_tb_pkg.sv", "tb/cmd_top_tb.sv"]
@@ -66,5 +76,11 @@ plusargs = [
   "+test=scan_shift +case=reset +seed=13 +gap_pct=10 +stall_pct=20",
   "+test=mbist_packet +case=bistcfg +seed=14 +stall_pct=95 +report_hold=520",
   "+test=stream +case=reopen +seed=15",
+  "+test=mbist_inline +case=bistclose +seed=16",
+  "+test=mbist_busy +case=bistidle +seed=17",
+  "+test=mbist_busy +case=bistinflight +seed=18",
+  "+test=stream +case=statuswrites +seed=19 +stall_pct=20",
+  "+test=reset_mid +case=reset +seed=11 +stall_pct=90",
+  "+test=stream +case=corrupt +seed=21 +gap_pct=10 +stall_pct=20",
 ]
 timescale = "1ns/1ps"

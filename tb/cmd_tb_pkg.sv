@@ -7,6 +7,12 @@ package cmd_tb_pkg;
   localparam int SLOTS = 32;
   localparam int MACROS = 48;
   localparam int SHIFT_CYCLES = 64;
+  localparam int PHASES = 4;
+
+  // MBIST length limit
+  // A test ends within MBIST_LIMIT core cycles of its start, the pin or the end of the BIST_START packet,
+  // including the wait for the packet in flight.
+  localparam int MBIST_LIMIT = 8000;
 
   // Report meeting
   // The output is held until REPORT_HOLD_AFTER cycles after the STATUS_REPORT write has been accepted.
@@ -22,7 +28,12 @@ package cmd_tb_pkg;
   localparam int SWEEP_PERIOD = 20 * 16 + 1;
 
   // Word fields
-  // An expected or received word is {4'h0, 13'h0, tid, tuser, tlast, tkeep, tdata}.
+  // An expected or received word is {4'h0, 11'h0, meets, any, tid, tuser, tlast, tkeep, tdata}. The two
+  // marks appear only in expected words. ANY_DATA leaves the bytes uncompared, and MBIST_MEETS marks a
+  // block that an MBIST start may cut short or drop whole.
+  localparam int ANY_DATA = 79;
+  localparam int MBIST_MEETS = 80;
+
   typedef enum int {
     MATCH_EXACT,
     MATCH_MBIST_CUT,
@@ -62,6 +73,9 @@ package cmd_tb_pkg;
   function automatic bit same_word(input logic [95:0] got, input logic [95:0] want);
     if (got[78:64] !== want[78:64]) begin
       return 1'b0;
+    end
+    if (want[ANY_DATA]) begin
+      return 1'b1;
     end
     for (int i = 0; i < 8; i++) begin
       if (want[64 + i] && got[8 * i +: 8] !== want[8 * i +: 8]) begin

@@ -46,22 +46,23 @@ module cmd_top_tb;
   logic [71:0] in_lines [MAX_LINES];
   logic [95:0] out_lines [MAX_LINES];
   logic [64:0] beats [$];
-  logic [95:0] expected [2][SLOTS][$];
-  int          block_end [2][SLOTS][$];
-  bit          block_aborted [2][SLOTS][$];
+  logic [95:0] expected [PHASES][SLOTS][$];
+  int          block_end [PHASES][SLOTS][$];
+  bit          block_aborted [PHASES][SLOTS][$];
+  bit          block_met [PHASES][SLOTS][$];
   logic [95:0] reports [$];
-  int          bist_packet_last;
+  int          bist_packet_ends [$];
 
   // Matching state
-  match_mode_t match_mode [2];
+  match_mode_t match_mode [PHASES];
   int          rx_phase;
-  int          position [2][SLOTS];
-  bit          cut [2][SLOTS];
+  int          position [PHASES][SLOTS];
+  bit          cut [PHASES][SLOTS];
   int          report_pos;
-  int          words_received [2];
-  int          words_expected [2];
-  int          aborts_seen [2];
-  int          blocks_done [2];
+  int          words_received [PHASES];
+  int          words_expected [PHASES];
+  int          aborts_seen [PHASES];
+  int          blocks_done [PHASES];
 
   // Source and reset driver state
   bit      src_enable;
@@ -88,6 +89,9 @@ module cmd_top_tb;
   longint  bist_start_cycle;
   longint  bist_done_cycle;
   longint  bist_idle_since;
+  bit      bist_by_packet;
+  bit      bist_done_fell;
+  int      bist_tests_done;
   bit      mid_reset_phase;
   bit      ready_seen;
 
@@ -115,6 +119,11 @@ module cmd_top_tb;
 
   // Report meeting
   int      report_hold;
+
+  // Scan shift settings
+  int      shift_cycles;
+  real     shift_period_ns;
+  bit      scan_random;
 
   // Stop the run with a reason
   // The time step still completes after $finish, so only the first failure is printed.
@@ -176,11 +185,14 @@ module cmd_top_tb;
     bist_start_cycle = 0;
     bist_done_cycle = 0;
     bist_idle_since = 0;
+    bist_by_packet = 1'b0;
+    bist_done_fell = 1'b0;
+    bist_tests_done = 0;
     mid_reset_phase = 1'b0;
     ready_seen = 1'b0;
     rx_phase = 0;
     report_pos = 0;
-    bist_packet_last = -1;
+    bist_packet_ends.delete();
     fault_count = 0;
     for (int i = 0; i < cmd_sram_fault_pkg::MAX_FAULTS; i++) begin
       fault_lane[i] = -1;
@@ -195,7 +207,7 @@ module cmd_top_tb;
     end
     sweep_beats = 0;
     sweep_round_end.delete();
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < PHASES; p++) begin
       match_mode[p] = MATCH_EXACT;
       words_received[p] = 0;
       words_expected[p] = 0;
@@ -234,6 +246,13 @@ module cmd_top_tb;
     if (!$value$plusargs("report_hold=%d", report_hold)) begin
       report_hold = 0;
     end
+    if (!$value$plusargs("shift_cycles=%d", shift_cycles)) begin
+      shift_cycles = SHIFT_CYCLES;
+    end
+    if (!$value$plusargs("shift_period_ns=%f", shift_period_ns)) begin
+      shift_period_ns = 0.0;
+    end
+    scan_random = $test$plusargs("scan_random");
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
     end
@@ -252,9 +271,12 @@ module cmd_top_tb;
       beats_accepted++;
       src_packet_open = !s_axis_tlast;
       last_progress = cycle;
-      if (src_index - 1 == bist_packet_last && rx_phase == 0) begin
+      if (bist_packet_ends.size() > 0 && src_index - 1 == bist_packet_ends[0]) begin
+        void'(bist_packet_ends.pop_front());
         bist_started = 1'b1;
-        bist_state = BIST_WAIT_FALL;
+        bist_by_packet = 1'b1;
+        bist_done_fell = !bist_done;
+        bist_state = BIST_RUN;
         bist_start_cycle = cycle;
         bist_idle_since = cycle;
         $display("[%0d] MBIST start packet accepted", cycle);
@@ -324,6 +346,18 @@ module cmd_top_tb;
                      word_text(word), expected[p][tid].size()));
     end
     want = expected[p][tid][position[p][tid]];
+
+    // Pass over blocks that MBIST dropped before they opened
+    while (!same_word(word, want) && !is_abort(word) && block_met[p][tid][position[p][tid]]
+           && block_start(p, tid, position[p][tid])) begin
+      $display("[%0d] phase %0d tid %0d sent no word of a block that MBIST met before it opened", cycle, p, tid);
+      position[p][tid] = block_end[p][tid][position[p][tid]] + 1;
+      if (position[p][tid] >= expected[p][tid].size()) begin
+        fail($sformatf("phase %0d tid %0d sent unexpected word %s after all %0d expected words", p, tid,
+                       word_text(word), expected[p][tid].size()));
+      end
+      want = expected[p][tid][position[p][tid]];
+    end
     if (same_word(word, want)) begin
       position[p][tid]++;
       if (word[72]) begin
@@ -337,7 +371,7 @@ module cmd_top_tb;
     end
     if (is_abort(word)) begin
       last = block_end[p][tid][position[p][tid]];
-      if (block_aborted[p][tid][position[p][tid]]) begin
+      if (block_aborted[p][tid][position[p][tid]] || block_met[p][tid][position[p][tid]]) begin
         $display("[%0d] phase %0d tid %0d aborted after %0d of its words, as allowed", cycle, p, tid,
                  position[p][tid]);
         position[p][tid] = last + 1;
@@ -486,6 +520,10 @@ module cmd_top_tb;
       // Follow MBIST on the input stream
       case (bist_state)
         BIST_WAIT_FALL: begin
+          if (!bist_done) begin
+            bist_done_fell = 1'b1;
+          end
+
           // Count from the end of the last packet
           // Within a packet a low s_axis_tready is ordinary flow control.
           if (src_packet_open || s_axis_tvalid) begin
@@ -506,10 +544,20 @@ module cmd_top_tb;
           if (src_packet_open) begin
             fail("MBIST took the input stream inside an s_axis packet");
           end
-          if (bist_done) begin
+          if (!bist_done) begin
+            bist_done_fell = 1'b1;
+          end
+          if (bist_done && bist_done_fell) begin
             bist_state = BIST_DONE;
             bist_done_cycle = cycle;
+            bist_tests_done++;
             $display("[%0d] bist_done rose %0d cycles after the start", cycle, cycle - bist_start_cycle);
+            if (fault_count == 0 && bist_pass !== 1'b1) begin
+              fail($sformatf("bist_pass is %b after a test with no planted fault", bist_pass));
+            end
+          end else if (s_axis_tready && bist_by_packet) begin
+            fail($sformatf("s_axis_tready high %0d cycles after the BIST_START packet ended, before bist_done",
+                           cycle - bist_start_cycle));
           end else if (s_axis_tready) begin
             fail("s_axis_tready rose during MBIST");
           end
@@ -522,6 +570,16 @@ module cmd_top_tb;
         default: begin
         end
       endcase
+
+      // Check the MBIST length
+      if ((bist_state == BIST_WAIT_FALL || bist_state == BIST_RUN) && cycle - bist_start_cycle > MBIST_LIMIT) begin
+        if (!bist_done_fell) begin
+          fail($sformatf("bist_done has stayed high %0d cycles after the MBIST start, without falling for the test",
+                         cycle - bist_start_cycle));
+        end
+        fail($sformatf("bist_done has not risen %0d cycles after the MBIST start, over the %0d-cycle limit",
+                       cycle - bist_start_cycle, MBIST_LIMIT));
+      end
     end
 
     prev_stall = judge && rst_n && m_axis_tvalid && !m_axis_tready;
@@ -585,7 +643,7 @@ module cmd_top_tb;
     configs = 0;
     others = 0;
     start = 0;
-    bist_packet_last = -1;
+    bist_packet_ends.delete();
     for (int i = 0; i < beats.size(); i++) begin
       if (header) begin
         start = i;
@@ -596,11 +654,12 @@ module cmd_top_tb;
           default: others++;
         endcase
       end else if (beats[start][7:0] == 8'd3 && beats[i][7:0] == 8'h10 && beats[i][64]) begin
-        bist_packet_last = i;
+        bist_packet_ends.push_back(i);
       end
       header = beats[i][64];
     end
-    if (bist_packet_last >= 0 && bist_packet_last != beats.size() - 1) begin
+    if (test_name == "mbist_packet" && bist_packet_ends.size() > 0
+        && (bist_packet_ends.size() > 1 || bist_packet_ends[0] != beats.size() - 1)) begin
       fail($sformatf("%s continues after its BIST_START packet", in_path));
     end
 
@@ -610,12 +669,13 @@ module cmd_top_tb;
       expected[p][t].delete();
       block_end[p][t].delete();
       block_aborted[p][t].delete();
+      block_met[p][t].delete();
       position[p][t] = 0;
       cut[p][t] = 1'b0;
     end
     lines = 0;
     while (lines < MAX_LINES && out_lines[lines][95:92] != 4'hF) begin
-      if (out_lines[lines][91:79] != 13'h0) begin
+      if (out_lines[lines][91:81] != 11'h0) begin
         fail($sformatf("%s line %0d has reserved bits set", out_path, lines + 1));
       end
       if (is_report(out_lines[lines])) begin
@@ -635,6 +695,9 @@ module cmd_top_tb;
     match_mode[p] = mode;
     $display("[%0d] phase %0d loaded from %s: %0d beats (%0d opens, %0d chunks, %0d configurations, %0d other), %0d words, %0d tids",
              cycle, p, case_dir, beats.size(), opens, chunks, configs, others, words_expected[p], tids_used(p));
+    if (bist_packet_ends.size() > 0) begin
+      $display("[%0d] phase %0d writes BIST_START in %0d packets", cycle, p, bist_packet_ends.size());
+    end
   endtask
 
   // Mark each expected word with its block end
@@ -643,10 +706,12 @@ module cmd_top_tb;
     for (int t = 0; t < SLOTS; t++) begin
       block_end[p][t].delete();
       block_aborted[p][t].delete();
+      block_met[p][t].delete();
       start = 0;
       for (int i = 0; i < expected[p][t].size(); i++) begin
         block_end[p][t].push_back(0);
         block_aborted[p][t].push_back(1'b0);
+        block_met[p][t].push_back(expected[p][t][i][MBIST_MEETS]);
         if (expected[p][t][i][72]) begin
           for (int j = start; j <= i; j++) begin
             block_end[p][t][j] = i;
@@ -683,10 +748,26 @@ module cmd_top_tb;
     return 1'b1;
   endfunction
 
+  // Test whether a word begins its block
+  function automatic bit block_start(input int p, input int t, input int i);
+    return i == 0 || expected[p][t][i - 1][72];
+  endfunction
+
+  // Find where a tid's words may end
+  // Blocks that MBIST met and that sent no word may be missing at the end.
+  function automatic int settled_position(input int p, input int t);
+    int i;
+    i = position[p][t];
+    while (i < expected[p][t].size() && block_met[p][t][i] && block_start(p, t, i)) begin
+      i = block_end[p][t][i] + 1;
+    end
+    return i;
+  endfunction
+
   // Test whether a phase has sent every expected word
   function automatic bit phase_complete(input int p);
     for (int t = 0; t < SLOTS; t++) begin
-      if (position[p][t] < expected[p][t].size()) begin
+      if (settled_position(p, t) < expected[p][t].size()) begin
         return 1'b0;
       end
     end
@@ -721,7 +802,7 @@ module cmd_top_tb;
     text = "";
     tids = 0;
     for (int t = 0; t < SLOTS; t++) begin
-      if (position[p][t] < expected[p][t].size()) begin
+      if (settled_position(p, t) < expected[p][t].size()) begin
         if (tids < 4) begin
           text = {text, $sformatf("tid %0d has %0d of %0d words; ", t, position[p][t], expected[p][t].size())};
         end
@@ -988,8 +1069,8 @@ module cmd_top_tb;
     if (!phase_complete(p)) begin
       fail($sformatf("phase %0d lost words: %s", p, missing_text(p)));
     end
-    $display("[%0d] summary: %0d beats in, %0d words out, %0d reports", cycle, beats_accepted,
-             words_received[0] + words_received[1], report_pos);
+    $display("[%0d] summary: %0d beats in, %0d words out, %0d reports, %0d MBIST tests", cycle, beats_accepted,
+             words_received.sum(), report_pos, bist_tests_done);
     if (!failed) begin
       $display("BENCH PASS");
     end
@@ -1137,7 +1218,7 @@ module cmd_top_tb;
     read_faults();
     bist_sel = 6'(fault_lane[0] * 6 + fault_bank[0]);
     load_phase(0, MATCH_MBIST_CUT);
-    if (bist_packet_last >= 0) begin
+    if (bist_packet_ends.size() > 0) begin
       fail("the pin case also starts MBIST by packet");
     end
     wait_reset_end();
@@ -1172,10 +1253,7 @@ module cmd_top_tb;
     bist_start = 1'b1;
     @(negedge clk);
     bist_start = 1'b0;
-    bist_started = 1'b1;
-    bist_start_cycle = cycle;
-    bist_idle_since = cycle;
-    bist_state = BIST_WAIT_FALL;
+    start_by_pin();
 
     wait_bist_done();
     for (int i = 0; i < cmd_sram_fault_pkg::MAX_FAULTS; i++) begin
@@ -1191,10 +1269,123 @@ module cmd_top_tb;
     run_phase_after_bist();
   endtask
 
+  // Follow an MBIST start by pin
+  // The caller has just ended the pulse, so the current cycle is the one that sampled it.
+  task automatic start_by_pin();
+    bist_started = 1'b1;
+    bist_by_packet = 1'b0;
+    bist_done_fell = !bist_done;
+    bist_start_cycle = cycle;
+    bist_idle_since = cycle;
+    bist_state = BIST_WAIT_FALL;
+  endtask
+
+  // MBIST by pin with a block decoding and the next one queued behind it
+  // The case gives the moment of the pulse: pin_delay cycles after every beat was taken (idle), or once
+  // the input has stalled inside a packet for pin_delay cycles (stall), in both cases after beat
+  // pin_after_beat. The decoding block must end with an empty tuser word, and the queued one may send
+  // that word or nothing.
+  task automatic run_mbist_busy();
+    string  when;
+    int     delay;
+    int     after;
+    int     stalled;
+    bit     reached;
+    longint since;
+    when = case_text("pin_when");
+    delay = case_number("pin_delay");
+    after = case_number("pin_after_beat");
+    if ((when != "idle" && when != "stall") || delay < 0 || after < 0) begin
+      fail("case.txt gives no usable pin_when, pin_delay and pin_after_beat");
+    end
+    load_phase(0, MATCH_EXACT);
+    if (bist_packet_ends.size() > 0) begin
+      fail("the pin case also starts MBIST by packet");
+    end
+    wait_reset_end();
+
+    // Wait for the queued block
+    since = cycle;
+    stalled = 0;
+    reached = 1'b0;
+    while (!reached) begin
+      @(negedge clk);
+      stalled = (s_axis_tvalid && !s_axis_tready && src_packet_open) ? stalled + 1 : 0;
+      if (when == "idle") begin
+        reached = src_index >= beats.size() && !s_axis_tvalid;
+      end else begin
+        reached = src_index > after && stalled >= delay;
+      end
+      if (cycle - since > 20000) begin
+        fail($sformatf("the input did not reach the %s point within 20000 cycles: %0d of %0d beats in", when,
+                       src_index, beats.size()));
+      end
+    end
+    if (when == "idle") begin
+      $display("[%0d] every beat taken, bist_start in %0d cycles", cycle, delay);
+      repeat (delay) @(negedge clk);
+    end else begin
+      $display("[%0d] input stalled inside a packet for %0d cycles after %0d of %0d beats", cycle, stalled,
+               src_index, beats.size());
+    end
+
+    // Start by pin and stop the stream at the packet end
+    $display("[%0d] MBIST start by pin, %s, %0d of %0d words out", cycle, packet_text(), words_received[0],
+             words_expected[0]);
+    src_stop = 1'b1;
+    bist_start = 1'b1;
+    @(negedge clk);
+    bist_start = 1'b0;
+    start_by_pin();
+    wait_bist_done();
+
+    // Wait for the ends of the blocks that MBIST met
+    wait_complete(0);
+    check_blocks_closed(0);
+    run_phase_after_bist();
+  endtask
+
+  // Stream phases with BIST_START packets among other packets
+  // Each BIST_START packet starts one test. From the cycle after the packet's last beat until
+  // bist_done, s_axis_tready must stay low, so the packets behind it wait for the test to end.
+  task automatic run_mbist_inline();
+    int phases;
+    int packets;
+    phases = case_number("phases");
+    if (phases < 1 || phases > PHASES) begin
+      fail($sformatf("case.txt gives %0d phases, the bench takes 1 to %0d", phases, PHASES));
+    end
+    packets = 0;
+    for (int p = 0; p < phases; p++) begin
+      rx_phase = p;
+      load_phase(p, MATCH_EXACT);
+      packets += bist_packet_ends.size();
+      if (p == 0) begin
+        wait_reset_end();
+      end else begin
+        start_source(p);
+      end
+      wait_complete(p);
+      while (src_index < beats.size() || bist_state == BIST_RUN || bist_state == BIST_WAIT_FALL) begin
+        @(negedge clk);
+        if (cycle - last_progress > 20000) begin
+          fail($sformatf("phase %0d input stuck at %0d of %0d beats", p, src_index, beats.size()));
+        end
+      end
+      if (bist_tests_done != packets) begin
+        fail($sformatf("%0d MBIST tests ended after %0d BIST_START packets", bist_tests_done, packets));
+      end
+      src_enable = 1'b0;
+      @(negedge clk);
+      $display("[%0d] phase %0d done: %0d MBIST tests so far", cycle, p, bist_tests_done);
+    end
+    finish_run(phases - 1);
+  endtask
+
   // MBIST by configuration packet without a fault
   task automatic run_mbist_packet();
     load_phase(0, MATCH_MBIST_CUT);
-    if (bist_packet_last < 0) begin
+    if (bist_packet_ends.size() == 0) begin
       fail("the packet case has no BIST_START write");
     end
     wait_reset_end();
@@ -1290,14 +1481,24 @@ module cmd_top_tb;
 
   // Read a number from the case manifest, or return -1
   function automatic int case_number(input string name);
+    string text;
+    text = case_text(name);
+    if (text == "") begin
+      return -1;
+    end
+    return parse_number(text);
+  endfunction
+
+  // Read a value from the case manifest, or return an empty string
+  function automatic string case_text(input string name);
     int    handle;
-    int    value;
+    string value;
     int    split;
     string line;
-    value = -1;
+    value = "";
     handle = $fopen({case_dir, "/case.txt"}, "r");
     if (handle == 0) begin
-      return -1;
+      return "";
     end
     while (!$feof(handle)) begin
       line = "";
@@ -1309,7 +1510,7 @@ module cmd_top_tb;
         end
       end
       if (split > 1 && trim(line.substr(0, split - 1)) == name) begin
-        value = parse_number(line.substr(split + 1, line.len() - 1));
+        value = trim(line.substr(split + 1, line.len() - 1));
       end
     end
     $fclose(handle);
@@ -1357,6 +1558,7 @@ module cmd_top_tb;
   task automatic run_scan_shift();
     longint enabled_before;
     longint enabled_during;
+    real    core_period_ns;
     load_phase(0, MATCH_RESET_CUT);
     wait_reset_end();
     wait_mid_traffic(0);
@@ -1382,14 +1584,30 @@ module cmd_top_tb;
              enabled_during);
 
     // Shift with every chip enable watched
+    // A tester shifts at the scan clock's period, so shift_period_ns slows clk for the shift alone.
     judge = 1'b0;
     scan_en = 1'b1;
     cmd_sram_fault_pkg::scan_shift = 1'b1;
-    $display("[%0d] scan_en raised for %0d cycles", cycle, SHIFT_CYCLES);
-    repeat (SHIFT_CYCLES) @(negedge clk);
+    core_period_ns = period_ns;
+    if (shift_period_ns > 0.0) begin
+      period_ns = shift_period_ns;
+    end
+    if (scan_random) begin
+      $display("[%0d] scan_en raised for %0d cycles at %0.3f ns, scan_in random", cycle, shift_cycles, period_ns);
+    end else begin
+      $display("[%0d] scan_en raised for %0d cycles at %0.3f ns, scan_in low", cycle, shift_cycles, period_ns);
+    end
+    for (int i = 0; i < shift_cycles; i++) begin
+      if (scan_random) begin
+        scan_in = {4'($urandom), $urandom};
+      end
+      @(negedge clk);
+    end
     scan_en = 1'b0;
+    scan_in = '0;
+    period_ns = core_period_ns;
     cmd_sram_fault_pkg::scan_shift = 1'b0;
-    $display("[%0d] scan_en lowered: no macro enabled in %0d shift cycles", cycle, SHIFT_CYCLES);
+    $display("[%0d] scan_en lowered: no macro enabled in %0d shift cycles", cycle, shift_cycles);
 
     $display("[%0d] reset asserted for %0d cycles after the shift", cycle, RESET_CYCLES);
     reset_then_phase_one();
@@ -1436,6 +1654,10 @@ module cmd_top_tb;
     if (report_hold > 0 && test_name != "mbist_packet") begin
       fail($sformatf("report_hold applies to the mbist_packet test, not to %s", test_name));
     end
+    if (test_name != "scan_shift" && ($test$plusargs("shift_cycles") || $test$plusargs("shift_period_ns")
+                                       || scan_random)) begin
+      fail($sformatf("the shift plusargs apply to the scan_shift test, not to %s", test_name));
+    end
     if (test_name != "mbist_pin" && ($test$plusargs("fault_sel") || $test$plusargs("fault_bit")
                                       || $test$plusargs("fault_value"))) begin
       fail($sformatf("the fault plusargs apply to the mbist_pin test, not to %s", test_name));
@@ -1445,6 +1667,8 @@ module cmd_top_tb;
       "stream": run_stream();
       "mbist_pin": run_mbist_pin();
       "mbist_packet": run_mbist_packet();
+      "mbist_busy": run_mbist_busy();
+      "mbist_inline": run_mbist_inline();
       "reset_mid": run_reset_mid();
       "reset_start": run_reset_start();
       "scan_shift": run_scan_shift();
