@@ -548,14 +548,22 @@ checkerboard background) at 850 MHz. You start it in one of two ways.
   one beat of 0x0000_0000_0000_0010 with ``s_axis_tlast``. The test starts
   after the packet.
 
-The start takes effect only between ``s_axis`` packets. ``s_axis_tready`` then
-falls and stays low for the whole test. Every open block ends with an empty
-``m_axis`` word that has ``m_axis_tuser`` set, and every queued word except a
-configuration word is dropped. A start while a test runs is ignored. The bench's
-pin-started test took 5,243 cycles from start to ``bist_done`` (6.2 us at
-850 MHz) against the specification's 8,000 (bench run ``test=mbist_pin`` in top
-sign-off run 9). That run starts the test in mid-traffic and also counts the
-wait for the packet in flight. The gate-level MBIST run
+The lanes stop as soon as the controller takes the start, which for a pin start
+is one edge after the edge that samples ``bist_start`` high. A BIST_START write
+is taken when its packet is applied, after every packet ahead of it, so a start
+with a bounded latency needs the pin. ``s_axis_tready`` falls between packets,
+at the end of the packet in flight or at the ``tlast`` of the BIST_START packet,
+and stays low for the whole test. A block whose last nibble has issued when its
+lane stops completes. Every other open block ends with an empty ``m_axis`` word
+that has ``m_axis_tuser`` set, a block whose open is still queued produces no
+word, and every queued word except a configuration word is dropped. A start by
+pin or by BIST_START while another start is pending or a test runs is ignored,
+and only a test that a BIST_START write started sends a report word. The
+bench's pin-started test took 5,235 cycles from start to ``bist_done`` (6.2 us
+at 850 MHz) against the specification's 8,000 (bench run ``test=mbist_pin``,
+function checks at commit ``da13c89``).
+That run starts the test in mid-traffic and also counts the wait for the packet
+in flight. The gate-level MBIST run
 (``tests/bist_gatesim/run_bist_gatesim.py``, zero delay at the core period) on
 the final netlists of top build 5 and lane build 8 passed a start by pin in
 5,214 cycles and a start by packet in 5,215.
