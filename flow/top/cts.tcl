@@ -331,7 +331,7 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell [lindex $top_clock_buffers 0] -load_pins [list [$inst getName]/CLK] \
-      -location [list [microns $x] [microns $y]] -buffer_name clk_leaf_ -net_name clk_leaf_
+      -location [list [microns $x] [microns $y]] -buffer_name clk_leaf_ -net_name clk_leaf_net_
     [[$inst findITerm CLK] getNet] setSigType CLOCK
     incr leaf_count
   }
@@ -362,13 +362,16 @@ proc group_arrival {group} {
 # need goes in front of that node's buffer, so that it is shared, and only the rest in front of
 # each tap. The first pass assumes the delay buffer's delay; later passes use what was measured.
 # A tap's rest is rounded to whole buffers, so the groups end within half a buffer's delay.
+# Name the new nets apart from the new buffers
+# insert_buffer numbers buffers and nets from counters of their own, so with one prefix a buffer
+# and a net can share a name, which a netlist reader takes for a redeclaration.
 proc add_delay {inst count} {
   global block top_clock_delay_buffer
   set input [$inst findITerm A]
   lassign [$inst getLocation] x y
   for {set k 0} {$k < $count} {incr k} {
     insert_buffer -buffer_cell $top_clock_delay_buffer -load_pins [list [$inst getName]/A] \
-      -location [list [microns $x] [microns $y]] -buffer_name clk_delay_ -net_name clk_delay_
+      -location [list [microns $x] [microns $y]] -buffer_name clk_delay_ -net_name clk_delay_net_
     [$input getNet] setSigType CLOCK
   }
 }
