@@ -673,6 +673,40 @@ def bistinflight_case():
                           "stall", 300)
 
 
+def bistdrain_case():
+    """Decode one short block on lane 1 slot 0 in each of two phases, for pin starts with the output held.
+
+    The block's bytes fill the collector and the stations and part of the lane's output FIFO, so the
+    block ends and the lane stops with bytes still in its FIFO. Both phases send the same block, so that
+    after a reset the second test repeats the first in every cycle but the release of m_axis_tready.
+    """
+    seed = 1015
+    rng = random.Random(seed)
+    case = Case("bistdrain", "a short text block on lane 1 slot 0 decoded with m_axis_tready held low, then "
+                "bist_start, twice with a reset between", seed)
+    data = text_block(rng, DRAIN_BYTES)
+    for _ in range(2):
+        phase = case.phase()
+        block = phase.open(stream_id(1, 0), data, "text, output held")
+        for index in range(len(block.chunks)):
+            phase.chunk(block, index)
+    case.notes += [f"pin_delay = {DRAIN_PIN_DELAY}",
+                   f"hold_cycles = {DRAIN_HOLD_CYCLES}",
+                   "rule = bist_done follows the release of m_axis_tready by the same number of cycles in "
+                   "both phases, and the second release comes one cycle later"]
+    return case
+
+
+# Output drain timing for the pin starts
+# Keep the block near 32 bytes. At 24 bytes the whole block leaves the lane while the output is held,
+# and at 40 the lane's output FIFO fills and the slot stalls before the pin.
+# The block ends well within the pin delay after its last beat, and the hold covers the lane's stop,
+# so the lane waits only for its output.
+DRAIN_BYTES = 32
+DRAIN_PIN_DELAY = 2000
+DRAIN_HOLD_CYCLES = 100
+
+
 def statuswrites_case():
     seed = 1013
     rng = random.Random(seed)
@@ -739,7 +773,7 @@ def corrupt_case():
 
 BUILDERS = [workload_case, chunks_case, malformed_case, backtoback_case, adversarial_case,
             bist_case, bistcfg_case, reset_case, reopen_case, bistclose_case, bistidle_case,
-            bistinflight_case, statuswrites_case, corrupt_case]
+            bistinflight_case, bistdrain_case, statuswrites_case, corrupt_case]
 
 
 def main():

@@ -69,6 +69,11 @@ reason = "scan_in reaches only the SI legs of the chains' first flops, which sca
 # streams. The design's bench holds the long scan_shift run with random scan_in, because its scan_in
 # reaches registers only in a netlist, where the chains load it into the hub, and gate-level runs take
 # the design's bench alone. The second reset_mid run stands here in its place.
+#
+# The mbist_drain run holds m_axis_tready while a short block on lane 1 decodes, so that the lane stops
+# with bytes in its output FIFO, and releases it 100 cycles after the pin. It repeats this after a reset
+# with the release one cycle later, and bist_done must follow both releases by the same number of
+# cycles. A lane that loses a cycle on its way to handing over fails it.
 [[extra_bench]]
 top = "cmd_top_tb"
 files = ["tb/models/cmd_sram_fault_pkg.sv", "tb/cmd_tb_pkg.sv", "tb/cmd_top_tb.sv"]
@@ -82,5 +87,6 @@ plusargs = [
   "+test=stream +case=statuswrites +seed=19 +stall_pct=20",
   "+test=reset_mid +case=reset +seed=11 +stall_pct=90",
   "+test=stream +case=corrupt +seed=21 +gap_pct=10 +stall_pct=20",
+  "+test=mbist_drain +case=bistdrain +seed=22",
 ]
 timescale = "1ns/1ps"

@@ -1345,6 +1345,78 @@ module cmd_top_tb;
     run_phase_after_bist();
   endtask
 
+  // MBIST by pin with the output held, twice
+  // Each phase decodes a short block with m_axis_tready low, so the lane stops with bytes still in its
+  // output FIFO. The pin pulse comes pin_delay cycles after the last beat and m_axis_tready returns
+  // hold_cycles later, one cycle later in the second phase. The lane hands over only once its output
+  // has drained, so bist_done must follow each release by the same number of cycles.
+  task automatic run_mbist_drain();
+    int     delay;
+    int     hold;
+    longint release_cycle;
+    longint latency [2];
+    delay = case_number("pin_delay");
+    hold = case_number("hold_cycles");
+    if (delay < 0 || hold < 0 || case_number("phases") != 2) begin
+      fail("case.txt gives no usable pin_delay, hold_cycles and two phases");
+    end
+    for (int p = 0; p < 2; p++) begin
+      // Decode the phase's block into the held output
+      rx_phase = p;
+      out_hold = 1'b1;
+      load_phase(p, MATCH_EXACT);
+      if (bist_packet_ends.size() > 0) begin
+        fail("the pin case also starts MBIST by packet");
+      end
+      wait_reset_end();
+      while (src_index < beats.size() || s_axis_tvalid) begin
+        @(negedge clk);
+        if (cycle - last_progress > 20000) begin
+          fail($sformatf("phase %0d input stuck at %0d of %0d beats", p, src_index, beats.size()));
+        end
+      end
+      repeat (delay) @(negedge clk);
+      if (words_received[p] != 0) begin
+        fail($sformatf("%0d words left while m_axis_tready was held low", words_received[p]));
+      end
+
+      // Start by pin and release the output
+      $display("[%0d] phase %0d: MBIST start by pin with m_axis_tready held low", cycle, p);
+      bist_start = 1'b1;
+      @(negedge clk);
+      bist_start = 1'b0;
+      start_by_pin();
+      repeat (hold + p) @(negedge clk);
+      if (bist_done) begin
+        fail("bist_done rose while the lane output was held");
+      end
+      out_hold = 1'b0;
+      release_cycle = cycle;
+      $display("[%0d] m_axis_tready released %0d cycles after the pin", cycle, hold + p);
+      wait_bist_done();
+      latency[p] = bist_done_cycle - release_cycle;
+      $display("[%0d] bist_done rose %0d cycles after the release", cycle, latency[p]);
+      wait_complete(p);
+
+      // Reset for the second phase
+      // The reset clears bist_done, so the MBIST follower goes back to idle first.
+      if (p == 0) begin
+        bist_state = BIST_IDLE;
+        src_enable = 1'b0;
+        reset_request = 1'b1;
+        while (low_run < 3) begin
+          @(negedge clk);
+        end
+        $display("[%0d] reset asserted for %0d cycles before phase 1", cycle, RESET_CYCLES);
+      end
+    end
+    if (latency[1] != latency[0]) begin
+      fail($sformatf("bist_done rose %0d cycles after the release in phase 0 and %0d in phase 1", latency[0],
+                     latency[1]));
+    end
+    finish_run(1);
+  endtask
+
   // Stream phases with BIST_START packets among other packets
   // Each BIST_START packet starts one test. From the cycle after the packet's last beat until
   // bist_done, s_axis_tready must stay low, so the packets behind it wait for the test to end.
@@ -1668,6 +1740,7 @@ module cmd_top_tb;
       "mbist_pin": run_mbist_pin();
       "mbist_packet": run_mbist_packet();
       "mbist_busy": run_mbist_busy();
+      "mbist_drain": run_mbist_drain();
       "mbist_inline": run_mbist_inline();
       "reset_mid": run_reset_mid();
       "reset_start": run_reset_start();
