@@ -74,6 +74,10 @@ reason = "scan_in reaches only the SI legs of the chains' first flops, which sca
 # with bytes in its output FIFO, and releases it 100 cycles after the pin. It repeats this after a reset
 # with the release one cycle later, and bist_done must follow both releases by the same number of
 # cycles. A lane that loses a cycle on its way to handing over fails it.
+#
+# The second scan_shift run leaves the output flowing for 900 cycles after the input stops, so that
+# scan_en rises while slots decode the last chunk they hold and the shift's open clock gates and idle
+# SRAMs drive the decoder past that chunk's bytes, which no check may report.
 [[extra_bench]]
 top = "cmd_top_tb"
 files = ["tb/models/cmd_sram_fault_pkg.sv", "tb/cmd_tb_pkg.sv", "tb/cmd_top_tb.sv"]
@@ -88,5 +92,6 @@ plusargs = [
   "+test=reset_mid +case=reset +seed=11 +stall_pct=90",
   "+test=stream +case=corrupt +seed=21 +gap_pct=10 +stall_pct=20",
   "+test=mbist_drain +case=bistdrain +seed=22",
+  "+test=scan_shift +case=reset +seed=23 +gap_pct=10 +stall_pct=20 +shift_delay=900 +shift_cycles=400 +shift_period_ns=10 +scan_random",
 ]
 timescale = "1ns/1ps"

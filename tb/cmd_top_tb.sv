@@ -124,6 +124,7 @@ module cmd_top_tb;
   int      shift_cycles;
   real     shift_period_ns;
   bit      scan_random;
+  int      shift_delay;
 
   // Stop the run with a reason
   // The time step still completes after $finish, so only the first failure is printed.
@@ -253,6 +254,9 @@ module cmd_top_tb;
       shift_period_ns = 0.0;
     end
     scan_random = $test$plusargs("scan_random");
+    if (!$value$plusargs("shift_delay=%d", shift_delay)) begin
+      shift_delay = 0;
+    end
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
     end
@@ -1643,6 +1647,14 @@ module cmd_top_tb;
         fail("the input packet did not end within 20000 cycles of the stop");
       end
     end
+
+    // Let the lanes run down their byte FIFOs
+    // With the input stopped, a slot that reaches the last chunk it holds decodes it to the end,
+    // so a delay places the shift within some slots' last chunks, where the fewest bytes remain.
+    if (shift_delay > 0) begin
+      $display("[%0d] output left flowing for %0d cycles with the input stopped", cycle, shift_delay);
+      repeat (shift_delay) @(negedge clk);
+    end
     out_hold = 1'b1;
 
     // Check that the SRAMs are busy as the shift starts
@@ -1727,7 +1739,7 @@ module cmd_top_tb;
       fail($sformatf("report_hold applies to the mbist_packet test, not to %s", test_name));
     end
     if (test_name != "scan_shift" && ($test$plusargs("shift_cycles") || $test$plusargs("shift_period_ns")
-                                       || scan_random)) begin
+                                       || $test$plusargs("shift_delay") || scan_random)) begin
       fail($sformatf("the shift plusargs apply to the scan_shift test, not to %s", test_name));
     end
     if (test_name != "mbist_pin" && ($test$plusargs("fault_sel") || $test$plusargs("fault_bit")
