@@ -109,4 +109,9 @@ top ECO 11        top   hold cells at FF and SS  +16.5      0          +0.8     
 top hold swaps 1  top   6 swaps, fresh timing    +16.5      0          +0.8       0        not run not read   release-1.0.rst
 release top 5     top   FAIL, clock slew 1 pin   +16.5      0          +0.8       0        0       4,532      release-1.0.rst
 flat timing 4     both  PASS, ECO 11, build 10   +3.2       0          +0.3       not run  not run not read   release-1.0.rst
+top clock tree 4  top   tree, leaf buffers       -20.6      -156.4     +12.0      not run  not run not read   mbist-start-repair.rst
+top groute 16     top   global route, restarted  +8.8       0          +9.2       0        not run not read   mbist-start-repair.rst
+lane build 11     lane  views, same as build 10  +3.2 est.  0 est.     +0.3 est.  0        0       not read   mbist-start-repair.rst
+lane sign-off 13  lane  SIGNOFF PASS, build 11   +3.2       0          +0.3       0        0       10,006     mbist-start-repair.rst
+top groute 17     top   global route, build 7    +8.8       0          +9.2       0        not run not read   mbist-start-repair.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

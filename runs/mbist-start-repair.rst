@@ -1,0 +1,135 @@
+MBIST start, status report and shift timing repairs
+===================================================
+
+Simulation at the ports of both levels and a reading of the constraints found
+four defects that change RTL, constraints or flow. The repairs went into one
+new top build from synthesis (top build 7). The lane's netlist did not change,
+so lane build 11 is lane build 10 built again from the repaired RTL's netlist.
+
+Defects and repairs
+-------------------
+
+* A BIST_START packet left ``s_axis`` open until the parser had applied it,
+  so an open and a chunk packet could slip in ahead of the test and the block
+  was lost, and a second BIST_START packet was taken before the first test and
+  ignored. The dispatcher now closes the port from the packet's ``tlast`` until
+  the parser is done with it, and the controller's busy flag holds it closed
+  until the test ends.
+* The controller raised ``bist_en`` only once the dispatcher had drained, and
+  the dispatcher could not drain while an open waited in a lane queue behind
+  the decoding block. It now raises ``bist_en`` as soon as it takes a start.
+* A packet with several STATUS_REPORT writes sent one report word. Each write
+  now sends one.
+* The simulation checks stayed armed through scan shift, and two lane checks
+  assumed well-formed chunk data. The checks are now off from ``scan_en``'s
+  rise until the next reset, and the byte FIFO's pop-within-head check and the
+  slot's retire-needs-a-mark check are gone.
+* The shift constraints held ``scan_en`` at 1 on the port. OpenSTA passes no
+  clock edge through an ICG whose test enable is held at 1, so the registers
+  behind the clock gates went untimed in shift at sign-off. Both levels now
+  hold the constant on the scan flops' SE pins only.
+* The hand-off wrote func-mode timing models only. It now also writes a
+  shift-mode model of each level at each corner.
+
+Directed trials of the top RTL before and after its repair, from a scratch
+stimulus:
+
+================================================ ========================= ==========================================
+Case                                             Before                    After
+================================================ ========================= ==========================================
+BIST_START, then a 16-byte block                 port reopens, block lost  port closed until the test ends, block whole
+Two BIST_START packets                           one test, one report      two tests, two reports
+Pin start, input idle, zero block decoding       10,033 cycles to done     5,218 cycles, block ends with tuser
+Pin start inside a stalled packet                10,595 cycles to done     5,221 cycles
+Packets with 2 and 3 STATUS_REPORT writes        2 report words            5 report words
+================================================ ========================= ==========================================
+
+Bench runs
+----------
+
+Each new run failed on the RTL before the repair and passes on it (runs of the
+bench's own Verilator build, commit ``da13c89``):
+
+=========================================================== ====================================================== ======
+Run                                                         Before the repair                                      After
+=========================================================== ====================================================== ======
+``test=mbist_inline +case=bistclose``                       ``s_axis_tready high 1 cycles after the BIST_START``   PASS
+``test=mbist_busy +case=bistidle``                          block completes instead of ending with ``tuser``       PASS
+``test=mbist_busy +case=bistinflight``                      block completes instead of ending with ``tuser``       PASS
+``test=stream +case=statuswrites``                          one report word where two are expected                 PASS
+``test=stream +case=corrupt``                               ``cmd_byte_fifo.sv:159: Assertion failed``             PASS
+``test=scan_shift +case=reset +shift_cycles=400``           passed, see below                                      PASS
+``test=scan_shift +seed=23 +shift_delay=900``                ``cmd_byte_fifo.sv:159: Assertion failed``             PASS
+``test=mbist_drain +case=bistdrain``                        run added for a mutant, see below                      PASS
+=========================================================== ====================================================== ======
+
+Every MBIST run now also checks the 8,000-cycle bound and the closed port. The
+long scan shift run clocks 400 cycles at 10 ns with random ``scan_in``. In RTL,
+``scan_in`` drives nothing, so it stands in the design's bench, which the
+gate-level runs repeat. It was not seen to fail: the gate-level runs of the
+tree-stage netlist of the RTL before the repair (``--only gatesim`` on that
+netlist) passed it, so it does not prove the shift repair. A second run lets
+the output flow for 900 cycles after the input stops, then holds it and
+shifts, so that some slots are decoding the last chunk they hold when the
+clock gates open. On the RTL before the repair the byte FIFO's pop-within-head
+check fires about 144 cycles into the shift. That check is gone now, and with
+every disarm taken out of the present RTL, 270 shift runs (seeds 20 to 28,
+delays 0 to 1,400 cycles) fired no remaining check, so no run depends on the
+disarm itself.
+
+The function checks at commit ``da13c89`` (lock, design, bench, coverage,
+mutants) passed at both levels. The top's mutants left a new survivor in
+control: lane 1's stop machine, with bit 0 of its STOP_RUN value inverted when
+the lane is not yet drained, alternates between STOP_DRAIN and STOP_ABORT and
+reports ready one cycle late when the drain ends on an abort cycle. The run
+``test=mbist_drain`` holds lane 1's output across a pin start and releases it
+after 100 and 101 cycles, and requires ``bist_done`` to follow the release by
+the same count. It read 5,216 and 5,216 on the RTL and 5,216 and 5,217 with the
+mutation put in by hand.
+
+Lane netlist
+------------
+
+The lane's checks are written so that synthesis drops them without moving the
+rest of the netlist. Synthesis of the RTL before and after the repair, at the
+same path, gave byte-identical netlists. Lane build 11 was synthesized from the
+RTL before the repair, and its abstract and three timing views came out byte
+for byte the same as the committed ones of lane build 10.
+
+Top clock tree
+--------------
+
+Top build 6's sign-off failed its clock slew on one register that the tree
+builder had hung on a level-3 net spanning 211 um (104.65 ps at TT against
+60). The clock tree stage now gives every register on a net that also drives a
+tree buffer a BUFx4 beside it. Its first version counted the builder's dummy
+loads, buffers with nothing on their output, and gave 3,047 registers a
+buffer. With them left out, the tree stage on the RTL before the repair gave
+one register a buffer, and top build 7 none.
+
+The gate-level runs on that tree-stage netlist first stopped in Yosys::
+
+    ERROR: Cannot add cell `\clk_delay_17318' because a signal with the same
+    name was already created
+
+``insert_buffer`` numbers buffers and nets from counters of their own, and the
+balancing step gave both the prefix ``clk_delay_``. Top build 7's first
+global-route database held 387 such pairs. The nets are now named
+``clk_delay_net_`` and ``clk_leaf_net_``, and top build 7 was restarted from the
+clock tree.
+
+Top build 7
+-----------
+
+Top build 7 was built from synthesis on the repaired RTL and the committed lane
+views, at commit ``d891775``'s flow. Its global route stage had no overflow and
+read setup +8.8 ps at SS and hold +9.2 ps at FF after repair. Detailed routing
+took 65 minutes at 12 threads and left one spacing marker at the notch's edge,
+as top build 6's did::
+
+    violation type: Metal Spacing
+        srcs: obstruction: ... net:net18124
+        bbox = (479.1230, 248.1600) - (479.1880, 248.1840) on Layer M4
+
+Extracted after routing, setup read -12.5 ps at SS (total -51.3 ps) and hold
+-18.0 ps at FF and -35.2 ps at SS, ahead of the ECO stage.
