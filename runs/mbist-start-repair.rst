@@ -96,6 +96,31 @@ same path, gave byte-identical netlists. Lane build 11 was synthesized from the
 RTL before the repair, and its abstract and three timing views came out byte
 for byte the same as the committed ones of lane build 10.
 
+Lane build 11 and its sign-off
+------------------------------
+
+Lane build 11 ran from synthesis to its views on this machine in 1 h 36 min.
+Its detailed routing took 37 minutes at 8 threads, peaked at 25.6 GB and left
+no marker, and its ECO stage ended as lane build 10's did (setup +3.2 ps at
+SS, hold +0.3 ps at FF, extracted). Lane sign-off 13 (commit ``1494ef7``, by
+the release bars) ended ``SIGNOFF PASS`` with 30 checks passed. With the new
+shift constraints, 6,975 scan flops' SE pins are held and the 18 clock gates
+are free, and shift is met with the registers behind the gates timed:
+
+===================== ============ ============ ============
+Mode                  Setup at SS  Hold at FF   Hold at SS
+===================== ============ ============ ============
+func and mbist        +3.2 ps      +0.3 ps      +19.0 ps
+shift                 +5,179 ps    +0.3 ps      +19.0 ps
+===================== ============ ============ ============
+
+Before the change, shift setup read +5,523 ps (lane sign-off run 11). The new
+figure counts the paths from ``scan_en`` to the clock gates' test enables,
+which the 4 ns shift budget now reaches. The MBIST variant passed with
+51.9 mW and 0.32% of IR drop. The scan flush shifted all four chains of the
+lane's final netlist, and failed on a chain with one scan input moved, as it
+must.
+
 Top clock tree
 --------------
 

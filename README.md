@@ -32,8 +32,8 @@ one. Each repair has a bench run that failed before it.
 The lane's netlist did not change with the repair, and the committed lane
 views (`views/`) are still lane build 10's. Lane build 11, built from
 synthesis on this machine, wrote an abstract and three timing views byte for
-byte the same as the committed ones. Lane sign-off 13 on it, by the release
-bars and with the new shift constraints, ended `SIGNOFF PASS` with 30 checks
+byte the same as the committed ones. Lane sign-off 13 on it (commit
+`1494ef7`), by the release bars and with the new shift constraints, ended `SIGNOFF PASS` with 30 checks
 passed (setup +3.2 ps at SS, hold +0.3 ps at FF in every mode, shift setup
 +5.18 ns). The lane's flow repeats from synthesis to its views across
 machines (`runs/release-1.0.rst`).
