@@ -99,7 +99,7 @@ for byte the same as the committed ones of lane build 10.
 Lane build 11 and its sign-off
 ------------------------------
 
-Lane build 11 ran from synthesis to its views on this machine in 1 h 36 min.
+Lane build 11 ran from synthesis to its views on this machine in about 1 h 35 min.
 Its detailed routing took 37 minutes at 8 threads, peaked at 25.6 GB and left
 no marker, and its ECO stage ended as lane build 10's did (setup +3.2 ps at
 SS, hold +0.3 ps at FF, extracted). Lane sign-off 13 (commit ``1494ef7``, by
