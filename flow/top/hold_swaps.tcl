@@ -59,7 +59,14 @@ foreach corner $top_corners {
     read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list @ $tag] $group]
   }
 }
+# Read the constraints on the extracted wires, as the ECO stage and sign-off do
+# The port delays take their reference register from the clock arrivals when the constraints
+# are read. Read before the parasitics, they took it from unannotated wires, and the ports'
+# hold paths read up to 7.7 ps worse at FF than in the ECO stage and at sign-off.
 set ::clock_tree_built 1
+foreach corner $top_corners {
+  read_spef -corner $corner $top_build/final.spef
+}
 read_top_sdc
 foreach corner $top_corners {
   read_spef -corner $corner $top_build/final.spef
@@ -141,7 +148,42 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
 }
-set kept [expr {[dict get $swaps hold] + [dict get $swaps hold_buffer]}]
+# Slow the launching register of what is left
+# A path from one scan flop straight into the next one's SI has no data cell to swap, so the
+# launching register itself goes to the R flavour where setup allows it.
+dict set swaps launch 0
+foreach path [copy_paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $lane_pin_floor]] {
+  lassign $path endpoint points
+  set slack [get_property $endpoint slack_min]
+  if {$slack >= [endpoint_floor $endpoint]} {
+    continue
+  }
+  set start [lindex $points 0 0]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set twin [vt_twin $inst R]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  set master [$inst getMaster]
+  $inst swapMaster $twin
+  set setup [sta::worst_slack -corner ss -max]
+  set hold [hold_shortfall $vt_hold_floor]
+  set gain [expr {[get_property $endpoint slack_min] - $slack}]
+  if {$setup < min($vt_setup, $vt_setup_margin) - 0.01 || $hold > $vt_hold + 0.01 || $gain < 0.1} {
+    $inst swapMaster $master
+    continue
+  }
+  set vt_setup $setup
+  set vt_hold $hold
+  dict incr swaps launch
+  progress [format "  %s %s to %s: %s %+.1f ps, worst setup %.1f ps" [$inst getName] \
+    [$master getName] [$twin getName] [get_full_name $endpoint] $gain $vt_setup]
+}
+set kept [expr {[dict get $swaps hold] + [dict get $swaps hold_buffer] + [dict get $swaps launch]}]
 lappend summary "swaps $swaps" [report_timing_now "after the swaps"]
 foreach path [copy_paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
     -slack_max $lane_pin_floor]] {
