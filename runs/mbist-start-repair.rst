@@ -158,3 +158,52 @@ as top build 6's did::
 
 Extracted after routing, setup read -12.5 ps at SS (total -51.3 ps) and hold
 -18.0 ps at FF and -35.2 ps at SS, ahead of the ECO stage.
+
+The ECO stage (top ECO 12) swapped 16 cells, put 18 hold cells in front of
+the endpoints under their floor (14 at FF or SS, 12 of them lane scan inputs),
+and routed the whole top again on its guides in 58 minutes to no marker, which
+cleared the notch marker. Its own last line read setup +10.0 ps at SS and hold
+-0.4 ps at FF. The hold swaps stage then timed the saved database in a fresh
+session and read hold 7.7 ps worse at FF (-8.1 ps) and setup 13.2 ps better,
+the same kind of gap as in top build 6. Its 23 swaps left four endpoints under
+their floor::
+
+    after the swaps: setup at ss 23.2 ps, hold at ff -4.3 ps, hold at ss 4.2 ps
+    left under its floor of 0 ps: u_mbist_ctrl.select_q[5]$_DFF_P_/D -4.3 ps
+    left under its floor of 0 ps: u_mbist_ctrl.select_q[4]$_DFF_P_/D -0.6 ps
+    left under its floor of 0 ps: u_collect.g_slot[7].buffer[54]$_DFF_P_/SI -0.4 ps
+
+The first two are the ``bist_sel`` input registers, the third a shift path of
+a register behind a clock gate. A first sign-off run on this database was
+started, and a session that read the parasitics before the constraints, as the
+ECO stage and sign-off do, showed where the gap came from:
+
+============================== ============ ============ =========================================
+Order in the session           Hold at FF   Hold at SS   Worst endpoint at FF
+============================== ============ ============ =========================================
+constraints, then SPEF         -4.3 ps      +4.2 ps      ``u_mbist_ctrl.select_q[5]/D``
+SPEF, constraints, SPEF        -0.4 ps      +10.9 ps     ``u_collect.g_slot[7].buffer[54]/SI``
+============================== ============ ============ =========================================
+
+The port delays take their reference register from the clock arrivals when the
+constraints are read, so read before the parasitics they took it from
+unannotated wires, and only the port paths moved. The hold swaps stage now
+reads SPEF, constraints, SPEF. The one endpoint left is a scan flop's QN wired
+straight to the next one's SI, with no data cell between them to swap, so the
+stage now also tries the launching register's R twin under the same rules::
+
+    u_m_axis_slice.skid_data\[68\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R:
+      u_collect.g_slot[7].buffer[54]$_DFF_P_/SI +9.4 ps, worst setup 8.4 ps
+    after the swaps: setup at ss 8.4 ps, hold at ff 2.6 ps, hold at ss 10.9 ps
+
+The first sign-off run was stopped, and the stage of commit ``571f8c0`` was run
+on the database that the first version had written. The database signed off
+therefore holds the first version's 23 swaps and the second's one swap. A
+build from the committed flow runs only the second version on the ECO stage's
+database, and that has not been run.
+
+When ``make top-gds`` reached the top's layout stream, make rebuilt the lane
+from synthesis, because the lane's stamps had changed with the repaired RTL
+and the new constraints although its netlist had not. That rebuild was stopped
+in synthesis, and the top's GDS was streamed by the stage's own command with
+lane build 11's GDS.
