@@ -13,7 +13,7 @@ quarter to a neighbouring DMA and CRC block.
 
 ![Routed top](doc/img/cmd_top_routed.png)
 
-The routed top level (`cmd_top` build 5 after ECO 9, 958 x 479 um, signal layers M4 to M7): the
+The routed top level (`cmd_top` build 7 after ECO 12 and its hold swaps, 958 x 479 um, signal layers M4 to M7, written by `make top-routed-image`): the
 eight lanes in the L, the hub right of the inner corner, and the station buses
 in the bottom channel, the middle channel and the widened column beside the
 hub. The routed lane (152 x 227 um) is in `doc/img/cmd_lane_routed.png`.
