@@ -114,4 +114,9 @@ top groute 16     top   global route, restarted  +8.8       0          +9.2     
 lane build 11     lane  views, same as build 10  +3.2 est.  0 est.     +0.3 est.  0        0       not read   mbist-start-repair.rst
 lane sign-off 13  lane  SIGNOFF PASS, build 11   +3.2       0          +0.3       0        0       10,006     mbist-start-repair.rst
 top groute 17     top   global route, build 7    +8.8       0          +9.2       0        not run not read   mbist-start-repair.rst
+top route 5       top   detailed route, build 7  -12.5      -51.3      -18.0      0        1       not read   mbist-start-repair.rst
+top ECO 12        top   hold cells, rerouted     +10.0      0          -0.4       0        0       not read   mbist-start-repair.rst
+top hold swaps 2  top   23 swaps, SDC first      +23.2      0          -4.3       0        not run not read   mbist-start-repair.rst
+top sign-off 12   top   stopped, swaps redone    not read   not read   not read   0        not run not read   mbist-start-repair.rst
+top hold swaps 3  top   launch register swap     +8.4       0          +2.6       0        not run not read   mbist-start-repair.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================
