@@ -39,12 +39,18 @@ passed (setup +3.2 ps at SS, hold +0.3 ps at FF in every mode, shift setup
 machines (`runs/release-1.0.rst`).
 
 Top build 7 was built from synthesis on the repaired RTL and the committed
-lane views, with the clock tree stage of commit `d891775`
-(`runs/mbist-start-repair.rst`). Its global routing had no overflow (setup
-+8.8 ps at SS, hold +9.2 ps at FF), and its detailed routing left one spacing
-marker at the notch's edge, as top build 6's did, for the ECO stage's second
-routing to clear. Its ECO stage, sign-off and the own checks on it are not
-finished at this commit.
+lane views, with the clock tree stage of commit `d891775` and the hold swaps
+stage of commit `571f8c0` (`runs/mbist-start-repair.rst`). Top sign-off 13 on
+it (commit `571f8c0`, by the release bars, with lane sign-off 13 under it)
+ended `SIGNOFF FAIL` with 29 checks passed and one failed, `record`: the
+release bars compare the figures with `runs/signoff.csv`, which still holds top
+build 5's, and the wire length differs (674,990 um against 752,280 um, within
+15,000). A run with `--record` on top build 7 has not been made. Its figures: setup +8.4 ps at SS, hold +2.6 ps at FF in every
+mode, shift setup +4.31 ns with the registers behind clock gates timed, and
+clock and slew checks clean. Flat timing across both levels passed in all
+three modes at SS and FF (setup +3.2 ps at SS, hold +0.3 ps at FF, inside the
+lanes), the scan flush passed on all 36 top chains, and the gate-level MBIST
+run passed its five cases (`bist_done` 5,213 cycles after the pin).
 
 Release 1.0 has not been made: no one `make release` has yet run to its end
 from a clean checkout. The top is built from the lane's committed views
@@ -58,17 +64,16 @@ top that ended `SIGNOFF PASS`, on the RTL before the repair.
 ## Targets and results
 
 The lane rows hold lane sign-off 13 (lane build 11, the layout of lane build
-10, whose views are committed) and the function rows CI at commit `1494ef7`.
-The top rows hold top build 5 under lane build 8 after its ECO 9 (top sign-off
-run 11, commit `b68c36a`, on the RTL before the repair) until top build 7 is
-signed off. Rows that name another run hold that run's figures.
+10, whose views are committed), the top rows top sign-off 13 (top build 7,
+commit `571f8c0`), and the function rows CI at commit `1494ef7`. Rows that
+name another run hold that run's figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Decoded output | at least 7,980 bits per 1,000 cycles | 8,000 | bench `test=workload` |
 | MBIST, start to done | at most 8,000 cycles | 5,235 | bench `test=mbist_pin`, lane sign-off 13 |
 | Lane synthesized cells, buffers aside | 52,000 planned, 78,000 allowed | 66,806 (72,170 with buffers) | lane sign-off 13 |
-| Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,615 buffers aside; 19,775 with buffers, lanes as 8 cells | top sign-off run 11 |
+| Top synthesized cells, buffers aside | 28,000 planned, 42,000 allowed | 18,749 buffers aside; 19,899 with buffers, lanes as 8 cells | top sign-off 13 |
 | Lane setup at SS, func and mbist, routed | at least 0 | +3.2 ps | lane sign-off 13 |
 | Lane setup at SS, shift, routed | at least 0 | +5,179 ps, the registers behind clock gates timed | lane sign-off 13 |
 | Lane hold, every mode, routed | at least 0 | +0.3 ps (FF), +9.2 ps (TT), +19.0 ps (SS) | lane sign-off 13 |
@@ -78,27 +83,27 @@ signed off. Rows that name another run hold that run's figures.
 | Lane routing, DRC, LVS | no marker, open or short | pass | lane sign-off 13 |
 | Lane power, func workload | | 57.5 mW (36.0 mW in the SRAMs) | lane sign-off 13 |
 | Lane cells, routed | | 80,972 cells, 10,006 um2 of standard cells | lane sign-off 13 |
-| Top global route | no overflow | 0 (setup -1.3 ps, hold +10.6 ps at FF) | top build 5, `runs/top-closure.rst` |
-| Top setup at SS, routed | at least 0 | +20.0 ps in func and mbist, +5.37 ns in shift | top sign-off run 11 |
-| Top hold, routed | at least 0 | +2.7 ps at FF, +10.4 ps at TT, +20.3 ps at SS (-21.7 ps at FF on 6 scan_in paths before the hold cells, run 9) | top sign-off run 11 |
-| Top signal slew and load | at most 0.32 ns, Liberty's load | pass at every corner (0.459 ns on 37 pins at SS in build 4, run 7) | top sign-off run 11 |
-| Top port skew | at most 58.8 ps | pass, 37.3 ps at SS | top sign-off run 11 |
-| Top clock slew at TT | at most 60 ps | pass, 38.2 ps | top sign-off run 11 |
-| Top routing | no marker, open or short | pass (7 markers against lane 2's newer abstract in build 4, run 7) | top sign-off run 11 |
-| Top LVS | no short or open | pass | top sign-off run 11 |
-| Top DRC | no marker beyond a stock block's | pass, 0 markers beyond a stock block's (922 of 4,608 windows) | top sign-off run 11 |
+| Top global route | no overflow | 0 (setup +8.8 ps, hold +9.2 ps at FF) | top build 7, `runs/mbist-start-repair.rst` |
+| Top setup at SS, routed | at least 0 | +8.4 ps in func and mbist, +4.31 ns in shift | top sign-off 13 |
+| Top hold, routed | at least 0 | +2.6 ps at FF, +7.9 ps at TT, +10.9 ps at SS, every mode | top sign-off 13 |
+| Top signal slew and load | at most 0.32 ns, Liberty's load | pass at every corner | top sign-off 13 |
+| Top port skew | at most 58.8 ps | pass, 47.7 ps | top sign-off 13 |
+| Top clock slew at TT | at most 60 ps | pass, 54.5 ps (104.65 ps on one register in top build 6) | top sign-off 13 |
+| Top routing | no marker, open or short | pass | top sign-off 13 |
+| Top LVS | no short or open | pass | top sign-off 13 |
+| Top DRC | no marker beyond a stock block's | pass | top sign-off 13 |
 | SLVT share | at most 28% per level | lane 14.6% (12,056 of 82,359), top under 0.1% (2 of 28,709) | lane ECO of build 8, top ECO 9 |
 | Scan chains | 36, each within 10% of its level's mean | lane 4 of 1,743 to 1,744; top 4 of 1,298 to 1,299 | floorplan checks |
-| At-speed MBIST on the final netlists | bist_done within 8,000 cycles, every macro's result | 5,214 cycles from the pin, 5,215 from a packet; 48 macros as expected in 5 runs with planted faults (zero delay), on top sign-off run 11's netlist | `make bist-gatesim`, `runs/bist-gatesim.rst` |
-| Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass (lane build 8); top final netlist: 36 chains pass (top ECO 9) | `make scan-flush` |
+| At-speed MBIST on the final netlists | bist_done within 8,000 cycles, every macro's result | 5,213 cycles from the pin, 5,214 from a packet; 48 macros as expected in 5 runs with planted faults (zero delay), on top sign-off 13's netlist | `make bist-gatesim`, `runs/bist-gatesim.rst` |
+| Scan flush | every chain shifts a pattern | lane final netlist: 4 chains pass (lane build 11); top final netlist: 36 chains pass (top build 7) | `make scan-flush` |
 | Coverage (lines, branches) | 90% each | lane 99.0%, 99.2%; top 99.2%, 99.2% | CI at commit `1494ef7` |
 | Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | CI at commit `1494ef7` |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (29 and 16 by the design's own twelve bench runs, which a release counts) | CI at commit `1494ef7`, `runs/mutants.rst` |
 | Static IR drop, lane, func | at most 1% | 0.28% | lane sign-off 13 |
 | Static IR drop, lane, mbist | at most 1% | 0.32%, 51.9 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir`, lane build 11 |
-| Static IR drop, top, func | at most 2% | 1.85% (12.96 mV) on the worst rail, 470.4 mW | top sign-off run 11 |
+| Static IR drop, top, func | at most 2% | 1.85% (12.93 mV) on the worst rail, 469.1 mW | top sign-off 13 |
 | Static IR drop, top, mbist | at most 2% | 1.85% on the worst rail (12.96 mV), 469.7 mW | `signoff/cmd_top_mbist.toml --only power,ir`, top ECO 9 |
-| Flat timing across both levels | no negative slack | pass in func, mbist and shift: setup +4.3 ps at SS (inside the lanes), hold +2.7 ps at FF and +20.3 ps at SS (-30.4 ps at FF on 9 endpoints before the hold cells, run 9) | `make flat-timing`, top sign-off run 11 with lane sign-off run 11 |
+| Flat timing across both levels | no negative slack | pass in func, mbist and shift: setup +3.2 ps at SS (inside the lanes), hold +0.3 ps at FF, shift setup +3,383 ps | `scripts/flat_timing.py` on top sign-off 13 and lane sign-off 13 |
 
 The timing figures are the sign-off runs': OpenSTA on the extracted layout at
 SS, TT and FF, 5% derate and the specification's uncertainty. The SRAM macros
@@ -216,11 +221,17 @@ Open (`signoff/pending` is empty):
   lane's views at 1 h 35 min, the lane's sign-off about 40 min beside the
   top's detailed routing of 66 min, the top's ECO stage about 60 min, the top's
   sign-off about 55 min and the own checks about 35 min).
-- Top build 7 is not signed off yet: its ECO stage, its sign-off, flat
-  timing, the scan flush and the gate-level MBIST run on it have not ended at
-  this commit. Top build 5 on lane build 8 stays the last signed-off top (top
-  sign-off run 11), on the RTL before the repair and not on the committed
-  views.
+- Top build 7 is not signed off: top sign-off 13 passed every check but
+  `record`, since `runs/signoff.csv` still holds top build 5's figures and a
+  run with `--record` (about an hour) was not made on top build 7. Its
+  database also holds 23 swaps of the hold swaps stage's first version, which
+  read the constraints before the parasitics, besides the one swap of the
+  present version (`runs/mbist-start-repair.rst`), so a build from the
+  committed flow would differ in those cells. Top build 5 on lane build 8
+  stays the last top that ended `SIGNOFF PASS`.
+- `make top-gds` rebuilds the lane from synthesis when the lane's stamps have
+  changed, since the top's stream takes the lane's GDS, even where the lane's
+  netlist and views are unchanged, as after this repair.
 - The top's route stage left one spacing marker against the notch's
   obstruction in top build 6 (`net18334` on the last M5 track of the 0.1 um
   strip that the floorplan leaves inside the notch for the pins' spacing) and
