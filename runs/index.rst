@@ -119,4 +119,6 @@ top ECO 12        top   hold cells, rerouted     +10.0      0          -0.4     
 top hold swaps 2  top   23 swaps, SDC first      +23.2      0          -4.3       0        not run not read   mbist-start-repair.rst
 top sign-off 12   top   stopped, swaps redone    not read   not read   not read   0        not run not read   mbist-start-repair.rst
 top hold swaps 3  top   launch register swap     +8.4       0          +2.6       0        not run not read   mbist-start-repair.rst
+top sign-off 13   top   FAIL, record only        +8.4       0          +2.6       0        0       4,583      mbist-start-repair.rst
+flat timing 5     both  PASS, build 7, build 11  +3.2       0          +0.3       not run  not run not read   mbist-start-repair.rst
 ================= ===== ======================== ========== ========== ========== ======== ======= ========== ===============================

@@ -207,3 +207,54 @@ from synthesis, because the lane's stamps had changed with the repaired RTL
 and the new constraints although its netlist had not. That rebuild was stopped
 in synthesis, and the top's GDS was streamed by the stage's own command with
 lane build 11's GDS.
+
+Top sign-off 13
+---------------
+
+Top sign-off 13 ran on the swapped database at commit ``571f8c0`` by the release
+bars, with lane sign-off 13 under it. It passed 29 checks and failed one::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail wire_length_um: 6.7499e+05, recorded as 7.5228e+05 (within 1.5e+04)
+    SIGNOFF FAIL cmd_top (not signed off): 29 passed; failed: record
+
+The release bars compare the run's figures with ``runs/signoff.csv``, which
+holds top build 5's (top sign-off run 11). Top build 7 needs a run of its own
+with ``--record``, which takes about an hour and was not made. Every other
+check passed, among them ``slack``, ``clocks`` (clock slew 54.5 ps at TT,
+where top build 6 read 104.65 ps on one register), ``routing``, ``lvs`` and
+``drc``. The run took 64 minutes, most of it in ``drc``. Its figures beside top build
+6's release sign-off:
+
+========================== ============================== ===================
+Figure                     Top sign-off 13 (build 7)      Release top 5 (build 6)
+========================== ============================== ===================
+Setup at SS, func          +8.4 ps                        +16.5 ps
+Setup at SS, shift         +4.31 ns                       not read
+Hold at FF, every mode     +2.6 ps                        +0.8 ps
+Hold at TT and SS          +7.9 ps, +10.9 ps              +4.8 ps, +11.0 ps
+Clock slew at TT           54.5 ps                        104.65 ps
+Clock latency, skew        790 ps, 98 ps                  791 ps, 94 ps
+Port skew                  47.7 ps                        53.0 ps
+IR drop, power             1.85%, 469.1 mW                1.85%, 469.1 mW
+Cells placed               29,249                         28,847
+========================== ============================== ===================
+
+On its netlists and parasitics, with lane sign-off 13's:
+
+* Flat timing across both levels passed in all six sessions, with the shift
+  constraints' constant on the scan flops alone and no constraint gap::
+
+     session  setup WNS  setup TNS  fails  hold WNS  hold TNS  fails  clk min  clk mean  clk max   skew  offset  time s  verdict
+     func_SS        3.2        0.0      0       9.1       0.0      0    708.2     840.5    918.0  209.7    79.4     304     PASS
+     func_FF      249.5        0.0      0       0.3       0.0      0    440.8     533.4    599.1  158.4    81.4     314     PASS
+    mbist_SS        3.2        0.0      0       9.1       0.0      0    708.2     840.5    918.0  209.7    79.4     285     PASS
+    mbist_FF      249.5        0.0      0       0.3       0.0      0    440.8     533.4    599.1  158.4    81.4     295     PASS
+    shift_SS     3383.0        0.0      0       9.1       0.0      0    708.2     840.5    918.0  209.7    79.4     301     PASS
+    shift_FF     4426.8        0.0      0       0.3       0.0      0    440.8     533.4    599.1  158.4    81.4     320     PASS
+
+* The scan flush shifted a pattern through all 36 chains of the top's final
+  netlist, 32 of them through the lanes' netlists.
+* The gate-level MBIST run passed its five cases: ``bist_done`` 5,213 cycles
+  after the pin and 5,214 after a packet, with every planted fault read back at
+  its expected first failing address.
