@@ -251,3 +251,22 @@ Not checked
   48 macros. No fault in the checkerboard background alone was planted.
 * A change of ``bist_sel`` in fewer than 32 cycles, and ``bist_start`` held
   high through reset.
+
+Top build 7
+-----------
+
+After the repair of the MBIST start (``runs/mbist-start-repair.rst``), the five
+cases ran again on top sign-off 13's netlist of top build 7 (``sha256``
+``baa8e5139d11796c``) with lane sign-off 13's (``c1579da95301b93d``), four at a
+time. All passed. The start now stops the lanes at once, so ``bist_done`` came
+one cycle sooner from the pin than on top build 5::
+
+    case                 cycles  result  wall s  peak MB
+    pin                    5213  PASS      1613     2798
+    packet                 5214  PASS      1543     2797
+    counter_upper          5213  PASS      1595     2797
+    weight_lower           5213  PASS      1606     2798
+    two_macros             5214  PASS      1425     2797
+    BIST GATESIM PASS: 5 runs, every macro as expected
+
+The runs took about 27 minutes each, four at once beside the top's sign-off.
