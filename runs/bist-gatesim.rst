@@ -258,8 +258,8 @@ Top build 7
 After the repair of the MBIST start (``runs/mbist-start-repair.rst``), the five
 cases ran again on top sign-off 13's netlist of top build 7 (``sha256``
 ``baa8e5139d11796c``) with lane sign-off 13's (``c1579da95301b93d``), four at a
-time. All passed. The start now stops the lanes at once, so ``bist_done`` came
-one cycle sooner from the pin than on top build 5::
+time. All passed, and ``bist_done`` came one cycle sooner than on top build 5
+(5,214 cycles from the pin and 5,215 from a packet there)::
 
     case                 cycles  result  wall s  peak MB
     pin                    5213  PASS      1613     2798
