@@ -27,7 +27,7 @@ shift and no longer fire on corrupt chunk data. The shift constraints of both
 levels hold `scan_en` at the scan flops' SE pins instead of the port, so the
 clock gates pass the clock and the registers behind them are timed in shift.
 The hand-off writes a shift-mode timing model of each level beside the func
-one. Each repair has a bench run that failed before it.
+one. Each RTL repair has a bench run that failed on the RTL before it.
 
 The lane's netlist did not change with the repair, and the committed lane
 views (`views/`) are still lane build 10's. Lane build 11, built from
@@ -200,7 +200,7 @@ Closed:
   lanes at once, each STATUS_REPORT write sends a report word, the simulation
   checks are off in shift and accept corrupt chunk data, and the shift
   constraints of both levels time the registers behind the clock gates. Each
-  has a bench run that failed on the RTL before it. The lane's netlist is unchanged, and lane sign-off 13 passed with the
+  RTL repair has a bench run that failed on the RTL before it. The lane's netlist is unchanged, and lane sign-off 13 passed with the
   new shift constraints.
 - The top's clock tree stage gives a register that the tree builder hangs on
   an inner tree net a leaf buffer of its own, and names the nets that it
