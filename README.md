@@ -116,7 +116,8 @@ collector and dispatcher assertions only after a reset has been seen, because
 gate-level runs from random starts failed on them before the bench's reset
 (lane sign-off run, gatesim). No synthesized logic changed. From here on an RTL
 change needs a reason from a report, a review or a failing test, named in its
-commit.
+commit. Commits `0b6c62f` and `8372bf0` are such changes, for the defects that
+`runs/mbist-start-repair.rst` records.
 
 ## Status
 
