@@ -258,3 +258,9 @@ On its netlists and parasitics, with lane sign-off 13's:
 * The gate-level MBIST run passed its five cases: ``bist_done`` 5,213 cycles
   after the pin and 5,214 after a packet, with every planted fault read back at
   its expected first failing address.
+* The MBIST variant (``signoff/cmd_top_mbist.toml --only power,ir``) passed
+  with 468.4 mW and 1.85% of IR drop, and the bump check matched
+  ``signoff/cmd_top_bumps.toml``.
+
+Not run on top build 7: ``make handoff`` (with the new shift models) and the
+MBIST and scan chain maps, and a sign-off run with ``--record``.

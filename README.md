@@ -50,7 +50,8 @@ mode, shift setup +4.31 ns with the registers behind clock gates timed, and
 clock and slew checks clean. Flat timing across both levels passed in all
 three modes at SS and FF (setup +3.2 ps at SS, hold +0.3 ps at FF, inside the
 lanes), the scan flush passed on all 36 top chains, and the gate-level MBIST
-run passed its five cases (`bist_done` 5,213 cycles after the pin).
+run passed its five cases (`bist_done` 5,213 cycles after the pin). The MBIST
+power and IR variant passed (468.4 mW, 1.85%), and so did the bump check.
 
 Release 1.0 has not been made: no one `make release` has yet run to its end
 from a clean checkout. The top is built from the lane's committed views
@@ -102,7 +103,7 @@ name another run hold that run's figures.
 | Static IR drop, lane, func | at most 1% | 0.28% | lane sign-off 13 |
 | Static IR drop, lane, mbist | at most 1% | 0.32%, 51.9 mW over the march | `signoff/cmd_lane_mbist.toml --only power,ir`, lane build 11 |
 | Static IR drop, top, func | at most 2% | 1.85% (12.93 mV) on the worst rail, 469.1 mW | top sign-off 13 |
-| Static IR drop, top, mbist | at most 2% | 1.85% on the worst rail (12.96 mV), 469.7 mW | `signoff/cmd_top_mbist.toml --only power,ir`, top ECO 9 |
+| Static IR drop, top, mbist | at most 2% | 1.85% on the worst rail (12.93 mV), 468.4 mW | `signoff/cmd_top_mbist.toml --only power,ir`, top build 7 |
 | Flat timing across both levels | no negative slack | pass in func, mbist and shift: setup +3.2 ps at SS (inside the lanes), hold +0.3 ps at FF, shift setup +3,383 ps | `scripts/flat_timing.py` on top sign-off 13 and lane sign-off 13 |
 
 The timing figures are the sign-off runs': OpenSTA on the extracted layout at
