@@ -141,7 +141,9 @@ The gate-level runs on that tree-stage netlist first stopped in Yosys::
 balancing step gave both the prefix ``clk_delay_``. Top build 7's first
 global-route database held 387 such pairs. The nets are now named
 ``clk_delay_net_`` and ``clk_leaf_net_``, and top build 7 was restarted from the
-clock tree.
+clock tree. The ECO stage already renames a net that shares a cell's name
+before it writes the final netlist, so the signed-off netlists were not hit;
+the tree stage's own netlist was.
 
 Top build 7
 -----------
