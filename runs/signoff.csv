@@ -13,17 +13,17 @@ cmd_lane,setup_slack_ns,0.003201
 cmd_lane,synth_cells,72170
 cmd_lane,timed_endpoints,45593
 cmd_lane,wire_length_um,422616
-cmd_top,bench_bist_cycles,5243
+cmd_top,bench_bist_cycles,5235
 cmd_top,bench_out_bits_per_kcycle,8000
-cmd_top,cell_area_um2,4537.6
+cmd_top,cell_area_um2,4582.57
 cmd_top,core_area_um2,458171
 cmd_top,die_area_um2,459051
 cmd_top,excepted_endpoints,144
 cmd_top,exceptions,7
-cmd_top,hold_slack_ns,0.002748
+cmd_top,hold_slack_ns,0.002566
 cmd_top,period_ns,1.176
-cmd_top,power_mw,470.366
-cmd_top,setup_slack_ns,0.020023
-cmd_top,synth_cells,19775
-cmd_top,timed_endpoints,33020
-cmd_top,wire_length_um,752278
+cmd_top,power_mw,469.051
+cmd_top,setup_slack_ns,0.008413
+cmd_top,synth_cells,19899
+cmd_top,timed_endpoints,33082
+cmd_top,wire_length_um,674989
