@@ -270,3 +270,23 @@ time. All passed, and ``bist_done`` came one cycle sooner than on top build 5
     BIST GATESIM PASS: 5 runs, every macro as expected
 
 The runs took about 27 minutes each, four at once beside the top's sign-off.
+
+Top build 7 with ECO 13
+-----------------------
+
+Top build 7's ECO stage was run again with the committed flow (top ECO 13,
+``runs/mbist-start-repair.rst``). The five cases ran on top sign-off 14's
+netlist (``sha256`` ``2c5ffc30778c8dd2``) with lane sign-off 13's
+(``c1579da95301b93d``), four at a time, and all passed with the same cycle
+counts as on top ECO 12's netlist::
+
+    case                 cycles  result  wall s  peak MB
+    pin                    5213  PASS      1020     2797
+    packet                 5214  PASS       984     2797
+    counter_upper          5213  PASS      1019     2797
+    weight_lower           5213  PASS      1009     2797
+    two_macros             5214  PASS      1024     2797
+    BIST GATESIM PASS: 5 runs, every macro as expected
+
+Each run took about 17 minutes, four at once and then the fifth, so
+``make bist-gatesim`` took 34 minutes, beside top sign-off 15.

@@ -266,3 +266,110 @@ On its netlists and parasitics, with lane sign-off 13's:
 
 Not run on top build 7: ``make handoff`` (with the new shift models) and the
 MBIST and scan chain maps, and a sign-off run with ``--record``.
+
+Top build 7 from the committed flow
+-----------------------------------
+
+To take the first hold swaps version's 23 swaps out of the signed-off
+database, top build 7's ECO stage was run again from its routed database
+(``route.odb`` and ``route.spef``, whose stamps and those of every stage
+before them matched the committed flow at commit ``e4ea243``), and the hold
+swaps stage of commit ``571f8c0`` ran on its output, as ``make top-eco`` does.
+
+Top ECO 13 gave the same figures as top ECO 12: 18 hold cells, the second
+routing of the whole top in 58 minutes to no marker, and its own last line at
+setup +10.0 ps at SS and hold -0.4 ps at FF on the saved database. The hold
+swaps stage found one endpoint under its floor and made the one swap that it
+made on top ECO 12's database::
+
+    saved by the ECO, on final.spef: setup at ss 8.4 ps, hold at ff -0.4 ps, hold at ss 10.9 ps
+    u_m_axis_slice.skid_data\[68\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R:
+      u_collect.g_slot[7].buffer[54]$_DFF_P_/SI +9.4 ps, worst setup 8.4 ps
+    after the swaps: setup at ss 8.4 ps, hold at ff 2.6 ps, hold at ss 10.9 ps
+
+The GDS was streamed by the stage's own command with lane build 11's GDS, so
+that make would not rebuild the lane (see above), and the routed picture came
+out byte for byte the same as top ECO 12's.
+
+Top sign-off 14 (commit ``e4ea243``, ``signoff run signoff/cmd_top.toml
+--record``, lane sign-off 13 under it) ended ``SIGNOFF PASS`` with 29 checks
+passed in 66 minutes, and wrote the top's figures to ``runs/signoff.csv``
+(commit ``2da2b1d``)::
+
+    figures: bench_out_bits_per_kcycle=8000 bench_bist_cycles=5235 synth_cells=19899
+      die_area_um2=4.5905e+05 core_area_um2=4.5817e+05 cell_area_um2=4582.6
+      wire_length_um=6.7499e+05 power_mw=469.05 period_ns=1.176 setup_slack_ns=0.008413
+      hold_slack_ns=0.002566 timed_endpoints=33082 exceptions=7 excepted_endpoints=144
+    SIGNOFF PASS cmd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its timing equals top sign-off 13's but for shift setup at SS (+4.33 ns
+against +4.31 ns): setup +8.4 ps at SS in func and mbist, hold +2.6 ps at FF,
++7.9 ps at TT and +10.9 ps at SS in every mode, clock slew 54.5 ps at TT,
+latency 790 ps, skew 98 ps, port skew 47.7 ps, IR drop 1.85% at 469.1 mW, and
+29,249 cells placed.
+
+On top sign-off 14's netlists and parasitics, with lane sign-off 13's:
+
+* Flat timing 6 passed in all six sessions::
+
+     session  setup WNS  setup TNS  fails  hold WNS  hold TNS  fails  clk min  clk mean  clk max   skew  offset  time s  verdict
+     func_SS        3.2        0.0      0       9.1       0.0      0    708.2     840.5    918.0  209.7    79.4     335     PASS
+     func_FF      249.5        0.0      0       0.3       0.0      0    440.8     533.4    599.1  158.4    81.4     344     PASS
+    mbist_SS        3.2        0.0      0       9.1       0.0      0    708.2     840.5    918.0  209.7    79.4     253     PASS
+    mbist_FF      249.5        0.0      0       0.3       0.0      0    440.8     533.4    599.1  158.4    81.4     260     PASS
+    shift_SS     3399.1        0.0      0       9.1       0.0      0    708.2     840.5    918.0  209.7    79.4     275     PASS
+    shift_FF     4431.8        0.0      0       0.3       0.0      0    440.8     533.4    599.1  158.4    81.4     279     PASS
+
+* The scan flush shifted a pattern through the lane's four chains and the
+  top's 36, and failed, as it must, on a lane chain with one scan input moved.
+
+* The gate-level MBIST run passed its five cases on top sign-off 14's netlist
+  (``bist_done`` 5,213 cycles after the pin, 5,214 after a packet,
+  ``runs/bist-gatesim.rst``).
+* The MBIST variant (``signoff/cmd_top_mbist.toml --only power,ir``) passed
+  with 468.4 mW and 1.85% of IR drop, and the bump check matched
+  ``signoff/cmd_top_bumps.toml``.
+* ``make bist-map`` and ``make scan-map`` wrote ``doc/bist_map.rst`` and
+  ``doc/scan_chains.rst`` again from the two sign-off runs' netlists. The top's
+  four chains are now 1,299 to 1,300 flops long (1,298 to 1,299 on top build
+  5), and the recorded start-to-done count is 5,235 cycles.
+* ``make handoff HANDOFF_JOBS=2`` ran 15 OpenROAD sessions in 356 s and ended
+  ``HANDOFF PASS``: 40 files (973.0 MB), among them the func and shift timing
+  models of both levels at SS, TT and FF. Each shift model was checked for
+  arcs on ``scan_en``, ``scan_in`` and ``scan_out``. No sign-off run judges the
+  shift models.
+
+Top sign-off 15 (commit ``2da2b1d``, ``signoff run signoff/cmd_top.toml
+--release --out build/signoff/cmd_top_release``) judged the same database by
+the release bars and took 54 minutes::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cmd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal top sign-off 14's, but for the function figures that a
+release takes from the design's own bench runs alone (branches 99.2% against
+99.3%, mutants 29 of 30 and 16 of 20 in control against 30 and 18).
+
+Lane build 12, through global routing
+-------------------------------------
+
+Lane build 11 started before commit ``71e4a11`` changed ``flow/lane/open.tcl``
+(the constraint check no longer passes over the endpoints behind clock gates in
+shift) and the shift branch of ``constraints/cmd_lane_common.sdc``, so its
+stamps from the floorplan on differ from the committed flow's, and make would
+build the lane again. The lane's layout stages read the func constraints only,
+and the changed check has no effect on the database, so the layout should not
+move. Lane build 12 ran the committed flow (commit ``e4ea243``) in a build
+folder of its own, from lane build 11's synthesized netlist (whose stamp
+matched), through global routing:
+
+* the floorplan, taps, grid, scan, global placement, placement and clock tree
+  databases were byte for byte the same as lane build 11's;
+* the global-routed database differed in its bytes, but the DEF and the route
+  guides written from the two databases were byte for byte the same, and the
+  stage's logs differed only in the router's run time (21 s against 22 s).
+
+Its detailed routing was started beside top sign-off 14 and killed by the
+kernel for memory (the machine peaked at 44.3 GB, the router at 23.6 GB), so
+lane build 12 was not carried past global routing. The committed lane flow is
+therefore shown to repeat lane build 11 through global routing only.
