@@ -121,7 +121,7 @@ top sign-off 12   top   stopped, swaps redone    not read   not read   not read 
 top hold swaps 3  top   launch register swap     +8.4       0          +2.6       0        not run not read   mbist-start-repair.rst
 top sign-off 13   top   FAIL, record only        +8.4       0          +2.6       0        0       4,583      mbist-start-repair.rst
 flat timing 5     both  PASS, build 7, build 11  +3.2       0          +0.3       not run  not run not read   mbist-start-repair.rst
-lane build 12     lane  groute, same as build 11 -31.1      -4,014     -2.4       0        not run not read   mbist-start-repair.rst
+lane build 12     lane  views, same as build 11  +3.2 est.  0 est.     +0.3 est.  0        0       not read   mbist-start-repair.rst
 top ECO 13        top   ECO rerun, 18 hold cells +10.0      0          -0.4       0        0       not read   mbist-start-repair.rst
 top hold swaps 4  top   1 launch swap, ECO 13    +8.4       0          +2.6       0        not run not read   mbist-start-repair.rst
 top sign-off 14   top   SIGNOFF PASS, --record   +8.4       0          +2.6       0        0       4,583      mbist-start-repair.rst

@@ -350,8 +350,8 @@ Its figures equal top sign-off 14's, but for the function figures that a
 release takes from the design's own bench runs alone (branches 99.2% against
 99.3%, mutants 29 of 30 and 16 of 20 in control against 30 and 18).
 
-Lane build 12, through global routing
--------------------------------------
+Lane build 12
+-------------
 
 Lane build 11 started before commit ``71e4a11`` changed ``flow/lane/open.tcl``
 (the constraint check no longer passes over the endpoints behind clock gates in
@@ -361,7 +361,7 @@ build the lane again. The lane's layout stages read the func constraints only,
 and the changed check has no effect on the database, so the layout should not
 move. Lane build 12 ran the committed flow (commit ``e4ea243``) in a build
 folder of its own, from lane build 11's synthesized netlist (whose stamp
-matched), through global routing:
+matched). Through global routing:
 
 * the floorplan, taps, grid, scan, global placement, placement and clock tree
   databases were byte for byte the same as lane build 11's;
@@ -369,7 +369,18 @@ matched), through global routing:
   guides written from the two databases were byte for byte the same, and the
   stage's logs differed only in the router's run time (21 s against 22 s).
 
-Its detailed routing was started beside top sign-off 14 and killed by the
-kernel for memory (the machine peaked at 44.3 GB, the router at 23.6 GB), so
-lane build 12 was not carried past global routing. The committed lane flow is
-therefore shown to repeat lane build 11 through global routing only.
+Its first detailed routing was started beside top sign-off 14 and killed by
+the kernel for memory (the machine peaked at 44.3 GB, the router at 23.6 GB).
+Run again from the same global-routed database beside the gate-level MBIST
+run and the CI dry run (the machine peaked at 40.5 GB), detailed routing took
+31 minutes at 8 threads, peaked at 25.0 GB and left no violation, and the
+ECO stage read setup +3.2 ps at SS and hold +0.3 ps at FF, as in lane build
+11. ``make lane-views`` then ran to its end:
+
+* the final DEF, the final netlist and the scan chain report were byte for
+  byte the same as lane build 11's;
+* the abstract LEF, the three timing views and the three clock arrival files
+  were byte for byte the same as the committed ones under ``views/``.
+
+The committed lane flow therefore repeats lane build 11, which lane sign-off
+13 judged.

@@ -38,8 +38,9 @@ passed (setup +3.2 ps at SS, hold +0.3 ps at FF in every mode, shift setup
 +5.18 ns). The lane's flow repeats from synthesis to its views across
 machines (`runs/release-1.0.rst`). Lane build 11 started before the flow's
 constraint check and the shift constraints changed; lane build 12, on the
-committed flow, gave the same databases through global routing (the same DEF
-and route guides there), and was not carried further.
+committed flow (commit `e4ea243`) from the same netlist, wrote a final DEF,
+netlist, scan chain report and views byte for byte the same as lane build
+11's.
 
 Top build 7 was built from synthesis on the repaired RTL and the committed
 lane views. Its ECO stage was then run again from its routed database with the
@@ -213,6 +214,9 @@ Closed:
   constraints of both levels time the registers behind the clock gates. Each
   RTL repair has a bench run that failed on the RTL before it. The lane's netlist is unchanged, and lane sign-off 13 passed with the
   new shift constraints.
+- The lane's committed flow repeats lane build 11: lane build 12 (commit
+  `e4ea243`) from its netlist wrote the same final DEF, netlist, scan chain
+  report and views, byte for byte.
 - Top build 7 with top ECO 13, from the committed flow, is signed off: top
   sign-off 14 (with `--record`) ended `SIGNOFF PASS` with 29 checks passed,
   and top sign-off 15 by the release bars ended `SIGNOFF PASS` with 30
@@ -238,10 +242,6 @@ Open (`signoff/pending` is empty):
   lane's views at 1 h 35 min, the lane's sign-off about 40 min beside the
   top's detailed routing of 66 min, the top's ECO stage about 60 min, the top's
   sign-off about 55 min and the own checks about 35 min).
-- The lane's database was built before the committed flow's constraint check
-  and shift constraints changed. Lane build 12 on the committed flow matched
-  it through global routing only: its detailed routing, beside top sign-off
-  14, was killed by the kernel for memory, and was not run again.
 - `make top-gds` rebuilds the lane from synthesis when the lane's stamps have
   changed, since the top's stream takes the lane's GDS, even where the lane's
   netlist and views are unchanged, as after this repair.
@@ -269,7 +269,10 @@ Open (`signoff/pending` is empty):
   44.7 GB with the lane's release sign-off, a second lane sign-off with
   `--record` and the top's detailed routing side by side, so two lane runs
   beside the top's routing leave almost nothing. The last phase (flat
-  timing's two sessions beside the hand-off) has not been measured together. A test of the lane's detailed routing at 14
+  timing's two sessions beside the hand-off) has not been measured together;
+  flat timing's two sessions and the scan flush beside a top sign-off run
+  peaked at 45.2 GB, and a lane detailed routing beside a top sign-off run was
+  killed by the kernel at a peak of 44.3 GB (top sign-off 14). A test of the lane's detailed routing at 14
   threads, run to see whether its result depends on the thread count, was
   killed by the kernel for memory, so that question is open and the thread
   counts stay pinned.
