@@ -10,26 +10,20 @@ the same pin. The upper-right quarter of its bounding box is left free for the
 accelerator's DMA and CRC block, whose stream ports meet the decoder's on the
 notch edges.
 
-Unless a table names another run, every figure here comes from top sign-off
-run 11 (top build 5 after its ECO 9, with lane build 8 under it) and lane
-sign-off run 11 (lane build 8). Both ended ``SIGNOFF PASS``. ECO 9 added 27
-hold delay cells in front of the lanes' scan and BIST command pins and routed
-the whole top again on the same global routes. Figures that name top sign-off
-run 9 describe build 5 before that ECO. No release has been made. What is
-still open is listed under `Known misses`_.
-
-The lane views committed at this commit are lane build 10's, not
-lane build 8's. Lane build 10 passed its release sign-off (lane release
-sign-off 5 in ``runs/release-1.0.rst``: setup +3.2 ps at SS, hold +0.3 ps at
-FF, clock latency 350 ps with 72 ps of skew, 57.5 mW, 0.28% of IR drop), and
-the top built on it is top build 6, whose figures are in the same record.
-Where this guide's figures and that record differ, the record's are the ones
-of the present views.
+The present block is top build 7 after its ECO 13, with lane build 11 under
+it (the layout of lane build 10, whose views are committed). Top sign-off 14
+and top sign-off 15 (by the release bars) and lane sign-off 13 (by the release
+bars) on them ended ``SIGNOFF PASS``; ``runs/mbist-start-repair.rst`` records
+them. The IR drop, power and clock tables, the MBIST and scan figures and the
+known misses below come from those runs. Figures that name an older run (top
+sign-off runs 7 to 11 on top builds 4 and 5, lane sign-off run 11 on lane
+build 8) describe that build and were not measured again on the present one.
+No release has been made. What is still open is listed under `Known misses`_.
 
 .. image:: img/cmd_top_routed.png
    :width: 100%
 
-The routed top of build 5 after its ECO 9, drawn from that database. The notch is the empty upper-right quarter, the hub sits right of
+The routed top of build 7 after its ECO 13, drawn from that database. The notch is the empty upper-right quarter, the hub sits right of
 the inner corner, and the station buses run in the bottom channel, the middle
 channel and the column beside the hub.
 
@@ -249,23 +243,25 @@ Lane abstract
 ~~~~~~~~~~~~~
 
 You do not place the lanes yourself, but the top's database holds each of them
-as the abstract of lane build 8, and the chip's LVS and DRC see the lane's GDS
-under it.
+as the abstract of lane build 10 (the committed views, which lane build 11
+wrote again byte for byte), and the chip's LVS and DRC see the lane's GDS under
+it.
 
 =================== ==========================================================
-Item                Lane build 8
+Item                Lane build 10
 =================== ==========================================================
 Size                152.28 x 226.53 um
 Signal pins         all on the bottom edge, M5, 0.024 x 0.54 um
 Pin groups (x, um)  feed 26.7 to 66.1, ``rst_n`` 68.9, ``clk`` 71.8, output
                     74.7 to 87.2, BIST 90.0 to 115.0, scan 117.9 to 125.6
 Supply pins         ``VDD`` and ``VSS`` on M6, 42 straps each
-Obstructions        M1 to M6 over x 1.08 to 151.20 um, y 0 to 225.887 um
+Obstructions        M1 to M6 over x 1.08 to 151.20 um, y 0 to 225.851 um
 Routing layers      M1 to M6
 =================== ==========================================================
 
 Note that the obstructions follow the lane's own routing and reach 36 nm higher
-in lane build 8 than in build 5. The top must therefore be routed against the
+in lane build 8 than in build 5, and 36 nm lower in lane build 10 than in
+lane build 8. The top must therefore be routed against the
 abstract of the lane build that you take, and the lane's LEF and GDS must come
 from the same build.
 
@@ -345,22 +341,22 @@ figures rest on the specification's SRAM power (4 mW per 256x128 and 3 mW per
 ============ ====== ================= ================= ===== ======================
 Level        Mode   VDD               VSS               Limit Run
 ============ ====== ================= ================= ===== ======================
-top          func   1.85% (13.0 mV)   1.73% (12.1 mV)   2.0%  top sign-off run 11
-top          mbist  1.85% (13.0 mV)   1.73% (12.1 mV)   2.0%  MBIST power variant
-                                                              on top ECO 9
-lane         func   0.27% (1.9 mV)    0.29% (2.06 mV)   1.0%  lane sign-off run 11
-lane         mbist  0.25% (1.78 mV)   0.30% (2.11 mV)   1.0%  MBIST power variant
-                                                              on lane build 8
+top          func   1.85% (12.9 mV)   1.72% (12.1 mV)   2.0%  top sign-off 14
+top          mbist  1.85% (12.9 mV)   1.72% (12.1 mV)   2.0%  MBIST power variant
+                                                              on top ECO 13
+lane         func   0.26% (1.8 mV)    0.28% (1.96 mV)   1.0%  lane sign-off 13
+lane         mbist  0.25% (1.77 mV)   0.32% (2.22 mV)   1.0%  MBIST power variant
+                                                              on lane build 11
 ============ ====== ================= ================= ===== ======================
 
 The top's worst drop lies over ``u_lane4`` on ``VDD`` and over ``u_lane6`` on
-``VSS``. Added to the lane's worst drop, it comes to 2.12% on ``VDD`` and 2.02%
-on ``VSS`` in ``func``, within the 3%. The block draws 470.4 mW at TT on the
-bench's workload in ``func`` (top sign-off run 11). The top's own cells take
-9.1 mW of it, and each lane counts with the 57.7 mW of lane sign-off run 11.
-The MBIST variant on top ECO 9 gave 469.7 mW, counting every lane at that
-functional power as well, although a lane draws 52.3 mW over the march (MBIST
-variant on lane build 8).
+``VSS``. Added to the lane's worst drop, it comes to 2.10% on ``VDD`` and 2.00%
+on ``VSS`` in ``func``, within the 3%. The block draws 469.1 mW at TT on the
+bench's workload in ``func`` (top sign-off 14). The top's own cells take
+9.0 mW of it, and each lane counts with the 57.5 mW of lane sign-off 13.
+The MBIST variant on top ECO 13 gave 468.4 mW, counting every lane at that
+functional power as well, although a lane draws 51.9 mW over the march (MBIST
+variant on lane build 11).
 
 Clock
 -----
@@ -386,51 +382,52 @@ count from the mean arrival at the top's registers.
      - TT
      - FF
      - Run
-   * - Mean arrival at the top's 5,193 registers
-     - 805.0 ps
-     - 610.6 ps
-     - 494.7 ps
-     - top sign-off run 11
+   * - Mean arrival at the top's 5,198 registers
+     - 790.4 ps
+     - 598.2 ps
+     - 483.8 ps
+     - top sign-off 14
    * - Skew of the top's registers
-     - 109.8 ps
+     - 98.4 ps
      -
      -
-     - top sign-off run 11
+     - top sign-off 14
    * - Port registers from that mean (limit 58.8 ps)
-     - 37.3 ps
-     - 28.1 ps
-     - 22.6 ps
-     - top sign-off run 11
+     - 34.4 ps
+     - 26.3 ps
+     - 21.9 ps
+     - top sign-off 14
    * - Clock slew (limit 60 ps)
      -
-     - 38.2 ps
+     - 54.5 ps
      -
-     - top sign-off run 11
+     - top sign-off 14
    * - Lane clock pins (tap outputs)
      - 599.7 to 622.2 ps
      -
      - 320.2 to 360.8 ps
-     - clock tree stage of top build 5, on estimated wires
+     - clock tree stage of top build 5, on estimated wires (not measured
+       again on top build 7)
    * - Mean register arrival from a lane's clock pin
-     - 281.9 ps
-     - 217.8 ps
-     - 180.9 ps
-     - views of lane build 8
+     - 281.4 ps
+     - 216.9 ps
+     - 179.6 ps
+     - views of lane build 10 (committed)
    * - Lane clock latency in the lane's own sign-off
-     - 351.4 ps
-     - 255.7 ps
-     - 204.1 ps
-     - lane sign-off run 11
+     - 350.3 ps
+     - 254.5 ps
+     - 202.6 ps
+     - lane sign-off 13
    * - Skew of a lane's registers
-     - 58.1 ps
+     - 72.0 ps
      -
      -
-     - lane sign-off run 11
+     - lane sign-off 13
    * - Lane clock slew (limit 60 ps)
      -
-     - 52.6 ps
+     - 58.4 ps
      -
-     - lane sign-off run 11
+     - lane sign-off 13
 
 The lane's own sign-off drives its clock pin from a ``BUFx2``. The lane's views
 leave that driver out, and the top's tree is balanced to the views' arrival
@@ -444,7 +441,9 @@ measurement gave the arrivals from 724.7 to 926.3 ps at SS (mean 860.1 ps,
 lane groups up to 84.1 ps from the top's mean) and from 441.4 to 617.8 ps at
 FF (mean 545.5 ps, up to 99.1 ps). On top sign-off run 11 it gave 724.6 to
 925.8 ps at SS (mean 859.9 ps, up to 83.3 ps) and 441.4 to 618.3 ps at FF
-(mean 545.4 ps, up to 99.3 ps).
+(mean 545.4 ps, up to 99.3 ps). On top sign-off 14 and lane sign-off 13
+(flat timing 6) it gave 708.2 to 918.0 ps at SS (mean 840.5 ps, up to 79.4
+ps) and 440.8 to 599.1 ps at FF (mean 533.4 ps, up to 81.4 ps).
 
 ================================== ====================== ======================
 Group                              SS                     FF
@@ -565,8 +564,8 @@ function checks at commit ``da13c89``).
 That run starts the test in mid-traffic and also counts the wait for the packet
 in flight. The gate-level MBIST run
 (``tests/bist_gatesim/run_bist_gatesim.py``, zero delay at the core period) on
-the final netlists of top build 5 and lane build 8 passed a start by pin in
-5,214 cycles and a start by packet in 5,215.
+the final netlists of top build 7 after ECO 13 and lane build 11 passed a
+start by pin in 5,213 cycles and a start by packet in 5,214.
 
 ====================== ==== ============================================================
 Pin                    Dir  Use
@@ -622,16 +621,16 @@ Chains     Through    ``scan_in`` x (um)  ``scan_out`` x (um) Length  Inverts
 20 to 23   u_lane5    472.236 to 483.756  474.156 to 485.676  same    chain 23
 24 to 27   u_lane6    673.692 to 685.212  675.612 to 687.132  same    chain 27
 28 to 31   u_lane7    833.964 to 845.484  835.884 to 847.404  same    chain 31
-32 to 35   hub        533.292 to 544.812  535.212 to 546.732  1,299,  chain 32
-                                                              1,298
+32 to 35   hub        533.292 to 544.812  535.212 to 546.732  1,300,  34 and 35
+                                                              1,299
 ========== ========== =================== =================== ======= ==========
 
 In each lane, chains 0 to 2 hold 1,744 flops and chain 3 holds 1,743 (lane
-build 8). The hub's chain 32 holds 1,299 and chains 33 to 35 hold 1,298 (top
-build 5). Every chain lies within 10% of its level's mean. One load of the
+build 11). The hub's chains 32 and 33 hold 1,300 and chains 34 and 35 hold
+1,299 (top build 7). Every chain lies within 10% of its level's mean. One load of the
 longest chain takes 1,744 cycles, or 17.4 us at 10 ns. The scan flush
 (``make scan-flush``) shifted a pattern through all 36 chains of the final
-netlists of top build 5 and lane build 8 and passed, with these lengths and
+netlists of top build 7 after ECO 13 and lane build 11 and passed, with these lengths and
 inversions. The first and last flop of each chain and the way to the full
 order are in the *Scan chains* document.
 
@@ -648,7 +647,7 @@ Top level
 
 The top's input and output delays are set by interface and mode in
 ``constraints/cmd_top_common.sdc``. They count from the mean clock arrival at
-the top's own registers (805.0 ps at SS in top sign-off run 11). A budget is the
+the top's own registers (790.4 ps at SS in top sign-off 14). A budget is the
 time the path outside the block may take, so a stream input must reach its pin
 within 530 ps of the clock edge at that mean, and a stream output leaves the
 block 530 ps for the wire and the receiving register's setup. The minimum delay
@@ -756,10 +755,10 @@ specification's macro power and are estimates as well.
 Known misses
 ------------
 
-Both levels are signed off: top sign-off run 11 and lane sign-off run 11
+Both levels are signed off: top sign-off 14 and 15 and lane sign-off 13
 ended ``SIGNOFF PASS``, and flat timing across both levels passes in every
-mode (setup +4.3 ps at SS inside the lanes, hold +2.7 ps at FF). What remains
-is listed below.
+mode (flat timing 6: setup +3.2 ps at SS inside the lanes, hold +0.3 ps at
+FF). What remains is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -771,29 +770,27 @@ is listed below.
      - What it means for you
    * - Release
      - No release has been made. A release needs one whole ``make release``
-       from a clean checkout. Release runs 1 and 2 were stopped in the top's
-       sign-off at the end of their working windows; release run 3 failed the
-       lane's ``rebuilt`` check, because the lane's flow did not repeat
-       exactly (its ``optimize_mirroring`` step, since taken out). The lane
-       of the present flow and a top built on it have not been signed off.
-     - release runs 1 to 3 (``runs/release-1.0.rst``)
-     - Views written by ``make handoff`` from lane build 8 and top ECO 9 are
-       signed off but not released; views of a build of the present flow
-       are neither. No sign-off run judges the shift models, since the
-       top's sign-off times ``shift`` over the lane's func views.
+       from a clean checkout. No release run has reached its end; the present
+       lane and top were signed off by separate runs, one after another, in
+       one build folder.
+     - release runs 1 to 4 (``runs/release-1.0.rst``), top sign-off 14 and 15
+     - Views written by ``make handoff`` from lane build 11 and top build 7
+       after ECO 13 are signed off but not released. No sign-off run judges
+       the shift models, since the top's sign-off times ``shift`` over the
+       lane's func views.
    * - Thin hold margins
-     - The worst hold at FF is +2.7 ps, inside the top's BIST pipe to lane 5,
-       and +2.7 ps flat at ``u_lane4/bist_res_sel_q[1]``.
-     - top sign-off run 11, flat timing on it
+     - The worst hold at FF is +2.6 ps at the top, and +0.3 ps flat, inside
+       the lanes.
+     - top sign-off 14, flat timing 6
      - Keep your minimum input delays at or above the budgets.
    * - Size check
      - The locked limits plan 52,000 lane cells and 28,000 top cells, twice
        the requirements' estimates, so the size check is looser than the
        requirement.
-     - lane run 11, top run 11
+     - lane sign-off 13, top sign-off 14
      - None for placement. The outline is fixed.
    * - MBIST power of the top
-     - The top's MBIST variant counts each lane at its functional 57.7 mW, not
-       its 52.3 mW over the march.
-     - MBIST variant on top ECO 9
+     - The top's MBIST variant counts each lane at its functional 57.5 mW, not
+       its 51.9 mW over the march.
+     - MBIST variant on top ECO 13
      - The MBIST drop is overstated, not understated.
