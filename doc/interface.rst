@@ -82,9 +82,10 @@ bist_cmd_we        in    1     MBIST write
 bist_cmd_addr      in    8     MBIST address
 bist_cmd_data      in    1     MBIST data bit
 bist_cmd_bg        in    1     checkerboard background
-bist_cmd_clr       in    1     clears every fail flag of the lane while
-                               ``bist_ready`` is high, with or without
-                               ``bist_cmd_valid``
+bist_cmd_clr       in    1     clears every fail flag of the lane, with or
+                               without ``bist_cmd_valid``, when given while
+                               ``bist_en`` and ``bist_ready`` are both high;
+                               at other times it may be ignored
 bist_res_sel       in    3     result select: 0 to N-1 the counter banks,
                                then the weight banks. A higher code gives
                                the OR of all fail flags with address 0.
@@ -162,8 +163,8 @@ Requests that meet
        a report word.
    * - A malformed chunk against its block
      - The block ends with an empty ``tuser`` word after any whole number of
-       its words, or completes, if its last nibble issued before the abort word
-       reached its lane. Its later chunks are dropped until the slot's next
+       its words, or completes, if its last nibble had issued when its slot
+       took the abort word. Its later chunks are dropped until the slot's next
        open.
    * - Words of different slots on ``m_axis``
      - The order between streams is free. The words of one stream keep their

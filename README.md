@@ -293,13 +293,6 @@ Open (`signoff/pending` is empty):
   a decoding block, the test starts only when that block ends, so the
   8,000-cycle bound holds from the start by pin, and from the apply for a
   start by packet.
-- Two sentences of the interface's lane port table are looser than the RTL.
-  `bist_cmd_clr` clears while the lane's `bist_active` register is high, and
-  `bist_ready` follows it a cycle later, so in the two cycles after `bist_en`
-  falls a clear does nothing although `bist_ready` is still high. Whether a
-  malformed chunk's block completes depends on when its slot takes the abort
-  word from its queue, not on when the word reaches the lane. The top's
-  controller never clears after `bist_en` falls.
 - `make units` fails: its lint step stops on warnings in `tb/models`, and
   `tests/unit/cmd_sram_tb.sv` does not build under Verilator 5.046. It is not
   part of CI. The lane model bench (`tests/unit_ctrl/run_model.sh`) and the
